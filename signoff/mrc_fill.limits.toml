@@ -1,0 +1,28 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.474
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_pass_overhead_cycles"
+max = 12
