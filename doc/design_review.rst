@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in
+three independent passes that each worked concrete cases for one kind of
+fault: ordinary operation, limits and mode changes, and budgets. Each finding
+below was fixed in the plan, and each has a test or run that covers it. The
+second table holds what the specification work found afterwards.
+
+Bench runs are named ``LEVEL:RUN`` (for example ``mrc_chip:core_reset``).
+Flow runs and the project's own scripts are named as in the runs table.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The host launches bits 11:0 with the rising edge, 1.5 to 5.0 ns after it, so they are stable only around the falling edge. Capturing them on the rising edge joins halves of two pixels, and STA with delays on both edges still passes.
+     - serious
+     - Bits 11:0, valid and tile start are captured on the falling edge, bits 23:12 on the next rising edge, where the pixel is assembled.
+     - Every chip bench run drives the pins with the host's launch edges and delays from 1.5 to 5.0 ns; flat STA of both edges at both corners from the first placement
+   * - DR-2
+     - CTRL.io_reset in mid-tile with the core at block 8: the handshake restarts but the segmenter stays at block 8, so one output tile is made from two input tiles. CTRL.core_reset fails the same way.
+     - serious
+     - Either soft reset holds both datapaths in reset and drops every tile in the chip; the ports stay not ready until both domains run again.
+     - ``mrc_chip:core_reset``, ``mrc_chip:io_reset``: reset in mid-tile, a pixel in the first cycle allowed after release, output compared with the model
+   * - DR-3
+     - CTRL.io_reset during background output: the FIFO is flushed while the packer goes on from word 101 of 384, and the receiver's word count stays offset for every later tile.
+     - serious
+     - The packer and the fill unload restart at a tile boundary, the FIFO reads full while its read side is in reset, and the first word after any reset is a class-map word.
+     - ``mrc_chip:core_reset``, ``mrc_chip:io_reset``: reset during background output, the bench receiver resynchronizes and checks later tiles
+   * - DR-4
+     - ``spi_cs_n`` rises about 25 ns after the last SCK edge of a write, while the core's synchronizer needs up to 25.4 ns. If CS high cleared the request, the write would be lost or corrupted depending on phase.
+     - serious
+     - Address, data and a request toggle go into a holding register at the last bit, cleared only by ``rst_n``; CS high before the last bit aborts the frame.
+     - ``mrc_chip:spi``: CS raised 25 ns after the last edge at several core_clk phases with read-back; CS raised in mid-frame, no write
+   * - DR-5
+     - Scan shift loads a 1 into CTRL.core_reset or into a reset synchronizer and clears core flops, chains 0 and 1 included, in mid-shift.
+     - serious
+     - In test mode every asynchronous reset comes from the ``rst_n`` pad through the reset wrapper; soft resets and ``spi_cs_n`` are gated off; ``rst_n`` is high in shift.
+     - Scan flush simulation through all four chains with a pattern of ones in CTRL (gate-level, after scan insertion)
+   * - DR-6
+     - Side corridors inside an 840 um wide partition leave 55 um for at least 268 wires of an outer bank, about 231 tracks at full use.
+     - serious
+     - Partition redrawn with the low and high SRAMs side by side, banks 0 and 1 facing channel A, bank 2 facing channel B, and three corridors of 60 um.
+     - Global route of ``mrc_fill`` with no overflow; congestion picture in runs
+   * - DR-7
+     - An 840 by 1,150 um partition holds 0.47 mm2 of cells in 0.66 mm2 of free area, 71% before tree and repair cells and over 90% in the lane channel.
+     - serious
+     - Outline of about 1,750 by 700 um (1.2 mm2) at about 60% cell density, as the north band of the core.
+     - Placement density report and global route of ``mrc_fill``
+   * - DR-8
+     - DDR output window: data must change 1.05 to 4.9 ns after the forwarded edge at both corners; a delay of 3.2 ns at slow is about 1.4 ns at fast and misses hold by 0.25 ns.
+     - serious
+     - ``host_out_clk`` is launched by the same flop, DDR multiplexer and pad as the data; the delay chain has per-corner bounds; launch groups sit in pad order with matched routes.
+     - Flat STA of the host_out interface at slow and fast from the first placement; sign-off timing at both corners
+   * - DR-9
+     - A west-to-east arrangement left the host_out launch flops 0.2 to 1.3 mm from their pads, a spread of about 0.35 ns against a slot of tenths of a nanosecond.
+     - serious
+     - East band of about 100 um below the partition, host_out pads in the lower half of the east side, launch groups next to their pads.
+     - Placement picture and pin-to-flop distances from the placed chip
+   * - DR-10
+     - A clock gate whose test pin is on ``test_mode`` is forced on in capture, so no fault in an enable cone can be seen.
+     - minor
+     - The gate's scan enable is ``scan_en``.
+     - Scan flush and capture simulation; netlist check of the gate pins
+   * - DR-11
+     - A registered ``rst_n`` cannot assert without a clock, and a registered ``scan_en`` leaves shift a cycle late inside the partition.
+     - minor
+     - ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports are not registered at the partition edge.
+     - ``mrc_fill:reset`` (reset with core_clk stopped); scan flush across the boundary
+   * - DR-12
+     - The host_out window was stated as 1.0 to 5.5 ns without uncertainty; a change at 5.2 ns fails setup by 0.3 ns.
+     - minor
+     - Window stated as 1.05 to 4.9 ns with per-corner bounds, as DR-8.
+     - As DR-8
+   * - DR-13
+     - An insertion budget of 2.0 + 1.5 ns equals the 3.5 ns cap before the 5% derate, and the partition's tree needs about 1.65 ns.
+     - minor
+     - 1.4 ns at the top and 1.8 ns in the partition, 3.36 ns after derate; the partition is built to its stated latency.
+     - Own insertion delay and skew script on both trees, flat, at slow with derate
+   * - DR-14
+     - A fill loop counted from a word's own read is 9 cycles, not 6, because of the window's one-column look-ahead.
+     - minor
+     - The loop is counted from the last read a result needs to its write; the look-ahead is lead-in, about 9 cycles of overhead a pass.
+     - Own loop-depth script on the netlist; ``mrc_fill:passes30`` figure pass_overhead_cycles
+   * - DR-15
+     - A flat block made text by RANGE_TEXT = 0 has no mask pixel and a foreground of 0/0; smooth and picture blocks have no foreground at all.
+     - minor
+     - Foreground words for text blocks only; RANGE_TEXT is at least 1 (a write of 0 stores 1).
+     - ``mrc_chip:limits`` with flat tiles and threshold limits
+   * - DR-16
+     - 53% utilization holds only flat: the placed chip counts the partition at its outline (59 to 67%), and the partition alone reads 60 to 80%.
+     - minor
+     - Utilization is defined flat over the chip core, with each level's density beside it.
+     - Own utilization script
+   * - DR-17
+     - The raw ``rst_n`` into the SPI flops does not fit a synchronizer scheme, because SCK is not free-running.
+     - minor
+     - Listed as a crossing of its own, released while ``spi_cs_n`` holds the logic and SCK is idle.
+     - Sign-off crossings check
+
+Findings of the specification work
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - The class map needs the classes of all 16 blocks. With blocks analysed and formed one after the other, the mask words of block 0 are ready long before the class map, and a receiver that counts words from the class map would have to buffer them.
+     - serious
+     - The segmenter reads the whole tile twice: pass one for every block's class and threshold, then the class map, then pass two for the layers.
+     - Every chip bench run checks that a tile's class map comes before its mask and foreground words
+   * - SP-2
+     - ``host_in_ready`` for cycle k is launched at rising edge k - 1, before the falling-edge capture of cycle k - 1 shows whether a pixel came. Counting only seen pixels overruns a full bank by one pixel.
+     - serious
+     - Ready counts a pixel for every cycle it allowed until the capture shows otherwise, so it can drop for one cycle when one place is left and the other bank is busy.
+     - ``mrc_chip:workload`` figure stall_cycles; ``mrc_chip:mixed`` with gaps in ``host_in_valid``
+   * - SP-3
+     - After a soft reset the two domains leave reset a few cycles apart. If ``host_in_ready`` rose as soon as the io_clk datapath ran, a pixel could be written into a bank whose core side was still in reset.
+     - minor
+     - The io_clk datapath is released first, the core_clk datapath after it has seen that through a synchronizer, and ready rises only when both run.
+     - ``mrc_chip:core_reset``, ``mrc_chip:io_reset``: a pixel in the first cycle allowed after release
+   * - SP-4
+     - A tile start in mid-tile, or pixels past 1,024 without a tile start, leave the tile position undefined.
+     - minor
+     - A tile start always begins a new tile and drops a partial one; a pixel outside a tile is dropped; both set IRQ_STATUS.frame_error.
+     - ``mrc_chip:framing``

@@ -1,0 +1,399 @@
+nederland-mrc plan
+==================
+
+nederland-mrc is a mixed-raster-content segmenter and layer encoder for the
+scan path of a multifunction printer. It sits beside the printer's controller
+SoC, which streams scanned pages to it in tiles of 16 lines by 64 columns of
+24-bit RGB. For each tile we return a text mask, one foreground colour for each
+8x8 text block, and a background at half resolution whose masked-out holes are
+filled from their neighbours. The SoC then compresses each layer with the
+coder that suits it.
+
+The chip is built in IHP SG13G2 with the kit's SRAMs and I/O cells, runs its
+core at 118 MHz and its host interface at 50 MHz, and comes in a 72-pad QFN.
+The behaviour at the pins, the word formats and the register map are given in
+the Interface note. This note gives the structure, the clocking, the
+floorplan and the budgets, with their derivations.
+
+Levels
+------
+
+We build two physical levels. The fill partition holds most of the area and
+all of the fill arithmetic, so it is hardened once and placed as a macro in
+the chip.
+
+===========  ================================================  ==============================  ==============
+level        contents                                          clocks                          planned cells
+===========  ================================================  ==============================  ==============
+mrc_chip     pad ring, host ports, input banks, segmenter,     core_clk, io_clk, io_clk_out,   12,000 own
+             packer, output FIFO, SPI and registers, clock,    spi_sck
+             reset and test logic, one mrc_fill
+mrc_fill     three fill banks, fill lanes, bank rotation       core_clk                        20,000
+===========  ================================================  ==============================  ==============
+
+The number of fill lanes, ``LANES``, is the sizing parameter. Four are
+planned and two are acceptable. Three would not divide the eight lines of a
+background column evenly, so it is not offered. The first synthesis counts
+cells and sets ``LANES`` to the value nearer 32,000 cells in total (see Cell
+counts below).
+
+Data flow
+---------
+
+Pixels enter at the west side, pass through the input banks, the segmenter,
+the fill partition, the packer and the output FIFO, and leave at the east
+side.
+
+=============  ======  ===============  ====================================================
+unit           level   clock            job
+=============  ======  ===============  ====================================================
+host_in        chip    io_clk           DDR capture of 12 lines, pixel assembly, tile
+                                        framing, input bank writes, ``host_in_ready``
+input banks    chip    io_clk, core_clk two banks of two 512x32 two-port SRAMs, written on
+                                        the A port, read on the B port
+segmenter      chip    core_clk         pass one: luma, block statistics and class; pass
+                                        two: mask, foreground and 2:1 background
+mrc_fill       fill    core_clk         PASS_COUNT passes of the masked 3x3 average
+packer         chip    core_clk         merges the four layers into tagged 16-bit words
+output FIFO    chip    core_clk, io_clk 16 words, Gray-coded pointers
+host_out       chip    io_clk           DDR launch of 8 lines, forwarded clock,
+                                        ``host_out_ready``
+control        chip    spi_sck,         SPI target and register file
+                       core_clk
+=============  ======  ===============  ====================================================
+
+The host captures are described in the Interface note. Bits 11:0, valid and
+tile start are launched by the host with the rising edge, so they are stable
+around the falling edge, where we capture them. Bits 23:12 are captured on the
+following rising edge, where the pixel is assembled. Capturing the low half on
+the rising edge would join halves of two different pixels, and STA would not
+see it.
+
+Input banks
+~~~~~~~~~~~
+
+Pixel ``(r, c)`` of a tile goes to SRAM ``c mod 2`` of the open bank at
+address ``32r + c/2``. One read on the B port therefore returns two
+neighbouring pixels of one line, and a block line of eight pixels is four
+reads. The bank handshake passes a full flag from io_clk to core_clk and a
+release from core_clk to io_clk, each as a toggle through a two-stage
+synchronizer.
+
+Segmenter
+~~~~~~~~~
+
+The segmenter reads a tile twice at two pixels a cycle. Pass one reads all
+16 blocks (512 cycles) and keeps the threshold and class of each block. The
+two class-map words are then sent, so a receiver always has the class map of
+a tile before its mask and foreground words. Pass two reads the blocks again
+(512 cycles) and forms the mask, the foreground colour and the background.
+Luma is two pipeline stages of constant multiplies and an adder. The means
+use exact integer division, so the model and the RTL agree bit for bit.
+
+Fill partition
+~~~~~~~~~~~~~~
+
+Each fill bank is two 64x64 single-port SRAMs side by side, used as one
+128-bit word. The background is stored by column, four lines to a word, as
+the Interface note gives, so lane ``k`` of four computes line ``4h + k`` of
+each word. A pass reads one bank and writes another, and the third bank takes
+the next tile from the segmenter. When a tile's passes end, its result bank
+goes to the unload stream and the loaded bank starts its passes with the bank
+that is free. A bank is never read and written in one cycle, since each SRAM
+has one port.
+
+The fill loop is at most six cycles from the last bank read that a result
+needs to the write of that result: SRAM access, read register, window and
+mask, adder trees, reciprocal multiply and write register. The window looks
+one column ahead, which is lead-in and not loop, and the next pass starts
+after the last write of the previous one.
+
+Packer and output
+~~~~~~~~~~~~~~~~~
+
+The packer takes class-map, mask and foreground words from the segmenter and
+background pixels from the partition, three words for each two pixels, and
+writes them with their tags into the output FIFO. Each layer stays in tile
+order, and the layers may interleave. The FIFO reads full to the packer while
+its read side is in reset.
+
+Throughput
+~~~~~~~~~~
+
+A tile arrives in 1,024 I/O cycles, which is 20.48 us or 2,417 core cycles.
+Every stage must finish a tile in that time to keep ``host_in_ready`` high
+with tiles sent back to back.
+
+============  =================================================  ============
+stage         cost per tile                                      core cycles
+============  =================================================  ============
+segmenter     2 x 512 reads plus pipeline                        about 1,040
+fill          PASS_COUNT x (256 / LANES + at most 12)            at most 2,280
+packer        at most 482 words, one an I/O cycle                at most 1,140
+============  =================================================  ============
+
+The fill row is 30 passes of at most 76 cycles at four lanes. With two lanes a
+pass costs at most 140 cycles, so PASS_COUNT resets to 16 (2,240 cycles). The
+482 words are 2 class-map, up to 64 mask, up to 32 foreground and 384
+background words, less than half of the 1,024 I/O cycles of a tile.
+
+Memories and timing
+-------------------
+
+==================================  =====  ======================  ================
+macro                               count  size (um)               clock to output,
+                                                                   slow corner
+==================================  =====  ======================  ================
+RM_IHPSG13_2P_512x32_c2_bm_bist     4      685.49 x 219.77         6.6 to 6.9 ns
+RM_IHPSG13_1P_64x64_c2_bm_bist      6      784.48 x 64.36          5.2 to 5.3 ns
+==================================  =====  ======================  ================
+
+The core period is 8.474 ns less 250 ps of uncertainty and 5% derate, so an
+SRAM read leaves too little time for logic. Every SRAM output is captured by a
+flop at its pins, and address, enables and write data come straight from
+flops. All SRAM pins lie on the bottom edge on Metal2, so macros are placed R0
+or MX only, with the pin edge facing a logic channel. The wrappers tie the
+BIST pins off and A_DLY and B_DLY to 1.
+
+Clocks and modes
+----------------
+
+==========  ==================  =====  =========  ================
+SDC name    source port         side   period     setup / hold
+                                                  uncertainty
+==========  ==================  =====  =========  ================
+core_clk    ``core_clk``        south  8.474 ns   0.25 / 0.05 ns
+io_clk      ``host_in_clk``     west   20 ns      0.6 / 0.05 ns
+io_clk_out  ``host_out_clk``    east   20 ns      0.6 / 0.05 ns
+spi_sck     ``spi_sck``         south  50 ns      1.5 / 0.05 ns
+==========  ==================  =====  =========  ================
+
+io_clk_out is generated from io_clk. The three domains are asynchronous to
+each other. There are two modes, ``func`` and ``shift``. In ``shift``,
+``test_mode`` is 1, and the scan clock on the ``core_clk`` port at 50 ns
+drives every domain through clock multiplexers behind a wrapper.
+
+Clock trees
+~~~~~~~~~~~
+
+Insertion delay is at most 3.5 ns at the slow corner with 5% derate, from the
+pad to any flop or SRAM clock pin, on both the core and the I/O tree. We
+budget 1.4 ns at the top to the partition's clock pin and 1.8 ns inside it,
+3.2 ns in all, or 3.36 ns after derate. The partition is built to its stated
+latency, and the top balances to it. Skew is at most 0.6 ns in each domain,
+SRAM clock pins included, and hold buffers take under 8% of the cell area.
+
+The I/O tree crosses the die. Its trunk runs from the west pad through the
+south half of the core, below the partition, to the host_out band at the east
+edge, on Metal4 and Metal5 at double width and spacing. Branches go to the
+input banks' A_CLK pins and to the host_in flops. The core tree runs from the
+south pad to the centre of the core, then to the input banks' B_CLK pins, the
+segmenter, the packer and the partition's clock pin. The 14 SRAM clock pins
+have different internal delays, so the tree targets each pin's arrival from
+its Liberty, not from wire length.
+
+Clock gates (kit cell ``sg13g2_slgcp_1`` behind a wrapper) sit on the fill
+lanes, the segmenter and the packer. Their scan enable is ``scan_en``, so in
+capture the functional enable drives the gate and its logic is tested.
+
+Host output window
+~~~~~~~~~~~~~~~~~~
+
+The DDR output window is the tightest budget on the chip. The receiver's
+output delays are 4.5 ns maximum and -1.0 ns minimum against each edge of
+``host_out_clk``, with 0.6 ns of setup and 0.05 ns of hold uncertainty. Data
+at the pins must therefore change between 1.05 ns (1.0 + 0.05) and 4.9 ns
+(10 - 4.5 - 0.6) after the forwarded edge that launched it, at both corners,
+with 5% derate on pad delays of about 4 ns.
+
+A delay of about 3.2 ns at the slow corner shrinks to about 1.4 ns at the
+fast corner, so the window cannot be met by delay matching across corners
+alone. We launch ``host_out_clk`` through the same flop type, DDR output
+multiplexer and output pad as the data, from the same io_clk branch, so the
+two paths differ only by a delay chain in each data line. The multiplexer's
+select is io_clk, and each line holds the bit shown in the high phase in a
+flop on the falling edge and the bit shown in the low phase in a flop on the
+rising edge. The chain must give at least 1.05 ns plus the mismatch at the
+fast corner and at most 4.9 ns less the mismatch at the slow one. The 12
+launch groups sit in pad order in the east band with matched routes, and flat
+timing of this interface at both corners is run from the first placement.
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count at the package pins. Inputs are driven by ``sg13g2_buf_8``
+and every output carries 10 pF.
+
+========================================  =====  ====================  ============================
+port                                      dir    reference             budget
+========================================  =====  ====================  ============================
+``host_in_data[11:0]``                    in     io_clk, each edge     input delay 1.5 min, 5.0 max
+``host_in_valid``, ``host_in_tile_start`` in     io_clk rising         1.5 min, 5.0 max
+``host_in_ready``                         out    io_clk rising         output delay 8.0 (12 ns
+                                                                       clock to out)
+``host_out_data[7:0]``                    out    io_clk_out, each edge output delay -1.0 min, 4.5 max
+``host_out_valid``, ``host_out_tag``      out    io_clk_out rising     -1.0 min, 4.5 max
+``host_out_ready``                        in     io_clk_out rising     input delay 0 min, 9.0 max
+``spi_mosi``, ``spi_cs_n``                in     spi_sck rising        0 min, 22 max
+``spi_miso``                              out    spi_sck rising        0 min, 25 max
+========================================  =====  ====================  ============================
+
+SPI launches and samples on the rising edge of SCK on both sides, so each
+direction has a full 50 ns cycle. MISO launched on the falling edge would
+leave nothing inside the 25 ns output budget. ``rst_n``, ``test_mode`` and
+``scan_en`` are asynchronous or static, and ``irq`` is a level from core_clk.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and is released through a
+synchronizer in core_clk and in io_clk. The register file is reset only by
+``rst_n``.
+
+CTRL.core_reset and CTRL.io_reset reset the datapaths. Either bit holds both
+datapaths in reset, because both ends of every crossing (bank handshake,
+output FIFO) and the tile position on both sides (host_in pixel counter,
+segmenter block counter, fill load and unload, packer) must restart together.
+A reset of one domain alone that left the other running would splice a tile
+from two, or leave the receiver's word count offset for every later tile.
+What each reset does:
+
+==================  =============================================================
+reset               effect
+==================  =============================================================
+``rst_n``           everything, registers included, to reset values
+CTRL.io_reset       io_clk datapath first, then core_clk datapath; every tile in
+                    the chip is dropped, the output FIFO emptied; registers kept
+CTRL.core_reset     core_clk datapath first, then io_clk datapath; otherwise as
+                    CTRL.io_reset
+``spi_cs_n`` high   SPI shift logic only; a write already taken is carried out
+==================  =============================================================
+
+On release the io_clk datapath leaves reset first, and the core_clk datapath
+follows once it has seen the io_clk datapath running through a synchronizer.
+``host_in_ready`` rises only when both are running, and ``load_ready`` and
+``unload_valid`` of the partition stay low while its reset is held. The first
+word after any reset is a class-map word of a new tile.
+
+The SPI shift logic is held in reset by ``rst_n`` and by ``spi_cs_n`` high.
+That reset is released while SCK is idle, so it is listed as a crossing of
+its own rather than being synchronized. A write is copied, with a request
+toggle, into a holding register on its last data bit. Only ``rst_n`` clears
+that register, because ``spi_cs_n`` may rise 25 ns after the last edge,
+before core_clk has taken the write.
+
+Test
+----
+
+The design is full scan with four chains, shifted at 20 MHz on the
+``core_clk`` port. Chains 0 and 1 run inside ``mrc_fill``, whose RTL declares
+its scan ports, and chains 2 and 3 in ``mrc_chip``, balanced within 10%. A
+chain that changes clock tree gets a lockup latch, and no chain ends on the
+first stage of a synchronizer.
+
+With ``test_mode`` at 1, every asynchronous reset comes straight from the
+``rst_n`` pad through a multiplexer in the reset wrapper, and
+CTRL.core_reset, CTRL.io_reset and ``spi_cs_n`` are gated off. ``rst_n`` is
+held high during shift, so a pattern that loads ones into CTRL or into a
+reset synchronizer cannot clear flops in mid-shift.
+
+Pads
+----
+
+The package has 72 pads, 18 on each side. Inputs use ``sg13g2_IOPadIn``.
+The host_out lines and ``host_in_ready`` drive 10 pF through
+``sg13g2_IOPadOut30mA``, and the slower outputs use ``sg13g2_IOPadOut16mA``.
+
+=====  ===================================================  ==========================
+side   signal pads                                          supply pads
+=====  ===================================================  ==========================
+west   host_in_clk, host_in_data[11:0], host_in_valid,      1 VDD, 1 VSS
+       host_in_tile_start, host_in_ready (16)
+east   host_out_clk, host_out_data[7:0], host_out_valid,    1 VDD, 1 VSS, 2 IOVDD,
+       host_out_tag[1:0], host_out_ready (13)               1 IOVSS
+south  core_clk, rst_n, spi_sck, spi_cs_n, spi_mosi,        4 VDD, 4 VSS, 1 IOVDD,
+       spi_miso, irq (7)                                    2 IOVSS
+north  test_mode, scan_en, scan_in[3:0], scan_out[3:0]      3 VDD, 3 VSS, 1 IOVDD,
+       (10)                                                 1 IOVSS
+=====  ===================================================  ==========================
+
+The host_in pads sit in the lower half of the west side, opposite the input
+bank channel, and the host_out pads in the lower half of the east side beside
+the east band. The south and north groups are centred. Supply pads sit
+between groups and next to the clock pads, and the I/O supply pads flank the
+host_out group.
+
+Floorplan
+---------
+
+The core is square. The macros take about 0.91 mm2:
+
+* four 512x32 SRAMs, 4 x 685.49 x 219.77 um, 0.603 mm2
+* six 64x64 SRAMs, 6 x 784.48 x 64.36 um, 0.303 mm2
+
+With about 0.75 mm2 of standard cells at 53% flat utilization the core is
+(0.91 + 0.75) / 0.53 = 3.13 mm2, a side of about 1,770 um. Clock tree and
+repair cells take it toward 1,850 um. The outline is fixed at RTL freeze from
+the real cell area. Utilization is the flat figure, standard cells and macros
+of both levels over the chip core, and each level's own density is reported
+beside it.
+
+* North band: ``mrc_fill``, about 1,750 by 700 um (1.2 mm2), with the scan
+  pads above it.
+* South-west: the input banks as a 2x2 block of about 1,390 by 520 um. The
+  lower row is MX and the upper row R0, so all four pin edges face one channel
+  of about 80 um, which holds the write logic (io_clk) and the read registers
+  (core_clk) of both banks. The host_in flops sit at its west end, opposite
+  the host_in pads.
+* Between the input block and the partition, a band of about 400 um holds the
+  segmenter, the bank handshake, the register file and the packer, under the
+  partition's load and unload ports.
+* East band, about 100 um wide below the partition: the FIFO read side, the
+  host_out launch groups and delay chains in pad order, the forwarded clock
+  and the end of the I/O trunk, next to the host_out pads.
+* South band: SPI, reset and clock logic next to the south pads. The I/O
+  trunk runs from the west pad to the east band through the south half, where
+  no partition is in the way.
+* Soft blockages keep standard cells out of the channel mouths, and every
+  macro has a halo.
+
+Inside ``mrc_fill``, from north to south:
+
+=========================  ==============================================  =============
+row                        contents                                        orientation
+=========================  ==============================================  =============
+channel B, about 100 um    read and write registers of bank 2
+bank 2                     low and high SRAM side by side                  MX, pins up
+bank 0                     low and high SRAM, back to back with bank 2     R0, pins down
+channel A, about 320 um    lanes, window, load and unload, registers of
+                           banks 0 and 1
+bank 1                     low and high SRAM side by side                  MX, pins up
+=========================  ==============================================  =============
+
+The width is two SRAMs (2 x 784.48 um) and three corridors of about 60 um,
+1,749 um in all. The height is three SRAM rows (3 x 64.36 um), channel A,
+channel B and the halos, about 700 um. Lane ``k`` sits in channel A under the
+part of the pin edge that holds its 32 bits, lanes 0 and 1 under the low
+SRAMs and 2 and 3 under the high ones. The corridors carry bank 2's buses
+between channel B and channel A, and the middle corridor also carries the
+ports to the south edge, where ``core_clk``, ``load_*``, ``unload_*``,
+``cfg_*`` and ``stat_*`` sit. The scan ports sit on the north edge.
+
+Power
+-----
+
+The grid is Metal1 rails, TopMetal1 and TopMetal2 straps, and Metal5 straps
+over every SRAM that cross its Metal4 VDD!, VDDARRAY! and VSS! pins.
+``mrc_fill`` has its supply pins on TopMetal1, and the top joins them from
+TopMetal2. Signals route on Metal1 to Metal5 at both levels.
+
+The 3% static IR drop limit is shared between the levels, because their drops
+add: 2.0% for ``mrc_chip`` from the supply pads to the partition's pins, and
+1.0% inside ``mrc_fill``.
+
+Cell counts
+-----------
+
+The counts of the first synthesis and the resulting choice of ``LANES`` are
+recorded in the runs table and here once the first synthesis of both levels
+has run.
