@@ -1,0 +1,489 @@
+module mrc_chip_tb;
+  import mrc_bench_pkg::*;
+
+  // PINS
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  wire         host_in_clk;
+  wire  [11:0] host_in_data;
+  wire         host_in_valid;
+  wire         host_in_tile_start;
+  wire         host_in_ready;
+  wire         host_out_clk;
+  wire  [7:0]  host_out_data;
+  wire         host_out_valid;
+  wire  [1:0]  host_out_tag;
+  wire         host_out_ready;
+  wire         spi_sck;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = 4'h0;
+  wire  [3:0]  scan_out;
+
+  mrc_chip dut (
+    .core_clk           (core_clk),
+    .rst_n              (rst_n),
+    .host_in_clk        (host_in_clk),
+    .host_in_data       (host_in_data),
+    .host_in_valid      (host_in_valid),
+    .host_in_tile_start (host_in_tile_start),
+    .host_in_ready      (host_in_ready),
+    .host_out_clk       (host_out_clk),
+    .host_out_data      (host_out_data),
+    .host_out_valid     (host_out_valid),
+    .host_out_tag       (host_out_tag),
+    .host_out_ready     (host_out_ready),
+    .spi_sck            (spi_sck),
+    .spi_cs_n           (spi_cs_n),
+    .spi_mosi           (spi_mosi),
+    .spi_miso           (spi_miso),
+    .irq                (irq),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  mrc_host_in_driver u_host (
+    .host_in_clk        (host_in_clk),
+    .host_in_data       (host_in_data),
+    .host_in_valid      (host_in_valid),
+    .host_in_tile_start (host_in_tile_start),
+    .host_in_ready      (host_in_ready)
+  );
+
+  mrc_host_out_checker u_receiver (
+    .host_out_clk   (host_out_clk),
+    .host_out_data  (host_out_data),
+    .host_out_valid (host_out_valid),
+    .host_out_tag   (host_out_tag),
+    .host_out_ready (host_out_ready),
+    .irq            (irq)
+  );
+
+  mrc_spi_host u_spi (
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  // CORE CLOCK
+  real core_period_ns = 8.474;
+  bit  core_clk_running = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = core_clk_running ? ~core_clk : 1'b0;
+    end
+  end
+
+  // COMMON STEPS
+  task automatic power_on_reset();
+    #(1.0);
+    rst_n = 1'b0;
+    #(96.3);
+    rst_n = 1'b1;
+    u_receiver.armed = 1;
+  endtask
+
+  task automatic configure(int case_index);
+    for (int index = 0; index < 5; index++)
+      u_spi.write_register(REG_RANGE_SMOOTH + 7'(index), config_value(case_index, index));
+    for (int index = 0; index < 5; index++)
+      u_spi.check_register(REG_RANGE_SMOOTH + 7'(index),
+                           stored_value(REG_RANGE_SMOOTH + 7'(index), config_value(case_index, index)),
+                           {"configuration of ", case_names[case_index]});
+  endtask
+
+  task automatic check_reset_values(string context_text);
+    if (lanes_built != 2 && lanes_built != 4)
+      fail($sformatf("LANES %0d has no fill memory map or PASS_COUNT reset value", lanes_built));
+    for (int address = 0; address < REGISTER_COUNT; address++)
+      u_spi.check_register(7'(address), reset_value(7'(address)), context_text);
+  endtask
+
+  task automatic check_tile_counts(int tiles, string context_text);
+    u_spi.check_register(REG_TILES_IN, 16'(tiles), context_text);
+    u_spi.check_register(REG_TILES_OUT, 16'(tiles), context_text);
+  endtask
+
+  task automatic send_case(int case_index);
+    for (int tile = 0; tile < case_tiles(case_index); tile++)
+      u_host.push_tile(case_index, tile);
+  endtask
+
+  // Waits for every expected word, then a while longer for any word too many.
+  task automatic finish_output(real timeout_ns);
+    u_receiver.wait_complete(timeout_ns);
+    #(2000.0);
+  endtask
+
+  // RESETS
+  // The reset is declared to the receiver only once it has surely acted, so words still sent before
+  // it acts are compared with the tiles sent before it.
+  task automatic soft_reset(logic [15:0] ctrl, int case_index, int next_tile, string name);
+    logic [15:0] value;
+    int release_cycle;
+
+    u_spi.write_register(REG_CTRL, ctrl);
+    #(1000.0);
+    u_host.flush();
+    u_receiver.restart(0);
+    u_host.expect_not_ready = 1;
+    u_spi.check_register(REG_CTRL, ctrl, {name, " held"});
+    u_spi.check_register(REG_RANGE_SMOOTH, stored_value(REG_RANGE_SMOOTH, config_value(case_index, 0)),
+                         {name, " held"});
+
+    u_host.push_tile(case_index, next_tile);
+    u_host.expect_not_ready = 0;
+    u_receiver.in_reset = 0;
+    u_spi.write_register(REG_CTRL, 16'h0000);
+    release_cycle = u_host.cycle;
+    u_host.wait_taken(u_host.pixels_taken + 1, 5000.0);
+    note($sformatf("%s %s released, first pixel taken %0d I/O cycles after the write", now(), name,
+             u_host.last_taken_cycle - release_cycle));
+  endtask
+
+  task automatic chip_reset(int case_index, int next_tile, bit clock_stopped_first);
+    int release_cycle;
+
+    if (clock_stopped_first) begin
+      core_clk_running = 0;
+      #(53.1);
+    end
+    rst_n = 1'b0;
+    u_host.flush();
+    u_receiver.restart(1);
+    u_host.expect_not_ready = 1;
+    if (!clock_stopped_first) begin
+      #(61.7);
+      core_clk_running = 0;
+    end
+    #(240.0);
+    core_clk_running = 1;
+    #(83.9);
+
+    // host holds a pixel from the first cycle after release
+    u_host.push_pixels(case_index, next_tile, 0, 1);
+    rst_n = 1'b1;
+    u_host.expect_not_ready = 0;
+    u_receiver.in_reset = 0;
+    release_cycle = u_host.cycle;
+    fork
+      begin
+        u_host.wait_taken(u_host.pixels_taken + 1, 5000.0);
+        note($sformatf("%s rst_n released, first pixel taken %0d I/O cycles later", now(),
+                 u_host.last_taken_cycle - release_cycle));
+      end
+      check_reset_values("after rst_n");
+    join
+    configure(case_index);
+    u_host.push_pixels(case_index, next_tile, 1, TILE_PIXELS - 1);
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    int lanes;
+    int passes;
+    logic [15:0] fill_cycles;
+
+    load_case(CASE_WORKLOAD);
+    power_on_reset();
+    configure(CASE_WORKLOAD);
+    u_host.stall_from = TILE_PIXELS;
+    send_case(CASE_WORKLOAD);
+    u_host.wait_sent(200000.0);
+    finish_output(200000.0);
+    note($sformatf("FIGURE stall_cycles %0d", u_host.stall_cycles));
+
+    lanes = int'(config_value(CASE_WORKLOAD, 6));
+    passes = int'(config_value(CASE_WORKLOAD, 4));
+    check_tile_counts(case_tiles(CASE_WORKLOAD), "after the workload");
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0001, "after the workload");
+    u_spi.read_register(REG_FILL_CYCLES, fill_cycles);
+    note($sformatf("FIGURE fill_cycles %0d", fill_cycles));
+    if (int'(fill_cycles) < passes * 256 / lanes)
+      fail($sformatf("FILL_CYCLES %0d is less than %0d passes of %0d words", fill_cycles, passes, 256 / lanes));
+  endtask
+
+  task automatic run_mixed();
+    load_case(CASE_MIXED);
+    power_on_reset();
+    configure(CASE_MIXED);
+    u_host.gap_percent = 30;
+    u_receiver.ready_low_percent = 15;
+    send_case(CASE_MIXED);
+    u_host.wait_sent(300000.0);
+    finish_output(300000.0);
+    check_tile_counts(case_tiles(CASE_MIXED), "after the mixed tiles");
+  endtask
+
+  task automatic run_limits();
+    load_case(CASE_LIMITS);
+    load_case(CASE_THRESHOLDS);
+    power_on_reset();
+    u_spi.write_checked(REG_RANGE_TEXT, 16'h0000, "RANGE_TEXT written as 0");
+    u_spi.write_checked(REG_PASS_COUNT, 16'h00FF, "PASS_COUNT above its field");
+
+    configure(CASE_LIMITS);
+    send_case(CASE_LIMITS);
+    u_host.wait_sent(400000.0);
+    finish_output(400000.0);
+
+    configure(CASE_THRESHOLDS);
+    send_case(CASE_THRESHOLDS);
+    u_host.wait_sent(200000.0);
+    finish_output(200000.0);
+    check_tile_counts(case_tiles(CASE_LIMITS) + case_tiles(CASE_THRESHOLDS), "after the limit cases");
+  endtask
+
+  task automatic run_nofill();
+    logic [15:0] fill_cycles;
+
+    load_case(CASE_NOFILL);
+    power_on_reset();
+    configure(CASE_NOFILL);
+    send_case(CASE_NOFILL);
+    u_host.wait_sent(100000.0);
+    finish_output(100000.0);
+    check_tile_counts(case_tiles(CASE_NOFILL), "after the unfilled tiles");
+    u_spi.read_register(REG_FILL_CYCLES, fill_cycles);
+    note($sformatf("FILL_CYCLES with no passes: %0d", fill_cycles));
+  endtask
+
+  task automatic run_rst_n();
+    load_case(CASE_WORKLOAD);
+    power_on_reset();
+    configure(CASE_WORKLOAD);
+    u_host.push_tile(CASE_WORKLOAD, 0);
+    u_host.push_tile(CASE_WORKLOAD, 1);
+
+    // in mid-tile
+    u_host.wait_taken(TILE_PIXELS + 500, 50000.0);
+    #(3.3);
+    chip_reset(CASE_WORKLOAD, 2, 0);
+    u_host.push_tile(CASE_WORKLOAD, 3);
+
+    // during background output, asserted while core_clk is stopped
+    u_receiver.wait_background(100, 200000.0);
+    #(7.1);
+    chip_reset(CASE_WORKLOAD, 4, 1);
+    u_host.push_tile(CASE_WORKLOAD, 5);
+    u_host.wait_sent(200000.0);
+    finish_output(200000.0);
+    check_tile_counts(2, "after the last rst_n");
+    note($sformatf("words cut by rst_n: %0d", u_receiver.words_dropped));
+  endtask
+
+  task automatic run_soft_reset(bit io);
+    logic [15:0] ctrl = io ? 16'h0002 : 16'h0001;
+    string name = io ? "CTRL.io_reset" : "CTRL.core_reset";
+
+    load_case(CASE_WORKLOAD);
+    power_on_reset();
+    configure(CASE_WORKLOAD);
+    u_host.push_tile(CASE_WORKLOAD, 0);
+    u_host.push_tile(CASE_WORKLOAD, 1);
+
+    // in mid-tile
+    u_host.wait_taken(TILE_PIXELS + 400, 50000.0);
+    soft_reset(ctrl, CASE_WORKLOAD, 2, name);
+    u_host.push_tile(CASE_WORKLOAD, 3);
+
+    // during background output
+    u_receiver.wait_background(100, 200000.0);
+    soft_reset(ctrl, CASE_WORKLOAD, 4, name);
+    u_host.push_tile(CASE_WORKLOAD, 5);
+    u_host.wait_sent(200000.0);
+    finish_output(200000.0);
+  endtask
+
+  task automatic run_spi();
+    logic [6:0] read_write [6] = '{REG_RANGE_SMOOTH, REG_RANGE_TEXT, REG_EDGE_DELTA, REG_EDGE_COUNT,
+                                   REG_PASS_COUNT, REG_IRQ_ENABLE};
+    logic [6:0] read_only [5] = '{REG_ID, REG_LANES, REG_TILES_IN, REG_TILES_OUT, REG_FILL_CYCLES};
+    logic [6:0] unused [4] = '{7'h0D, 7'h0F, 7'h40, 7'h7F};
+    logic [15:0] value;
+    int writes_checked = 0;
+
+    load_case(CASE_MIXED);
+    power_on_reset();
+    check_reset_values("after power-on reset");
+
+    // field widths
+    foreach (read_write[i]) begin
+      u_spi.write_checked(read_write[i], 16'hFFFF, "all ones");
+      u_spi.write_checked(read_write[i], 16'h0000, "all zeros");
+      u_spi.write_checked(read_write[i], 16'hA5A5, "pattern");
+      u_spi.write_checked(read_write[i], 16'h5A5A, "pattern");
+      writes_checked += 4;
+    end
+    u_spi.write_checked(REG_CTRL, 16'hFFFF, "CTRL all ones");
+    u_spi.write_checked(REG_CTRL, 16'h0000, "CTRL cleared");
+    writes_checked += 2;
+
+    // read-only and unused addresses
+    foreach (read_only[i]) begin
+      u_spi.write_register(read_only[i], 16'hFFFF);
+      u_spi.check_register(read_only[i], reset_value(read_only[i]), "write to a read-only register");
+    end
+    foreach (unused[i]) begin
+      u_spi.write_register(unused[i], 16'hFFFF);
+      u_spi.check_register(unused[i], 16'h0000, "unused address");
+    end
+
+    // two writes to one register
+    u_spi.write_register(REG_EDGE_DELTA, 16'h0011);
+    u_spi.write_register(REG_EDGE_DELTA, 16'h0022);
+    u_spi.check_register(REG_EDGE_DELTA, 16'h0022, "second of two writes");
+
+    // spi_cs_n raised 25 ns after the last edge, at eight phases of core_clk
+    for (int phase = 0; phase < 8; phase++) begin
+      @(posedge core_clk);
+      #(core_period_ns * phase / 8.0 + 0.3);
+      u_spi.write_register(REG_EDGE_DELTA, 16'h0040 + 16'(phase), 25.0);
+      u_spi.check_register(REG_EDGE_DELTA, 16'h0040 + 16'(phase), $sformatf("short chip select, phase %0d/8", phase));
+      writes_checked++;
+    end
+
+    // spi_cs_n raised before the last data bit
+    u_spi.write_checked(REG_EDGE_COUNT, 16'h0005, "before aborted writes");
+    u_spi.frame({1'b0, REG_EDGE_COUNT, 16'h003A, 8'h00}, 23, 30.0, value);
+    u_spi.check_register(REG_EDGE_COUNT, 16'h0005, "write aborted after edge 22");
+    u_spi.frame({1'b0, REG_EDGE_COUNT, 16'h0071, 8'h00}, 12, 30.0, value);
+    u_spi.check_register(REG_EDGE_COUNT, 16'h0005, "write aborted after edge 11");
+    u_spi.frame({1'b1, REG_ID, 8'h00, 16'h0000}, 20, 30.0, value);
+    u_spi.check_register(REG_ID, CHIP_ID, "read after an aborted read");
+
+    // edges after the last bit
+    u_spi.frame({1'b0, REG_EDGE_COUNT, 16'h0033, 8'hFF}, 32, 50.0, value);
+    u_spi.check_register(REG_EDGE_COUNT, 16'h0033, "write followed by extra edges");
+
+    // IRQ_STATUS write one to clear
+    u_host.push_stray(24'h123456);
+    u_host.wait_sent(1000.0);
+    #(500.0);
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0002, "pixel outside a tile");
+    u_spi.write_checked(REG_IRQ_ENABLE, 16'h0002, "frame_error enabled");
+    #(100.0);
+    if (irq !== 1'b1)
+      fail("irq low with frame_error set and enabled");
+    u_spi.write_register(REG_IRQ_STATUS, 16'h0001);
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0002, "write of 1 to tile_done only");
+    u_spi.write_register(REG_IRQ_STATUS, 16'h0002);
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0000, "write of 1 to frame_error");
+    #(100.0);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS was cleared");
+
+    // traffic with the registers set through the port
+    configure(CASE_MIXED);
+    u_host.push_tile(CASE_MIXED, 0);
+    u_host.push_tile(CASE_MIXED, 1);
+    u_host.wait_sent(100000.0);
+    finish_output(100000.0);
+    check_tile_counts(2, "after the tiles");
+    note($sformatf("register writes read back: %0d, SPI frames: %0d", writes_checked, u_spi.frames));
+  endtask
+
+  task automatic run_framing();
+    load_case(CASE_MIXED);
+    power_on_reset();
+    configure(CASE_MIXED);
+
+    // pixel outside a tile, with the interrupt masked and then enabled
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0000, "before framing errors");
+    u_host.push_stray(case_pixel(CASE_MIXED, 0, 5));
+    u_host.wait_sent(1000.0);
+    #(500.0);
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0002, "pixel outside a tile");
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE clear");
+    u_spi.write_register(REG_IRQ_ENABLE, 16'h0002);
+    #(100.0);
+    if (irq !== 1'b1)
+      fail("irq low with frame_error set and enabled");
+    u_spi.write_register(REG_IRQ_STATUS, 16'h0002);
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0000, "frame_error cleared");
+    u_spi.write_register(REG_IRQ_ENABLE, 16'h0001);
+    #(100.0);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS was cleared");
+
+    // tile_start in mid-tile drops the partial tile
+    u_receiver.irq_at_tile_end = 1;
+    u_host.push_pixels(CASE_MIXED, 0, 0, 300);
+    u_host.push_tile(CASE_MIXED, 1);
+    u_host.wait_sent(50000.0);
+    if (irq !== 1'b0)
+      fail("irq high with only frame_error set, which is not enabled");
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0002, "tile restarted in mid-tile");
+    u_spi.write_register(REG_IRQ_STATUS, 16'h0002);
+
+    // pixel after a complete tile
+    u_host.push_tile(CASE_MIXED, 2);
+    u_host.push_stray(case_pixel(CASE_MIXED, 2, 0));
+    u_host.push_tile(CASE_MIXED, 3);
+    u_host.wait_sent(200000.0);
+    finish_output(200000.0);
+
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0003, "after the framing errors");
+    check_tile_counts(3, "after the framing errors");
+    if (irq !== 1'b1)
+      fail("irq low with tile_done set and enabled");
+    u_spi.write_register(REG_IRQ_STATUS, 16'h0003);
+    u_spi.check_register(REG_IRQ_STATUS, 16'h0000, "all events cleared");
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS was cleared");
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    string test;
+    int seed;
+    real watchdog_us;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    case (test)
+      "limits", "rst_n":                     watchdog_us = 900.0;
+      "workload", "core_reset", "io_reset":  watchdog_us = 600.0;
+      default:                               watchdog_us = 500.0;
+    endcase
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run %s passed %0.0f us, %s", test, watchdog_us, u_receiver.progress()));
+        end_run();
+      end
+    join_none
+
+    note($sformatf("run %s, core_clk period %0.3f ns", test, core_period_ns));
+    case (test)
+      "workload":   run_workload();
+      "mixed":      run_mixed();
+      "limits":     run_limits();
+      "nofill":     run_nofill();
+      "rst_n":      run_rst_n();
+      "core_reset": run_soft_reset(0);
+      "io_reset":   run_soft_reset(1);
+      "spi":        run_spi();
+      "framing":    run_framing();
+      default:      fail({"unknown run ", test});
+    endcase
+    note($sformatf("%s run %s done, %0d SPI frames, %0d pixels taken", now(), test, u_spi.frames,
+                   u_host.pixels_taken));
+    end_run();
+  end
+
+endmodule
