@@ -12,7 +12,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=passes30"]
+    "plusargs": ["+test=passes30", "+test=passes0", "+test=passes1", "+test=passes63", "+test=allholes", "+test=noholes", "+test=single", "+test=backpressure", "+test=reset", "+test=ports"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mrc_model.py",
