@@ -332,7 +332,8 @@ port                    dir  function
 ``stat_busy``           out  a tile is in its fill passes
 ``stat_done``           out  one-cycle pulse when a tile's passes end
 ``stat_fill_cycles``    out  [15:0] cycles from the start of a tile's first pass
-                             to the end of its last, held until the next tile
+                             to the end of its last, valid with ``stat_done``
+                             and held until the next one
 ``test_mode``           in   scan test mode
 ``scan_en``             in   scan shift enable
 ``scan_in[1:0]``        in   chains 0 and 1
@@ -351,8 +352,9 @@ inside a block in raster order of its 4x4 background pixels. Load pixel
 
 Unload order. A tile is 256 pixels in raster order of the background.
 
-The partition holds a tile that is loading, one that is in its passes and
-one that is unloading. ``load_ready`` is low while no bank is free.
+The partition holds up to three tiles, one in each bank, and a tile in its
+passes uses two banks. Tiles are filled and unloaded in load order.
+``load_ready`` is low while no bank is free.
 ``cfg_pass_count`` is sampled when a tile's first pass starts. A tile whose
 last pixel is loaded starts its passes once no earlier tile is in its passes
 and a second bank is free.
