@@ -288,8 +288,14 @@ received, in processing or partly sent, is dropped, and the output FIFO is
 emptied. The register file, the SPI target and ``irq`` keep working. After
 both bits are 0 again, the I/O datapath leaves reset first and the core
 datapath follows, and ``host_in_ready`` rises only after both have. The two
-bits differ only in the order in which the domains enter reset, which is not
-visible at the pins.
+bits have the same effect.
+
+A soft reset does not cut a word on ``host_out``. If the receiver has sampled
+the first half of a word when the reset arrives, the word is completed,
+otherwise ``host_out_valid`` is low and the word is not sent. ``rst_n`` can
+cut a word. ``host_out_clk`` keeps running through a soft reset and is held
+low while ``rst_n`` is low. A pixel offered in a cycle for which
+``host_in_ready`` was low is ignored.
 
 During any reset ``host_in_ready`` and ``host_out_valid`` are low. The first
 pixel taken after a reset must carry ``host_in_tile_start``, and the first

@@ -262,10 +262,9 @@ What each reset does:
 reset               effect
 ==================  =============================================================
 ``rst_n``           everything, registers included, to reset values
-CTRL.io_reset       io_clk datapath first, then core_clk datapath; every tile in
-                    the chip is dropped, the output FIFO emptied; registers kept
-CTRL.core_reset     core_clk datapath first, then io_clk datapath; otherwise as
-                    CTRL.io_reset
+CTRL.io_reset       both datapaths; every tile in the chip is dropped and the
+                    output FIFO emptied; registers kept
+CTRL.core_reset     the same as CTRL.io_reset
 ``spi_cs_n`` high   SPI shift logic only; a write already taken is carried out
 ==================  =============================================================
 
