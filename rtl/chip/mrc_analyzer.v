@@ -196,14 +196,19 @@ module mrc_analyzer (
     // through one pipeline.
     reg [31:0]  class_table;
     reg [127:0] threshold_table;
+    integer     entry;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             class_table <= 32'd0;
             threshold_table <= 128'd0;
         end else if (block_done) begin
-            class_table[2 * sum_block +: 2] <= block_class;
-            threshold_table[8 * sum_block +: 8] <= threshold;
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (sum_block == entry) begin
+                    class_table[2 * entry +: 2] <= block_class;
+                    threshold_table[8 * entry +: 8] <= threshold;
+                end
+            end
         end
     end
 

@@ -21,6 +21,7 @@ module mrc_fill_unload (
     reg [1:0]  slot_macro;
     reg [1:0]  slot_register;
     reg [DEPTH*24-1:0] queue;
+    integer entry;
     reg [3:0]  write_pointer;
     reg [3:0]  read_pointer;
 
@@ -80,7 +81,11 @@ module mrc_fill_unload (
             queue <= {DEPTH*24{1'b0}};
             write_pointer <= 4'd0;
         end else if (in_flight[2]) begin
-            queue[write_pointer[2:0]*24 +: 24] <= send_pixel;
+            for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+                if (write_pointer[2:0] == entry) begin
+                    queue[entry*24 +: 24] <= send_pixel;
+                end
+            end
             write_pointer <= write_pointer + 4'd1;
         end
     end
