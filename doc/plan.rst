@@ -393,6 +393,18 @@ add: 2.0% for ``mrc_chip`` from the supply pads to the partition's pins, and
 Cell counts
 -----------
 
-The counts of the first synthesis and the resulting choice of ``LANES`` are
-recorded in the runs table and here once the first synthesis of both levels
-has run.
+The first synthesis (Yosys with the kit's typical Liberty, SRAMs and the
+partition as black boxes, without ABC's buffers) gave these counts:
+
+============================  ===========  ===========
+part                          LANES = 4    LANES = 2
+============================  ===========  ===========
+mrc_fill                      16,785       11,913
+mrc_chip without mrc_fill     8,734        8,734
+total                         25,519       20,647
+============================  ===========  ===========
+
+Four lanes come nearer to 32,000 cells, so ``LANES`` is 4. The counts are
+below the estimate of the plan mainly because the fill lanes share one
+window and one set of bank registers. Scan, clock tree and repair cells come
+on top of them. The flow's own synthesis counts are in the runs table.
