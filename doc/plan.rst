@@ -404,7 +404,6 @@ mrc_chip without mrc_fill     8,734        8,734
 total                         25,519       20,647
 ============================  ===========  ===========
 
-Four lanes come nearer to 32,000 cells, so ``LANES`` is 4. The counts are
-below the estimate of the plan mainly because the fill lanes share one
-window and one set of bank registers. Scan, clock tree and repair cells come
-on top of them. The flow's own synthesis counts are in the runs table.
+Four lanes come nearer to 32,000 cells, so ``LANES`` is 4. The planned
+figure was an estimate, and no logic is added to reach it. Scan, clock tree
+and repair cells come on top of these counts. The flow's own synthesis counts are in the runs table.
