@@ -29,3 +29,13 @@ sdc = ["constraints/mrc_chip/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mrc_chip/shift.sdc"]
+
+[[macro]]
+name = "mrc_fill"
+lef = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill.lef"
+gds = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/6_final.gds"
+lib = { slow = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_slow.lib", typical = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_typ.lib", fast = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["u_pad_host_in_ready/pad", "u_pad_host_out_clk/pad", "u_pad_host_out_data_*/pad", "u_pad_host_out_valid/pad", "u_pad_host_out_tag_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "every output carries the specification's 10 pF board load, above the pad's 2.6 pF limit but inside its delay tables, which reach 30 pF"

@@ -257,12 +257,13 @@ module mrc_chip (
         .p2c (pad_scan_in[1])
     );
 
-    sg13g2_IOPadIn u_pad_scan_in_2 (
+    // Chains 2 and 3 are stitched after synthesis, so keep their input pads
+    (* keep *) sg13g2_IOPadIn u_pad_scan_in_2 (
         .pad (scan_in[2]),
         .p2c (pad_scan_in[2])
     );
 
-    sg13g2_IOPadIn u_pad_scan_in_3 (
+    (* keep *) sg13g2_IOPadIn u_pad_scan_in_3 (
         .pad (scan_in[3]),
         .p2c (pad_scan_in[3])
     );

@@ -1,0 +1,80 @@
+export DESIGN_NAME = mrc_chip
+export DESIGN_NICKNAME = mrc_chip
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+CHIP_FLOW := $(PROJECT_DIR)/flow/mrc_chip
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/fill/*.v)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/chip/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/mrc_chip/func.sdc
+export SYNTH_BLACKBOXES = mrc_fill
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+# ABC takes input pads for buffers unless they are barred.
+export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
+                         sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
+                         sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA \
+                         sg13g2_IOPadAnalog
+
+# MACROS AND PADS
+# The pad, SRAM and partition views come from the kit and the partition's
+# abstract, so the platform's own pad views are not loaded.
+export LOAD_ADDITIONAL_FILES = 0
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+FILL_VIEWS ?= $(PROJECT_DIR)/build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base
+export FILL_LEF = $(FILL_VIEWS)/mrc_fill.lef
+
+export ADDITIONAL_LEFS = $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef \
+                         $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(wildcard $(FILL_LEF))
+export ADDITIONAL_GDS = $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds \
+                        $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(wildcard $(FILL_VIEWS)/6_final.gds)
+export ADDITIONAL_SLOW_LIBS = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
+                              $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                              $(wildcard $(FILL_VIEWS)/mrc_fill_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                              $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                              $(wildcard $(FILL_VIEWS)/mrc_fill_fast.lib)
+# Synthesis reads the typical views. The partition's SRAM is among them only
+# because its RTL is elaborated before mrc_fill is made a black box.
+export ADDITIONAL_TYP_LIBS = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
+                             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                             $(wildcard $(FILL_VIEWS)/mrc_fill_typ.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Core of 1,848.5 um square (3,851 sites by 489 rows) inside a ring of 180 um
+# pads, 70 um bond pads and the seal ring offset of 70 um, with about 40 um
+# between the pads and the core for the supply ring.
+export DIE_AREA = 0 0 2570 2570
+export CORE_AREA = 360 362.88 2208.48 2211.30
+export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
+export IO_BONDPAD_NAME = bondpad_70x70
+export IO_BONDPAD_SIZE = 70
+export IO_SEALRING_OFFSET = 70
+export IO_LENGTH = 180
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS = $(CHIP_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(CHIP_FLOW)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(CHIP_FLOW)/keep_cells.tcl
+export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(CHIP_FLOW)/tapcell.tcl
+export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CHIP_FLOW)/launch_groups.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/supplies.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

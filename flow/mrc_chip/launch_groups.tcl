@@ -1,0 +1,79 @@
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# HOST OUT LAUNCH GROUPS
+# Each DDR line (flops, multiplexer and delay chain) is placed in one row of
+# the east band, level with the pin of its own pad and ending at the core
+# edge, so the twelve routes to the pads match. The forwarded clock line is
+# placed the same way, and every group is fixed before global placement.
+set groups {host_out_clk u_clock_line}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend groups host_out_data\[$bit\] "data_line\\\[$bit\\\].u_line"
+}
+lappend groups host_out_valid u_valid_line
+foreach bit {0 1} {
+  lappend groups host_out_tag\[$bit\] "tag_line\\\[$bit\\\].u_line"
+}
+
+proc pad_input_pin {block port} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[[$pad getMaster] isPad]} {
+      return [$pad findITerm c2p]
+    }
+  }
+  utl::error FLW 30 "no output pad on $port"
+}
+
+# Rows are cut around macros, so only the pieces that reach the east edge of
+# the core count.
+proc nearest_row {block y} {
+  set edge [[$block getCoreArea] xMax]
+  set best ""
+  foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] < $edge - 1000} {
+      continue
+    }
+    set middle [expr {[[$row getBBox] yMin] + [[$row getBBox] dy] / 2}]
+    if {$best eq "" || abs($middle - $y) < $best_distance} {
+      set best $row
+      set best_distance [expr {abs($middle - $y)}]
+    }
+  }
+  return $best
+}
+
+set placed 0
+foreach {port group} $groups {
+  set cells {}
+  foreach kind {u_clock_inverter u_rise_flop u_fall_flop u_mux} {
+    set inst [$block findInst "u_core.u_host_out.$group.$kind"]
+    if {$inst eq "NULL"} {
+      utl::error FLW 31 "launch group $group has no $kind"
+    }
+    lappend cells $inst
+  }
+  for {set stage 0} {[set inst [$block findInst "u_core.u_host_out.$group.delay\\\[$stage\\\].u_cell"]] ne "NULL"} {incr stage} {
+    lappend cells $inst
+  }
+
+  lassign [[pad_input_pin $block $port] getAvgXY] found pad_x pad_y
+  set row [nearest_row $block $pad_y]
+  set row_box [$row getBBox]
+  set orient [$row getOrient]
+
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set x [expr {[$row_box xMax] - $width - 4 * $site_width}]
+  set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+  foreach inst $cells {
+    $inst setOrient $orient
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+    incr placed
+  }
+}
+utl::info FLW 32 "$placed host_out launch cells placed in the east band"

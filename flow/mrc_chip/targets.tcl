@@ -1,0 +1,41 @@
+# DENSITY
+# The partition counts here at its outline, so the chip's own figure is above
+# the flat 53% of the plan.
+set target(max_density) 0.30            ;# chip-level standard cells over the rows' area
+set target(max_utilization) 0.67        ;# cells, SRAMs and the partition outline over the core
+
+# MACROS
+set target(macro_count) 5
+set target(orientations) {R0 MX}
+set target(macro_orientation) {
+  *u_fill R0
+  *u_bank0_*u_macro MX
+  *u_bank1_*u_macro R0
+}
+set target(halo) 10.0                   ;# um on every side
+
+# PINS
+# Every port is a pad, named by the side of the ring that holds it.
+set target(pin_sides) {
+  host_in_* west
+  host_out_* east
+  core_clk south
+  rst_n south
+  spi_* south
+  irq south
+  test_mode north
+  scan_en north
+  scan_in* north
+  scan_out* north
+}
+
+# ROUTING
+set target(max_routing_layer) Metal5
+
+# SCAN
+# Chains 0 and 1 run inside mrc_fill and are checked at its own level.
+set target(scan_chains) {
+  scan_in[2] scan_out[2]
+  scan_in[3] scan_out[3]
+}
+set target(scan_balance_pct) 10         ;# longest chain over shortest
