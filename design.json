@@ -14,8 +14,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=mixed", "+test=limits", "+test=nofill", "+test=rst_n",
-                 "+test=core_reset", "+test=io_reset", "+test=spi", "+test=framing"]
+    "plusargs": ["+test=workload", "+test=mixed", "+test=limits", "+test=nofill", "+test=backpressure",
+                 "+test=rst_n", "+test=core_reset", "+test=io_reset", "+test=spi", "+test=framing"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mrc_model.py",

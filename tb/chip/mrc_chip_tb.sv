@@ -132,6 +132,7 @@ module mrc_chip_tb;
     logic [15:0] value;
     int release_cycle;
 
+    u_host.reset_coming = 1;
     u_spi.write_register(REG_CTRL, ctrl);
     #(1000.0);
     u_host.flush();
@@ -143,6 +144,7 @@ module mrc_chip_tb;
 
     u_host.push_tile(case_index, next_tile);
     u_host.expect_not_ready = 0;
+    u_host.reset_coming = 0;
     u_receiver.in_reset = 0;
     u_spi.write_register(REG_CTRL, 16'h0000);
     release_cycle = u_host.cycle;
@@ -189,6 +191,8 @@ module mrc_chip_tb;
   endtask
 
   // RUNS
+  localparam int HOLD_CYCLES = 2500;
+
   task automatic run_workload();
     int lanes;
     int passes;
@@ -256,6 +260,25 @@ module mrc_chip_tb;
     check_tile_counts(case_tiles(CASE_NOFILL), "after the unfilled tiles");
     u_spi.read_register(REG_FILL_CYCLES, fill_cycles);
     note($sformatf("FILL_CYCLES with no passes: %0d", fill_cycles));
+  endtask
+
+  // host_out_ready is held low from the middle of the second background for longer than a tile's
+  // passes. That tile then waits in its unload while the next one ends its passes, and the host
+  // finds both input banks taken before it has sent the whole of a tile.
+  task automatic run_backpressure();
+    load_case(CASE_WORKLOAD);
+    power_on_reset();
+    configure(CASE_WORKLOAD);
+    u_host.stall_from = 0;
+    send_case(CASE_WORKLOAD);
+
+    u_receiver.wait_background(BACKGROUND_WORDS + 100, 200000.0);
+    u_receiver.hold_ready_low(HOLD_CYCLES);
+    note($sformatf("%s host_out_ready held low for %0d I/O cycles", now(), HOLD_CYCLES));
+    u_host.wait_sent(300000.0);
+    finish_output(200000.0);
+    note($sformatf("host stalled for %0d I/O cycles", u_host.stall_cycles));
+    check_tile_counts(case_tiles(CASE_WORKLOAD), "after the held output");
   endtask
 
   task automatic run_rst_n();
@@ -456,7 +479,7 @@ module mrc_chip_tb;
       void'($urandom(seed));
 
     case (test)
-      "limits", "rst_n":                     watchdog_us = 900.0;
+      "limits", "rst_n", "backpressure":     watchdog_us = 900.0;
       "workload", "core_reset", "io_reset":  watchdog_us = 600.0;
       default:                               watchdog_us = 500.0;
     endcase
@@ -470,16 +493,17 @@ module mrc_chip_tb;
 
     note($sformatf("run %s, core_clk period %0.3f ns", test, core_period_ns));
     case (test)
-      "workload":   run_workload();
-      "mixed":      run_mixed();
-      "limits":     run_limits();
-      "nofill":     run_nofill();
-      "rst_n":      run_rst_n();
-      "core_reset": run_soft_reset(0);
-      "io_reset":   run_soft_reset(1);
-      "spi":        run_spi();
-      "framing":    run_framing();
-      default:      fail({"unknown run ", test});
+      "workload":     run_workload();
+      "mixed":        run_mixed();
+      "limits":       run_limits();
+      "nofill":       run_nofill();
+      "backpressure": run_backpressure();
+      "rst_n":        run_rst_n();
+      "core_reset":   run_soft_reset(0);
+      "io_reset":     run_soft_reset(1);
+      "spi":          run_spi();
+      "framing":      run_framing();
+      default:        fail({"unknown run ", test});
     endcase
     note($sformatf("%s run %s done, %0d SPI frames, %0d pixels taken", now(), test, u_spi.frames,
                    u_host.pixels_taken));

@@ -25,6 +25,8 @@ module mrc_host_in_driver (
   int stall_from = -1;          // stalls count once this many pixels are taken
   int stall_cycles = 0;
   bit expect_not_ready = 0;
+  int open_left = 0;            // pixels of the open tile still to send
+  bit reset_coming = 0;         // a soft reset is written and may drop ready in mid-tile
 
   initial begin
     host_in_clk = 1'b0;
@@ -58,6 +60,12 @@ module mrc_host_in_driver (
     word = '0;
     if (expect_not_ready && ready_seen)
       fail("host_in_ready high during a reset");
+
+    // An open tile owns its bank, so ready may fall only for its last pixel or in a reset.
+    if (!ready_seen && open_left >= 2 && !reset_coming)
+      fail($sformatf("host_in_ready low in I/O cycle %0d with %0d pixels of the open tile still to send",
+                     cycle, open_left));
+
     if (pending.size() != 0) begin
       if (!ready_seen) begin
         if (stall_from >= 0 && pixels_taken >= stall_from)
@@ -65,6 +73,10 @@ module mrc_host_in_driver (
       end else if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
         offer = 1'b1;
         word = pending.pop_front();
+        if (word.tile_start)
+          open_left = TILE_PIXELS - 1;
+        else if (open_left > 0)
+          open_left--;
       end
     end
 
@@ -108,8 +120,10 @@ module mrc_host_in_driver (
     pending.push_back(word);
   endtask
 
+  // A reset drops the open tile with the queue.
   function automatic void flush();
     pending.delete();
+    open_left = 0;
   endfunction
 
   function automatic int queued();

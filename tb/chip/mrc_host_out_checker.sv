@@ -94,6 +94,10 @@ module mrc_host_out_checker (
     host_out_ready = next_ready;
   end
 
+  function automatic void hold_ready_low(int cycles);
+    ready_hold = cycles;
+  endfunction
+
   // RECEIVER
   function automatic int tiles_in_stream();
     return tile_slots.size() - first_tile;

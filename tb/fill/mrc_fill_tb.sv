@@ -230,8 +230,8 @@ module mrc_fill_tb;
         busy_count <= 0;
         done_count <= done_count + 1;
       end else begin
-        if (stat_holding && !stat_busy && stat_fill_cycles != stat_held)
-          error($sformatf("stat_fill_cycles changed from %0d to %0d before the next tile",
+        if (stat_holding && stat_fill_cycles != stat_held)
+          error($sformatf("stat_fill_cycles changed from %0d to %0d before the next stat_done",
                           stat_held, stat_fill_cycles));
         busy_count <= own;
       end
