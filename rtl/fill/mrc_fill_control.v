@@ -79,10 +79,12 @@ module mrc_fill_control #(
 
     // EVENTS
     // A loaded tile waiting for its passes takes the free bank before the load side does.
+    // The load side waits out the cycle of load_done, since the tile just loaded
+    // only shows as full in the next one.
     wire start = ~fill_active & head_any & free_any;
     wire zero_passes = (pass_count == 6'd0);
     wire claim_destination = start & ~zero_passes;
-    assign load_grant = load_request & free_any & ~(claim_destination & (free_last == free_first));
+    assign load_grant = load_request & ~load_done & free_any & ~(claim_destination & (free_last == free_first));
     wire pass_end = fill_active & (step == PASS_STEPS - 8'd1);
     wire finish = pass_end & (passes_left == 6'd1);
     wire swap = pass_end & ~finish;
