@@ -11,3 +11,47 @@ sdc = ["constraints/mrc_fill/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mrc_fill/shift.sdc"]
+
+# PORT BUDGETS
+# The registered ports share each period evenly with the top, counted from the mean register
+# arrival, since the top balances its tree to the partition's latency. The reset and the scan
+# enable fan out to every register, so the partition keeps 70% of the period for them.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 2.542]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.1, 2.542]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 4.237]
+output_ns = [0.0, 4.237]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches chains 0 and 1 after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic of its own; the port keeps its scan interface alike with the chip's"

@@ -1,0 +1,41 @@
+source /opt/signoff/sdc.tcl
+
+# SCAN CLOCK
+# In shift the core_clk port carries the 20 MHz scan clock.
+create_clock -name scan_clk -period 50.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the partition's test mode input is high, as at the top.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: rst_n is held high, so a shifted pattern cannot clear flops in mid-shift.
+set_case_analysis 1 [get_ports rst_n]
+
+# BOUNDARY
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+# The partition's timing views are written without a driver on the clock port, because
+# write_timing_model would add its delay to every arc and hide hold at the top.
+if {![info exists ::env(FILL_VIEW_SESSION)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports core_clk]
+}
+set_load 0.05 [all_outputs]
+
+# PORT BUDGETS
+# The top and the partition share the scan clock as they share the core clock, so the budgets
+# split the shift period evenly from the mean register arrival, as in functional mode.
+set period 50.0
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $data_inputs
+set_input_delay {*}$outside -min 0.1 $data_inputs
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -1,0 +1,63 @@
+export DESIGN_NAME = mrc_fill
+export DESIGN_NICKNAME = mrc_fill
+export PLATFORM = ihp-sg13g2
+
+FILL_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FILL_FLOW_DIR)/../..)
+
+# SOURCES
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/fill/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/mrc_fill/func.sdc
+export FILL_SDC = $(SDC_FILE)
+ifneq ($(LANES),)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+endif
+
+# SRAM VIEWS
+SRAM_CELL = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_CELL).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_CELL).gds
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_VIEWS)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+export LIB_FILES = $(TYP_LIB_FILES)
+export CORNERS ?= slow fast
+
+# SYNTHESIS
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export DIE_AREA = 0 0 1750 700
+export CORE_AREA = 4.80 7.56 1745.28 695.52
+export MAKE_TRACKS = $(FILL_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FILL_FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FILL_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FILL_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FILL_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FILL_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(FILL_FLOW_DIR)/pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FILL_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FILL_FLOW_DIR)/ties.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FILL_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
