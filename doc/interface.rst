@@ -189,7 +189,8 @@ banks hold tiles that the core has not finished reading, and while either
 clock domain's datapath is in reset. Because ready for cycle ``k`` is launched
 before the chip has seen whether a pixel came in cycle ``k - 1``, it can also
 be low for one cycle when the open bank has one free place left and the other
-bank is not yet free.
+bank is not yet free. While a tile is open and two or more of its pixels are
+still to come, ``host_in_ready`` is high outside reset.
 
 Host output
 -----------
@@ -345,6 +346,9 @@ port                    dir  function
 ``scan_in[1:0]``        in   chains 0 and 1
 ``scan_out[1:0]``       out  chains 0 and 1
 ======================  ===  =====================================================
+
+``test_mode`` and ``scan_en`` must be 0 in operation. With ``scan_en`` at 1
+after scan insertion, chains 0 and 1 shift on ``core_clk``.
 
 A transfer happens in each cycle in which valid and ready are both high at
 the rising edge. Valid does not wait for ready, and data holds while valid is
