@@ -1,0 +1,9 @@
+run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count,area_um2,record,note
+mrc_fill_first_route,mrc_fill,global route,-0.77,-6.27,,0,,674315,mrc_fill_first_route.rst,
+mrc_fill_reset_budget,mrc_fill,placed,-0.635,-73.9,,,,644024,mrc_fill_reset_budget.rst,port budget of half the period on rst_n
+mrc_fill_reset_budget,mrc_fill,placed,0.471,0,,,,642574,mrc_fill_reset_budget.rst,rst_n and scan_en with 70% of the period inside
+mrc_fill_route,mrc_fill,placed,0.554,0,-0.288,,,641447,mrc_fill_route.rst,hold at fast before repair
+mrc_fill_route,mrc_fill,clock tree,0.40,0,0.03,,,666357,mrc_fill_route.rst,619 hold buffers
+mrc_fill_route,mrc_fill,global route,0.01,0,,0,,677755,mrc_fill_route.rst,estimated parasitics
+chip_place_outline,mrc_chip,placed,1.11,0.00,,,,196500,mrc_chip_host_out.rst,partition as a pin-only outline; host_out hold -0.709 ns at fast
+chip_place_views,mrc_chip,placed,1.11,0.00,-0.82,,,196200,mrc_chip_floorplan.rst,partition views from its tree database (estimate); hold before the tree
