@@ -6,7 +6,7 @@ CHIP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 CHIP_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 .PHONY: chip-synth chip-floorplan chip-place chip-early chip-early-placed chip-host-out-timing \
-        chip-utilization chip-check-floorplan chip-picture chip-clean
+        chip-host-in-timing chip-utilization chip-check-floorplan chip-picture chip-clean
 
 # FLOW STAGES
 chip-synth:
@@ -26,13 +26,24 @@ chip-early-placed:
 	signoff run signoff/mrc_chip.toml --early $(CHIP_PLACED) --out $(CHIP_WORK)/early_placed
 
 # One corner a session, because a generated clock's latency mixes corners.
+# Both corners run before the target fails.
 chip-host-out-timing:
-	@for corner in slow fast; do \
+	@failed=0; \
+	for corner in slow fast; do \
 	    CORNER=$$corner ODB=$(CHIP_PLACED) SDC=constraints/mrc_chip/func.sdc \
-	        $(CHIP_OPENROAD) flow/mrc_chip/host_out_timing.tcl >$(CHIP_WORK)/host_out_$$corner.log 2>&1; \
-	    status=$$?; grep -v STA-1212 $(CHIP_WORK)/host_out_$$corner.log; \
-	    test $$status -eq 0 || exit 1; \
-	done
+	        $(CHIP_OPENROAD) flow/mrc_chip/host_out_timing.tcl >$(CHIP_WORK)/host_out_$$corner.log 2>&1 || failed=1; \
+	    grep -v STA-1212 $(CHIP_WORK)/host_out_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
+chip-host-in-timing:
+	@failed=0; \
+	for corner in slow fast; do \
+	    CORNER=$$corner ODB=$(CHIP_PLACED) SDC=constraints/mrc_chip/func.sdc \
+	        $(CHIP_OPENROAD) flow/mrc_chip/host_in_timing.tcl >$(CHIP_WORK)/host_in_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(ports|first half|second half|HOST_IN)' $(CHIP_WORK)/host_in_$$corner.log; \
+	done; \
+	test $$failed -eq 0
 
 chip-utilization:
 	CHIP_ODB=$(CHIP_PLACED) FILL_ODB=build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/3_place.odb \

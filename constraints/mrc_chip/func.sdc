@@ -61,6 +61,14 @@ set_output_delay -clock io_clk_out -min -1.0 $host_out_lines
 set_output_delay -clock io_clk_out -clock_fall -max 4.5 -add_delay $host_out_lines
 set_output_delay -clock io_clk_out -clock_fall -min -1.0 -add_delay $host_out_lines
 
+# Every host_out line, the forwarded clock included, ends in an OR of the line
+# and its own copy through a delay cell, which holds back falling edges. The
+# timer does not know that both inputs carry one signal and would pass an
+# early fall through A, so A is timed for rising and B for falling
+# transitions only, which is how the gate switches.
+set_case_analysis rising [get_pins {*u_fall_or/A}]
+set_case_analysis falling [get_pins {*u_fall_or/B}]
+
 set_input_delay -clock io_clk_out -max 9.0 [get_ports host_out_ready]
 set_input_delay -clock io_clk_out -min 0.0 [get_ports host_out_ready]
 

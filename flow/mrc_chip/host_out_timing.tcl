@@ -78,8 +78,8 @@ puts [format "change after the forwarded edge: %.3f to %.3f ns, window %.2f to %
   [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest] $early_limit $late_limit]
 
 # LAUNCH GROUPS
-# Each group's last cell, the multiplexer or the end of the delay chain,
-# should sit next to its pad so that the routes to the pads match.
+# Each group's last cell, the OR of its fall stretch stage, should sit next
+# to its pad so that the routes to the pads match.
 set block [ord::get_db_block]
 set groups {host_out_clk u_clock_line}
 foreach line $lines {

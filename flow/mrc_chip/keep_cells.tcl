@@ -6,21 +6,19 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # DDR LAUNCH GROUPS
-# The delay chains set the host_out window against the forwarded clock, and
-# every line must keep the same multiplexer as the clock line. Buffer removal
-# and repair would take the chains for plain buffers, so the multiplexers,
-# the chain cells and the nets between them are left untouched. The launch
-# flops stay free, because an untouched flop would stop the reset and clock
-# nets from being buffered.
+# The delay chains and fall stretch stages set the host_out window against
+# the forwarded clock, and every line must keep the same cells as the clock
+# line. Buffer removal and repair would take the chains for plain buffers, so
+# the multiplexers, the chain and stretch cells and the nets they drive are
+# left untouched. The launch flops stay free, because an untouched flop would
+# stop the reset and clock nets from being buffered.
 set kept 0
 foreach inst [get_cells -hierarchical *u_host_out*] {
-  if {[regexp {\.(u_mux|u_cell)$} [get_full_name $inst]]} {
+  if {[regexp {\.(u_mux|u_cell|u_fall_delay|u_fall_or)$} [get_full_name $inst]]} {
     set_dont_touch $inst
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
     incr kept
   }
-}
-foreach net [get_nets -hierarchical *u_host_out*chain*] {
-  set_dont_touch $net
 }
 if {$kept == 0} {
   utl::error FLW 20 "no DDR launch cells found under u_host_out"

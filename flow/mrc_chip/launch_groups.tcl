@@ -2,10 +2,11 @@ set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # HOST OUT LAUNCH GROUPS
-# Each DDR line (flops, multiplexer and delay chain) is placed in one row of
-# the east band, level with the pin of its own pad and ending at the core
-# edge, so the twelve routes to the pads match. The forwarded clock line is
-# placed the same way, and every group is fixed before global placement.
+# Each DDR line (flops, multiplexer, delay chain and fall stretch) is placed
+# in one row of the east band, level with the pin of its own pad and ending
+# at the core edge, so the twelve routes to the pads match. The forwarded
+# clock line is placed the same way, and every group is fixed before global
+# placement.
 set groups {host_out_clk u_clock_line}
 foreach bit {0 1 2 3 4 5 6 7} {
   lappend groups host_out_data\[$bit\] "data_line\\\[$bit\\\].u_line"
@@ -54,6 +55,13 @@ foreach {port group} $groups {
     lappend cells $inst
   }
   for {set stage 0} {[set inst [$block findInst "u_core.u_host_out.$group.delay\\\[$stage\\\].u_cell"]] ne "NULL"} {incr stage} {
+    lappend cells $inst
+  }
+  foreach kind {u_fall_delay u_fall_or} {
+    set inst [$block findInst "u_core.u_host_out.$group.$kind"]
+    if {$inst eq "NULL"} {
+      utl::error FLW 33 "launch group $group has no $kind"
+    }
     lappend cells $inst
   }
 

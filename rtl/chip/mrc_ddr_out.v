@@ -1,6 +1,6 @@
 // One DDR output line from kit cells, shared in form by data and clock lines.
 module mrc_ddr_out #(
-    parameter DELAY_CELLS = 4
+    parameter DELAY_CELLS = 6
 ) (
     input  wire io_clk,
     input  wire rst_n,
@@ -58,6 +58,23 @@ module mrc_ddr_out #(
         end
     endgenerate
 
-    assign line = chain[DELAY_CELLS];
+    // FALL STRETCH
+    // The output pad rises slower than it falls, so every line, the clock
+    // line included, holds back its falling edges. The OR of the line and a
+    // delayed copy passes a rise at once and a fall after the delay cell. A
+    // line changes at most once in 10 ns, far longer than the delay, so no
+    // change is lost.
+    wire delayed;
+
+    sg13g2_dlygate4sd2_1 u_fall_delay (
+        .A (chain[DELAY_CELLS]),
+        .X (delayed)
+    );
+
+    sg13g2_or2_2 u_fall_or (
+        .A (chain[DELAY_CELLS]),
+        .B (delayed),
+        .X (line)
+    );
 
 endmodule

@@ -1,6 +1,6 @@
 // Host output port: word launch on both edges and the forwarded clock.
 module mrc_host_out #(
-    parameter DELAY_CELLS = 4
+    parameter DELAY_CELLS = 6
 ) (
     input  wire        io_clk,
     input  wire        io_rst_n,
