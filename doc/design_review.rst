@@ -140,3 +140,8 @@ Findings of the specification work
      - minor
      - A tile start always begins a new tile and drops a partial one; a pixel outside a tile is dropped; both set IRQ_STATUS.frame_error.
      - ``mrc_chip:framing``
+   * - SP-5
+     - Flat timing of the placed chip: the output pad rises slower than it falls at 10 pF (1.92 against 1.38 ns at fast), so a falling data edge against a rising forwarded edge changes 0.29 ns after it, against 1.05 ns; no delay-chain length meets both corners, because the delay cells are 2.65 times slower at slow than at fast.
+     - serious
+     - A falling-edge stretch stage (OR with a delayed copy) on every host_out line, the clock included. It narrows the miss from 0.76 ns at fast to 0.16 ns at fast and 0.19 ns at slow; the budget stays open in the pending list.
+     - ``make chip-host-out-timing`` at slow and fast on the placed chip; runs chip_place_outline and chip_place_fall_stretch

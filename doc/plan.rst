@@ -218,6 +218,17 @@ fast corner and at most 4.9 ns less the mismatch at the slow one. The 12
 launch groups sit in pad order in the east band with matched routes, and flat
 timing of this interface at both corners is run from the first placement.
 
+The output pad rises slower than it falls at 10 pF, by about 0.53 ns at the
+fast corner and 0.71 ns at the slow one. A falling data edge against a rising
+clock edge loses that twice from the window. Every line, the clock included,
+therefore ends in the same stage before its pad: an OR of the line and a
+delayed copy of itself, which delays falling edges only. A data line changes
+at most every 10 ns, so the stage cannot glitch. The timer is told by case
+analysis that rising edges pass the undelayed input and falling edges the
+delayed one. With this stage and six delay cells the window is still missed
+by about 0.2 ns at each corner at placement (see the runs table), so this
+budget is open.
+
 Port timing
 ~~~~~~~~~~~
 

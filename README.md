@@ -22,14 +22,14 @@ parasitics, or from partition views written from its clock tree database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill placed +0.55 ns, global route +0.01 ns (est.); mrc_chip placed +1.11 ns (est.) | mrc_fill_route, chip_place_views |
+| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill placed +0.55 ns, global route +0.01 ns (est.); mrc_chip placed -0.19 ns, on host_out paths only (est.) | mrc_fill_route, chip_place_fall_stretch |
 | I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | constrained; early sign-off of both levels passes | CI |
 | hold | 50 ps uncertainty, both corners | mrc_fill after its tree +0.03 ns; chip not repaired yet | mrc_fill_route |
 | insertion delay | at most 3.5 ns pad to any sink, 1.8 ns inside mrc_fill | mrc_fill register latency about 2.0 ns (est.); chip tree not built | mrc_fill_route |
 | clock skew | at most 0.6 ns per domain | not measured yet | |
 | hold buffers | under 8% of cell area | not measured yet | |
-| host_in window | input delay 1.5 to 5.0 ns, each edge | constrained; flat report not run yet | |
-| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | slow 1.36 to 3.63 ns; fast 0.29 to 1.62 ns, **missed** | mrc_chip_host_out |
+| host_in window | input delay 1.5 to 5.0 ns, each edge | placed, before hold repair: setup +5.00 ns slow, +4.72 ns fast; hold -1.48 ns slow, +0.03 ns fast (est.) | chip_place_fall_stretch |
+| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | slow 2.17 to 5.09 ns, fast 0.89 to 2.04 ns (est.), **missed** at both by 0.19 and 0.16 ns | chip_place_fall_stretch |
 | fill loop | at most 6 cycles | 6 | make check-fill-loop |
 | pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, passes30 |
 | input stalls | 0 with tiles back to back | 0 | mrc_chip bench, workload |
