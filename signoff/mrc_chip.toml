@@ -39,3 +39,9 @@ lib = { slow = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_sl
 [[timing.macro_pin]]
 name = ["u_pad_host_in_ready/pad", "u_pad_host_out_clk/pad", "u_pad_host_out_data_*/pad", "u_pad_host_out_valid/pad", "u_pad_host_out_tag_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "every output carries the specification's 10 pF board load, above the pad's 2.6 pF limit but inside its delay tables, which reach 30 pF"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "mrc_fill_control"
+text = ["default: next_state = FREE;"]
+reason = "the bank states use seven of the eight codes of a three-bit register, and no input leads to the eighth"

@@ -55,3 +55,9 @@ reason = "the flow swaps every flop for a scan flop after the floorplan and stit
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no test-mode logic of its own; the port keeps its scan interface alike with the chip's"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "mrc_fill_control"
+text = ["default: next_state = FREE;"]
+reason = "the bank states use seven of the eight codes of a three-bit register, and no input leads to the eighth"

@@ -334,6 +334,7 @@ module mrc_chip_tb;
     logic [6:0] read_only [5] = '{REG_ID, REG_LANES, REG_TILES_IN, REG_TILES_OUT, REG_FILL_CYCLES};
     logic [6:0] unused [4] = '{7'h0D, 7'h0F, 7'h40, 7'h7F};
     logic [15:0] value;
+    logic [63:0] stray_writes = {1'b0, REG_EDGE_COUNT, 16'h0044, 8'h00, 1'b0, REG_EDGE_COUNT, 16'h0071, 8'h00};
     int writes_checked = 0;
 
     load_case(CASE_MIXED);
@@ -386,8 +387,16 @@ module mrc_chip_tb;
     u_spi.check_register(REG_ID, CHIP_ID, "read after an aborted read");
 
     // edges after the last bit
+    // The extra edges carry write commands where a frame counter that ran on past edge 31, or wrapped
+    // after edge 63, would decode them.
     u_spi.frame({1'b0, REG_EDGE_COUNT, 16'h0033, 8'hFF}, 32, 50.0, value);
     u_spi.check_register(REG_EDGE_COUNT, 16'h0033, "write followed by extra edges");
+    u_spi.frame({1'b0, REG_EDGE_COUNT, 16'h0036, 8'hFF}, 88, 50.0, value, stray_writes);
+    u_spi.check_register(REG_EDGE_COUNT, 16'h0036, "write followed by 64 extra edges");
+    u_spi.frame({1'b1, REG_ID, 8'h00, 16'h0000}, 88, 50.0, value, stray_writes);
+    if (value !== CHIP_ID)
+      fail($sformatf("read of ID followed by 56 extra edges returned 0x%04h", value));
+    u_spi.check_register(REG_EDGE_COUNT, 16'h0036, "read followed by 56 extra edges");
 
     // IRQ_STATUS write one to clear
     u_host.push_stray(24'h123456);

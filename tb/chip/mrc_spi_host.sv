@@ -20,9 +20,10 @@ module mrc_spi_host (
 
   // FRAME
   // Sends bits[31:0] MSB first, one per rising edge, for the given number of edges, and raises spi_cs_n
-  // cs_delay_ns after the last rising edge. MISO is sampled just before edges 16 to 31.
+  // cs_delay_ns after the last rising edge. Edges 32 to 95 take MOSI from extra_bits, MSB first.
+  // MISO is sampled just before edges 16 to 31.
   task automatic frame(input logic [31:0] bits, input int edges, input real cs_delay_ns,
-                       output logic [15:0] read_data);
+                       output logic [15:0] read_data, input logic [63:0] extra_bits = '0);
     real mosi_delay;
 
     read_data = '0;
@@ -49,7 +50,12 @@ module mrc_spi_host (
         end
       end else begin
         #(mosi_delay);
-        spi_mosi = edge_index < 31 ? bits[30 - edge_index] : 1'($urandom);
+        if (edge_index < 31)
+          spi_mosi = bits[30 - edge_index];
+        else if (edge_index < 95)
+          spi_mosi = extra_bits[94 - edge_index];
+        else
+          spi_mosi = 1'($urandom);
         #(HALF_PERIOD_NS - mosi_delay);
         spi_sck = 1'b0;
         #(HALF_PERIOD_NS);
