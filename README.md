@@ -47,9 +47,10 @@ Landed at this point:
 - Bit-exact reference model (`model/`) and the generated cases
   (`tests/cases/`).
 - Full-size RTL of both levels (`rtl/`). `LANES` is 4.
-- Benches of both levels, from the specification. Every run passes. The
-  mutant checks pass their bars at both levels (survivors are listed in the
-  bench records).
+- Benches of both levels, from the specification. Every run passes. Line
+  coverage is 100% at both levels, branch coverage 100% in the partition and
+  99.3% in the chip. The mutant checks pass their bars at both levels, and
+  the survivors are listed in `runs/function_checks.rst`.
 - Constraints by mode for both levels, and the flows of both levels through
   placement (`mrc_fill` through global route), with the partition's
   floorplan check.
@@ -62,7 +63,6 @@ Open:
 - Clock trees of the chip, detailed routing, GDS, IR drop, DRC, LVS and the
   full `signoff` runs of both levels.
 - Scan chains 2 and 3 of the chip, and the scan flush simulation.
-- Coverage (from RTL freeze).
 
 ## Repository
 
@@ -104,6 +104,6 @@ command, which is the project's sign-off.
 
 It runs the model's unit checks, the case check, the four-state reset check,
 the fill loop check, the function checks of both levels (`signoff run
---only lock,design,bench,mutants`), the partition's flow through global
+--only lock,design,bench,coverage,mutants`), the partition's flow through global
 placement, the early sign-off of both levels and the floorplan check, and
 ends with a line `N passed, N failed`.
