@@ -5,10 +5,15 @@ CHIP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             WORK_HOME=$(CHIP_WORK) NUM_CORES=$(NUM_CORES)
 CHIP_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: chip-synth chip-floorplan chip-place chip-early chip-early-placed chip-host-out-timing \
+.PHONY: chip-netlist chip-synth chip-floorplan chip-place chip-early chip-early-placed chip-host-out-timing \
         chip-host-in-timing chip-utilization chip-check-floorplan chip-picture chip-clean
 
 # FLOW STAGES
+# The netlist alone needs no view of the partition, so the early checks can
+# run before the partition has been placed.
+chip-netlist:
+	$(CHIP_FLOW) $(CHIP_RESULTS)/1_2_yosys.v
+
 chip-synth:
 	$(CHIP_FLOW) synth
 
@@ -19,7 +24,7 @@ chip-place:
 	$(CHIP_FLOW) place
 
 # CHECKS
-chip-early: chip-synth
+chip-early: chip-netlist
 	signoff run signoff/mrc_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out $(CHIP_WORK)/early
 
 chip-early-placed:
