@@ -6,7 +6,7 @@ CHIP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 CHIP_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 .PHONY: chip-netlist chip-synth chip-floorplan chip-place chip-early chip-early-placed chip-host-out-timing \
-        chip-host-in-timing chip-utilization chip-check-floorplan chip-picture chip-clean
+        chip-host-in-timing chip-check-floorplan chip-picture chip-clean
 
 # FLOW STAGES
 # The netlist alone needs no view of the partition, so the early checks can
@@ -49,10 +49,6 @@ chip-host-in-timing:
 	    grep -E '^(ports|first half|second half|HOST_IN)' $(CHIP_WORK)/host_in_$$corner.log; \
 	done; \
 	test $$failed -eq 0
-
-chip-utilization:
-	CHIP_ODB=$(CHIP_PLACED) FILL_ODB=build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/3_place.odb \
-	    $(CHIP_OPENROAD) flow/mrc_chip/utilization.tcl
 
 chip-check-floorplan:
 	CHECK_DB=$(CHIP_PLACED) CHECK_TARGETS=flow/mrc_chip/targets.tcl \

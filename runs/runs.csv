@@ -8,3 +8,4 @@ mrc_fill_route,mrc_fill,global route,0.01,0,,0,,677755,mrc_fill_route.rst,estima
 chip_place_outline,mrc_chip,placed,1.11,0.00,,,,196500,mrc_chip_host_out.rst,partition as a pin-only outline; host_out hold -0.709 ns at fast
 chip_place_views,mrc_chip,placed,1.11,0.00,-0.82,,,196200,mrc_chip_floorplan.rst,partition views from its tree database (estimate); hold before the tree
 chip_place_fall_stretch,mrc_chip,placed,-0.19,-2.05,-1.40,,,197100,mrc_chip_host_out.rst,host_out fall stretch and six delay cells; window 0.891 to 5.086 ns; partition views from its tree database (estimate); hold before the tree
+chip_place_scan,mrc_chip,placed,-0.31,-3.44,-1.39,,,227959,mrc_chip_scan.rst,scan chains 2 and 3 of 1048 flops with 3 lockup latches; partition views from its tree database (estimate); hold before the tree

@@ -40,6 +40,17 @@ lib = { slow = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_sl
 name = ["u_pad_host_in_ready/pad", "u_pad_host_out_clk/pad", "u_pad_host_out_data_*/pad", "u_pad_host_out_valid/pad", "u_pad_host_out_tag_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "every output carries the specification's 10 pF board load, above the pad's 2.6 pF limit but inside its delay tables, which reach 30 pF"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches chains 2 and 3 after global placement, in place of the low ties on scan_out[3:2] in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree or edge to another, which hold the launching flop's bit for half a shift cycle against the skew between the trees"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "mrc_fill_control"

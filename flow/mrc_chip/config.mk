@@ -65,6 +65,7 @@ export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(CHIP_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(CHIP_FLOW)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(CHIP_FLOW)/keep_cells.tcl
+export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
 export TAPCELL_TCL = $(CHIP_FLOW)/tapcell.tcl
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
@@ -73,6 +74,7 @@ export POST_PDN_TCL = $(CHIP_FLOW)/launch_groups.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/supplies.tcl
 
 # ROUTING

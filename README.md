@@ -22,7 +22,7 @@ parasitics, or from partition views written from its clock tree database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill placed +0.55 ns, global route +0.01 ns (est.); mrc_chip placed -0.19 ns, on host_out paths only (est.) | mrc_fill_route, chip_place_fall_stretch |
+| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill placed +0.55 ns, global route +0.01 ns (est.); mrc_chip placed with scan -0.31 ns, on host_out paths only, core_clk paths +0.49 ns (est.) | mrc_fill_route, chip_place_scan |
 | I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | constrained; early sign-off of both levels passes | CI |
 | hold | 50 ps uncertainty, both corners | mrc_fill after its tree +0.03 ns; chip not repaired yet | mrc_fill_route |
 | insertion delay | at most 3.5 ns pad to any sink, 1.8 ns inside mrc_fill | mrc_fill register latency about 2.0 ns (est.); chip tree not built | mrc_fill_route |
@@ -33,6 +33,7 @@ parasitics, or from partition views written from its clock tree database.
 | fill loop | at most 6 cycles | 6 | make check-fill-loop |
 | pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, passes30 |
 | input stalls | 0 with tiles back to back | 0 | mrc_chip bench, workload |
+| scan | full scan, four chains balanced within 10% | chains of 1,223, 1,223, 1,048 and 1,048 flops; flush through all four passes | mrc_chip_scan, make check-scan-flush |
 | utilization | square core, 53% flat | 43.2% flat (est.); mrc_fill density 40.7% | chip_place_views, mrc_fill_route |
 | IR drop | 3% per rail (2.0% chip, 1.0% partition) | not run yet | |
 | routing congestion | no overflow | mrc_fill global route 0 | mrc_fill_route |
@@ -62,7 +63,8 @@ Open:
   width sets the core side.
 - Clock trees of the chip, detailed routing, GDS, IR drop, DRC, LVS and the
   full `signoff` runs of both levels.
-- Scan chains 2 and 3 of the chip, and the scan flush simulation.
+- The floorplan check does not yet serve the padded chip, and shift-mode
+  timing of the chip has not been run.
 
 ## Repository
 
@@ -95,7 +97,7 @@ command, which is the project's sign-off.
 | `make fill-place`, `make fill-grt`, `make fill-abstract` | partition flow and its views for the chip |
 | `make chip-synth`, `make chip-place` | chip flow |
 | `make fill-early`, `make chip-early` | early sign-off of the constraints |
-| `make check-xprop`, `make check-fill-loop`, `make fill-check-floorplan` | the project's own checks |
+| `make check-xprop`, `make check-fill-loop`, `make fill-check-floorplan`, `make check-scan-flush`, `make check-insertion`, `make check-hold-share`, `make check-utilization` | the project's own checks |
 | `make chip-host-out-timing` | flat timing of the host_out window at slow and fast |
 
 ## Test command
