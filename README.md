@@ -33,7 +33,7 @@ parasitics, or from partition views written from its clock tree database.
 | fill loop | at most 6 cycles | 6 | make check-fill-loop |
 | pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, passes30 |
 | input stalls | 0 with tiles back to back | 0 | mrc_chip bench, workload |
-| scan | full scan, four chains balanced within 10% | chains of 1,223, 1,223, 1,048 and 1,048 flops; flush through all four passes | mrc_chip_scan, make check-scan-flush |
+| scan | full scan, four chains balanced within 10% | chains of 1,223, 1,223, 1,048 and 1,048 flops, **missed**: the chip's chains are 14% shorter; flush through all four passes | mrc_chip_scan, make check-scan-flush |
 | utilization | square core, 53% flat | 43.2% flat (est.); mrc_fill density 40.7% | chip_place_views, mrc_fill_route |
 | IR drop | 3% per rail (2.0% chip, 1.0% partition) | not run yet | |
 | routing congestion | no overflow | mrc_fill global route 0 | mrc_fill_route |
