@@ -15,7 +15,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=mixed", "+test=limits", "+test=nofill", "+test=backpressure",
-                 "+test=rst_n", "+test=core_reset", "+test=io_reset", "+test=spi", "+test=framing"]
+                 "+test=rst_n", "+test=reset_close", "+test=resume_mid_tile", "+test=pages", "+test=reset_full_bank",
+                 "+test=spi", "+test=framing"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mrc_model.py",

@@ -12,7 +12,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=passes30", "+test=passes0", "+test=passes1", "+test=passes63", "+test=allholes", "+test=noholes", "+test=single", "+test=backpressure", "+test=reset", "+test=ports"]
+    "plusargs": ["+test=passes30", "+test=passes0", "+test=passes1", "+test=passes63", "+test=allholes", "+test=noholes", "+test=single", "+test=backpressure", "+test=reset", "+test=ports", "+test=pass_change"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mrc_model.py",

@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work began, in
 three independent passes that each worked concrete cases for one kind of
 fault: ordinary operation, limits and mode changes, and budgets. Each finding
 below was fixed in the plan, and each has a test or run that covers it. The
-second table holds what the specification work found afterwards.
+second table holds what the specification work found afterwards, and the
+third a second review of the plan, worked through the same way once the RTL
+existed.
 
-Bench runs are named ``LEVEL:RUN`` (for example ``mrc_chip:core_reset``).
+Bench runs are named ``LEVEL:RUN`` (for example ``mrc_chip:reset_close``).
 Flow runs and the project's own scripts are named as in the runs table.
 
 Review of the plan
@@ -31,12 +33,12 @@ Review of the plan
      - CTRL.io_reset in mid-tile with the core at block 8: the handshake restarts but the segmenter stays at block 8, so one output tile is made from two input tiles. CTRL.core_reset fails the same way.
      - serious
      - Either soft reset holds both datapaths in reset and drops every tile in the chip; the ports stay not ready until both domains run again.
-     - ``mrc_chip:core_reset``, ``mrc_chip:io_reset``: reset in mid-tile, a pixel in the first cycle allowed after release, output compared with the model
+     - ``mrc_chip:reset_close``, each CTRL bit in turn: reset in mid-tile, a pixel in the first cycle allowed after release, output compared with the model
    * - DR-3
      - CTRL.io_reset during background output: the FIFO is flushed while the packer goes on from word 101 of 384, and the receiver's word count stays offset for every later tile.
      - serious
      - The packer and the fill unload restart at a tile boundary, the FIFO reads full while its read side is in reset, and the first word after any reset is a class-map word.
-     - ``mrc_chip:core_reset``, ``mrc_chip:io_reset``: reset during background output, the bench receiver resynchronizes and checks later tiles
+     - ``mrc_chip:reset_close``, each CTRL bit in turn: reset during background output, the bench receiver resynchronizes and checks later tiles
    * - DR-4
      - ``spi_cs_n`` rises about 25 ns after the last SCK edge of a write, while the core's synchronizer needs up to 25.4 ns. If CS high cleared the request, the write would be lost or corrupted depending on phase.
      - serious
@@ -134,7 +136,7 @@ Findings of the specification work
      - After a soft reset the two domains leave reset a few cycles apart. If ``host_in_ready`` rose as soon as the io_clk datapath ran, a pixel could be written into a bank whose core side was still in reset.
      - minor
      - The io_clk datapath is released first, the core_clk datapath after it has seen that through a synchronizer, and ready rises only when both run.
-     - ``mrc_chip:core_reset``, ``mrc_chip:io_reset``: a pixel in the first cycle allowed after release
+     - ``mrc_chip:reset_close``: a pixel in the first cycle allowed after release
    * - SP-4
      - A tile start in mid-tile, or pixels past 1,024 without a tile start, leave the tile position undefined.
      - minor
@@ -145,3 +147,41 @@ Findings of the specification work
      - serious
      - A falling-edge stretch stage (OR with a delayed copy) on every host_out line, the clock included. It narrows the miss from 0.76 ns at fast to 0.16 ns at fast and 0.19 ns at slow; the budget stays open in the pending list.
      - ``make chip-host-out-timing`` at slow and fast on the placed chip; runs chip_place_outline and chip_place_fall_stretch
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - A CTRL write cleared both datapath reset synchronizers at once from a core_clk flop. ``host_in_ready`` and ``host_out_valid`` are io_clk flops on that reset, so they fell at any phase of the host's clock, inside their port windows, and no timing path checked it.
+     - serious
+     - A soft reset is entered by a four-phase handshake. The request is synchronized into io_clk and closes both ports at one io_clk edge, an acknowledge returns to core_clk one edge later, and only then are the datapaths reset. A new request waits while the previous acknowledge is high.
+     - ``mrc_chip:reset_close``: ready and valid change only at io_clk edges through a soft reset, within the bounds of the Interface
+   * - DR-19
+     - A host that resumes an interrupted tile in mid-tile after a soft reset must not have those pixels taken as the start of a new tile.
+     - minor
+     - No RTL change. After any reset no tile is open, and host_in takes and drops every pixel up to the next tile start, each setting IRQ_STATUS.frame_error. The Interface now states it.
+     - ``mrc_chip:resume_mid_tile``
+   * - DR-20
+     - Thresholds were sampled at each block and PASS_COUNT when a tile's passes began, so a write between pages could give one tile blocks of two settings, or give a tile of the old page the new pass count, and the host could not know which tile a write reached.
+     - serious
+     - All five settings are copied together when the segmenter starts reading a tile, at the edge where TILES_IN counts it, and the copied PASS_COUNT goes with the tile to the partition, which samples it with the tile's pixel 0. The host writes new settings after TILES_IN has counted the last tile of a page.
+     - ``mrc_chip:pages`` (case chip_pages), ``mrc_fill:pass_change`` (case fill_pass_change)
+   * - DR-21
+     - The shift mode fixed ``scan_en`` by case analysis, so the capture cycle and the ``scan_en`` net to every scan flop were not timed.
+     - serious
+     - Capture and ``scan_en`` are timed in the shift mode with ``scan_en`` left free.
+     - Sign-off timing of the shift mode at the slow and fast corners
+   * - DR-22
+     - The Interface did not say what a reset does to complete tiles waiting in the input banks, so a host could resend only the tile it was sending and lose the others.
+     - minor
+     - Every reset drops every tile whose last output word has not been sent, complete tiles in the input banks included, and the host sends them all again. The RTL resets both ends of the bank handshake together, which frees both banks, so no RTL change.
+     - ``mrc_chip:reset_full_bank``

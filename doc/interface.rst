@@ -184,13 +184,21 @@ Tile framing:
 * A pixel without ``host_in_tile_start`` while no tile is open (after reset,
   or after pixel 1023) is taken and dropped, and sets IRQ_STATUS.frame_error.
 
+After any reset no tile is open. ``host_in_ready`` rises as usual, and every
+pixel taken before the first one with ``host_in_tile_start`` is dropped and
+sets IRQ_STATUS.frame_error. That pixel starts a tile at pixel 0. A host that
+resumes an interrupted tile in mid-tile after a reset therefore loses its
+pixels, and must send the tile again from pixel 0.
+
 The chip holds two tiles on input. ``host_in_ready`` is low while both input
-banks hold tiles that the core has not finished reading, and while either
-clock domain's datapath is in reset. Because ready for cycle ``k`` is launched
-before the chip has seen whether a pixel came in cycle ``k - 1``, it can also
-be low for one cycle when the open bank has one free place left and the other
-bank is not yet free. While a tile is open and two or more of its pixels are
-still to come, ``host_in_ready`` is high outside reset.
+banks hold tiles that the core has not finished reading, from the closing edge
+of a soft reset (see Resets), and while either clock domain's datapath is in
+reset. Because ready for cycle ``k`` is launched before the chip has seen
+whether a pixel came in cycle ``k - 1``, it can also be low for one cycle when
+the open bank has one free place left and the other bank is not yet free.
+While a tile is open and two or more of its pixels are still to come,
+``host_in_ready`` is high except during a reset and after the closing edge of
+a soft reset.
 
 Host output
 -----------
@@ -272,9 +280,25 @@ while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. IRQ_STATUS bits are set by
 their events and cleared by writing 1. An event in the same cycle as the
 clearing write leaves the bit set.
 
-Thresholds and PASS_COUNT are read at the start of each block or tile that
-uses them, so a write takes effect from the next block (thresholds) or the
-next tile's fill (PASS_COUNT).
+RANGE_SMOOTH, RANGE_TEXT, EDGE_DELTA, EDGE_COUNT and PASS_COUNT are copied
+together when the segmenter starts reading a complete tile from its input
+bank. That tile is classified with the copied thresholds and filled with the
+copied PASS_COUNT, whatever is written later. TILES_IN counts the tile at the
+same core_clk edge as the copy, so a tile that TILES_IN has counted keeps its
+settings.
+
+The host changes settings between pages in this order:
+
+1. Send the last tile of the page.
+2. Read TILES_IN until it equals the number of tiles sent since ``rst_n``,
+   modulo 2^16.
+3. Write the new settings.
+4. Send the first tile of the next page.
+
+A write during a page takes effect from a tile that the host cannot predict.
+TILES_IN is cleared only by ``rst_n``. A soft reset can drop tiles that were
+never counted, so after a soft reset the host reads TILES_IN again and counts
+the tiles it sends from that value.
 
 Resets
 ------
@@ -283,25 +307,58 @@ Resets
 Its release is synchronized into each clock domain. The datapath of each
 domain starts only after both domains are out of reset.
 
-CTRL.core_reset and CTRL.io_reset are level bits. While either is 1, the
-datapaths of both domains are held in reset: every tile in the chip, partly
-received, in processing or partly sent, is dropped, and the output FIFO is
-emptied. The register file, the SPI target and ``irq`` keep working. After
-both bits are 0 again, the I/O datapath leaves reset first and the core
-datapath follows, and ``host_in_ready`` rises only after both have. The two
-bits have the same effect.
+CTRL.core_reset and CTRL.io_reset are level bits with the same effect. The
+register file, the SPI target and ``irq`` keep working through a soft reset.
+Setting either bit starts a soft reset, which is entered in three steps:
 
-A soft reset does not cut a word on ``host_out``. If the receiver has sampled
-the first half of a word when the reset arrives, the word is completed,
-otherwise ``host_out_valid`` is low and the word is not sent. ``rst_n`` can
-cut a word. ``host_out_clk`` keeps running through a soft reset and is held
-low while ``rst_n`` is low. A pixel offered in a cycle for which
-``host_in_ready`` was low is ignored.
+1. The request is synchronized into io_clk. At one rising edge of io_clk,
+   the closing edge, both host ports close. ``host_in_ready`` is launched
+   low from this edge, and no word is started on ``host_out`` in the cycles
+   after it.
+2. The io_clk side returns an acknowledge through a synchronizer into
+   core_clk.
+3. Both datapaths are reset, the two ends of every crossing together.
 
-During any reset ``host_in_ready`` and ``host_out_valid`` are low. The first
-pixel taken after a reset must carry ``host_in_tile_start``, and the first
-word sent is the first class-map word of the first tile received after the
-reset.
+The closing edge is the third or fourth rising edge of ``host_in_clk`` after
+the write to CTRL takes effect, and at most the seventh after edge 23 of the
+write's frame. The datapaths enter reset after the first and before the third
+rising edge that follows the closing edge. By then every flop that drives
+``host_in_ready`` or ``host_out_valid`` holds its idle value, so neither pin
+changes except with the edges that launch it.
+
+At the closing edge, traffic ends as follows:
+
+* A pixel offered in the cycle that starts at the closing edge was allowed
+  by the ready launched one edge before, so it is taken. It is dropped with
+  its tile.
+* The word sent in the cycle that starts at the closing edge, if any, is
+  sent whole. No word is sent in a later cycle until the ports open again.
+
+The request and the acknowledge form a four-phase handshake. While the
+acknowledge of one soft reset is still high, a new request waits, so a soft
+reset that follows closely on another still closes the ports before the
+datapaths are reset. A second write to CTRL takes a whole SPI frame, longer
+than the three steps, so a soft reset always reaches the datapaths.
+
+The datapaths stay in reset while either bit is 1. After both bits are 0
+again, the I/O datapath leaves reset first and the core datapath follows,
+and ``host_in_ready`` rises only after both have.
+
+Every reset, by ``rst_n`` or by CTRL, drops every tile whose last output word
+has not been sent on ``host_out``: tiles partly received, complete tiles
+waiting in the input banks, tiles in the segmenter or the fill partition, and
+words waiting in the output FIFO. The host must send all of them again, each
+from pixel 0.
+
+During any reset ``host_in_ready`` and ``host_out_valid`` are low.
+``rst_n`` can cut a word on ``host_out``. ``host_out_clk`` keeps running
+through a soft reset and is held low while ``rst_n`` is low. A pixel offered
+in a cycle for which ``host_in_ready`` was low is ignored.
+
+After any reset no tile is open, and pixels up to the first one with
+``host_in_tile_start`` are dropped, as the Host input section gives. The
+first word sent is the first class-map word of the first tile received after
+the reset.
 
 ``spi_cs_n`` high resets the SPI shift logic and ends a frame, as above. A
 write already taken at edge 23 is still carried out.
@@ -316,6 +373,8 @@ tile_done      the last background word of a tile enters the output FIFO
 frame_error    a tile starts before the previous one is complete, or a pixel
                arrives outside a tile
 =============  ================================================================
+
+A frame error is not reported while CTRL.core_reset or CTRL.io_reset is 1.
 
 Ports of mrc_fill
 -----------------
@@ -364,10 +423,16 @@ Unload order. A tile is 256 pixels in raster order of the background.
 
 The partition holds up to three tiles, one in each bank, and a tile in its
 passes uses two banks. Tiles are filled and unloaded in load order.
-``load_ready`` is low while no bank is free.
-``cfg_pass_count`` is sampled when a tile's first pass starts. A tile whose
-last pixel is loaded starts its passes once no earlier tile is in its passes
-and a second bank is free.
+``load_ready`` is low while no bank is free. A tile whose last pixel is
+loaded starts its passes once no earlier tile is in its passes and a second
+bank is free.
+
+``cfg_pass_count`` is sampled when pixel 0 of a tile is taken on the load
+port (``load_valid`` and ``load_ready`` high), and the partition keeps it
+with the tile's bank. The tile gets that many passes, whatever the port
+shows later. In ``mrc_chip`` the port carries the tile's own copy of
+PASS_COUNT (see Registers) from before its pixel 0 is offered until that
+pixel is taken.
 
 ``rst_n`` low empties the partition: every tile in it is dropped, and
 ``load_ready`` and ``unload_valid`` are low until after its release.

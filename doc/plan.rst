@@ -273,17 +273,59 @@ What each reset does:
 reset               effect
 ==================  =============================================================
 ``rst_n``           everything, registers included, to reset values
-CTRL.io_reset       both datapaths; every tile in the chip is dropped and the
-                    output FIFO emptied; registers kept
+CTRL.io_reset       closes the host ports, then resets both datapaths; every
+                    tile in the chip is dropped and the output FIFO emptied;
+                    registers kept
 CTRL.core_reset     the same as CTRL.io_reset
 ``spi_cs_n`` high   SPI shift logic only; a write already taken is carried out
 ==================  =============================================================
 
+A soft reset is entered in sequence, so that ``host_in_ready`` and
+``host_out_valid`` change only at io_clk edges. Both are io_clk flops reset by
+the io_clk datapath reset, and an asynchronous clear at an arbitrary phase of
+the host's clock would break their port windows without any timing path to
+check it. The sequence is a four-phase handshake between core_clk and io_clk:
+
+* The merged CTRL bits set a request flop in core_clk, but only while the
+  acknowledge seen in core_clk is low. A soft reset written again before the
+  previous acknowledge has fallen therefore cannot reuse it.
+* The request passes a two-stage synchronizer into io_clk. At the next
+  rising edge, the closing edge, a ports-closed flop is set and
+  ``host_in_ready`` is launched low. The host_out send enable is gated by
+  the ports-closed flop, so the word of the cycle that starts at the closing
+  edge is the last one.
+* One edge later an acknowledge flop follows the ports-closed flop. By then
+  the valid line's rise and fall flops both hold 0, because the half-cycle
+  launch of the last word has passed.
+* The acknowledge passes a two-stage synchronizer into core_clk, and a flop
+  that is set while both request and acknowledge are high clears both
+  datapath reset synchronizers.
+
+These flops are reset only by ``rst_n``. The bounds in the Interface note
+follow from the stages. The request flop is set one core cycle after CTRL
+changes, and it reaches the synchronizer's first stage at the next io_clk
+edge, which is the first or second edge after CTRL changes, since a core cycle
+is shorter than an io_clk cycle. The closing edge is two edges later, the
+third or fourth. The acknowledge rises one io_clk edge after the closing edge,
+and the datapath clear follows at the third or fourth core_clk edge after it
+(17 to 34 ns), before the third io_clk edge after the closing edge. A CTRL
+write takes effect four or five core cycles after edge 23 of its frame (a
+two-stage synchronizer, a strobe and the register). The closing edge is then
+at most 111 ns after edge 23, or 131 ns when one of the synchronizers takes an
+extra cycle, which is within seven io_clk edges.
+
 On release the io_clk datapath leaves reset first, and the core_clk datapath
 follows once it has seen the io_clk datapath running through a synchronizer.
-``host_in_ready`` rises only when both are running, and ``load_ready`` and
-``unload_valid`` of the partition stay low while its reset is held. The first
-word after any reset is a class-map word of a new tile.
+``host_in_ready`` rises only when both are running and the synchronized
+request has fallen, and ``load_ready`` and ``unload_valid`` of the partition
+stay low while its reset is held. The first word after any reset is a
+class-map word of a new tile.
+
+Both ends of the bank handshake are reset together, so a soft reset frees
+both input banks, and a complete tile that the segmenter has not started is
+dropped with the rest. host_in opens no tile until a pixel with tile start
+arrives, so pixels of a tile that the host resumes in mid-tile are dropped as
+framing errors.
 
 The SPI shift logic is held in reset by ``rst_n`` and by ``spi_cs_n`` high.
 That reset is released while SCK is idle, so it is listed as a crossing of

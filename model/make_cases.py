@@ -373,6 +373,13 @@ def no_holes(rng):
     return [rng.pick([0x000000, 0xFFFFFF, random_colour(rng)]) for _ in range(BACKGROUND_PIXELS)]
 
 
+def pass_change_tiles():
+    # Each count gives a result that the neighbouring counts would not, so a
+    # tile filled with another tile's count is seen.
+    return [west_column_only, lambda rng: scattered_holes(rng, 0.5), west_column_only,
+            lambda rng: scattered_holes(rng, 0.3)]
+
+
 FILL_CASES = [
     ("fill_passes30", 30, [large_hole, lambda rng: scattered_holes(rng, 0.4), edge_holes, west_column_only]),
     ("fill_passes0", 0, [lambda rng: scattered_holes(rng, 0.3), large_hole]),
@@ -381,14 +388,32 @@ FILL_CASES = [
     ("fill_allholes", 5, [all_holes, all_holes]),
     ("fill_noholes", 3, [no_holes, no_holes]),
     ("fill_single", 40, [lambda rng: single_pixel(rng, 0, 0), lambda rng: single_pixel(rng, 5, 17)]),
+    ("fill_pass_change", [30, 1, 63, 0], pass_change_tiles()),
 ]
 
+# CHIP PAGES
+# The second page repeats the first with other thresholds and two passes.
+# Every tile gets another class map, and the first and last tile of each
+# page keep holes after two passes but none after 30.
+PAGE_TILES = 3
+SECOND_PAGE = (16, 128, 32, 16, 2)
+
+
+def page_tiles(rng):
+    workload = workload_tiles(rng)
+    first_lines = nofill_tiles(rng)[0]
+    last_lines = nofill_tiles(rng)[0]
+    page = [first_lines, workload[5], last_lines]
+    return page + page
+
+
 CHIP_CASES = [
-    ("chip_workload", DEFAULTS, workload_tiles),
-    ("chip_mixed", DEFAULTS, mixed_tiles),
-    ("chip_limits", (0, 0, 0, 0, 63), limit_tiles),
-    ("chip_nofill", (24, 96, 48, 8, 0), nofill_tiles),
-    ("chip_thresholds", (255, 255, 254, 100, 1), threshold_tiles),
+    ("chip_workload", {0: DEFAULTS}, workload_tiles),
+    ("chip_mixed", {0: DEFAULTS}, mixed_tiles),
+    ("chip_limits", {0: (0, 0, 0, 0, 63)}, limit_tiles),
+    ("chip_nofill", {0: (24, 96, 48, 8, 0)}, nofill_tiles),
+    ("chip_thresholds", {0: (255, 255, 254, 100, 1)}, threshold_tiles),
+    ("chip_pages", {0: DEFAULTS, PAGE_TILES: SECOND_PAGE}, page_tiles),
 ]
 
 
@@ -402,12 +427,16 @@ def padded(words, slots):
     return words + [0] * (slots - len(words))
 
 
-def write_chip_case(folder, name, registers, tiles):
-    settings = model.Settings.written(*registers)
-    results = [model.process_tile(tile, settings) for tile in tiles]
+def write_chip_case(folder, name, pages, tiles):
+    registers = [pages[0]]
+    for tile in range(1, len(tiles)):
+        registers.append(pages.get(tile, registers[-1]))
+    changes = {tile: model.Settings.written(*values) for tile, values in pages.items()}
+    results = model.process_tiles(tiles, changes)
     folder.mkdir(parents=True, exist_ok=True)
 
-    write_hex(folder / "config.hex", list(registers) + [len(tiles), LANES, 0], 4)
+    write_hex(folder / "config.hex", list(pages[0]) + [len(tiles), LANES, 0], 4)
+    write_hex(folder / "settings.hex", [value for values in registers for value in values], 4)
     write_hex(folder / "pixels.hex", [pixel for tile in tiles for pixel in tile], 6)
     write_hex(folder / "class.hex", [word for result in results for word in result.class_words], 4)
     write_hex(folder / "text.hex", [result.text_blocks() for result in results], 2)
@@ -421,40 +450,43 @@ def write_chip_case(folder, name, registers, tiles):
     text = " ".join(str(result.text_blocks()) for result in results)
     before = sum(model.holes(result.background) for result in results)
     after = sum(model.holes(result.filled) for result in results)
-    print(f"{name:16} tiles {len(tiles)}, PASS_COUNT {settings.pass_count:2}, "
+    passes = "/".join(str(changes[tile].pass_count) for tile in sorted(changes))
+    print(f"{name:16} tiles {len(tiles)}, PASS_COUNT {passes:>2}, "
           f"smooth/text/picture blocks {classes[0]}/{classes[1]}/{classes[2]}, "
           f"text blocks by tile {text}, holes {before} before fill, {after} after")
 
 
-def write_fill_case(folder, name, pass_count, backgrounds, rng):
+def write_fill_case(folder, name, pass_counts, backgrounds, rng):
     folder.mkdir(parents=True, exist_ok=True)
-    load = []
-    unload = []
+    streams = []
     for background in backgrounds:
         # Holes carry random RGB so that a partition which reads it is seen.
         junk = [random_colour(rng) for _ in range(BACKGROUND_PIXELS)]
-        stream = model.load_stream(background, junk)
-        load += stream
-        unload += model.fill_partition(stream, pass_count)
+        streams.append(model.load_stream(background, junk))
+    unloads = model.fill_partition_tiles(streams, pass_counts)
 
-    write_hex(folder / "config.hex", [pass_count, len(backgrounds), LANES, 0], 4)
-    write_hex(folder / "load.hex", load, 7)
-    write_hex(folder / "unload.hex", unload, 6)
+    write_hex(folder / "config.hex", [pass_counts[0], len(backgrounds), LANES, 0], 4)
+    write_hex(folder / "passes.hex", pass_counts, 4)
+    write_hex(folder / "load.hex", [word for stream in streams for word in stream], 7)
+    write_hex(folder / "unload.hex", [pixel for unload in unloads for pixel in unload], 6)
 
     before = sum(model.holes(background) for background in backgrounds)
-    after = sum(model.holes(model.fill(background, pass_count)) for background in backgrounds)
-    print(f"{name:16} tiles {len(backgrounds)}, PASS_COUNT {pass_count:2}, holes {before} before fill, {after} after")
+    after = sum(model.holes(model.fill(background, passes)) for background, passes in zip(backgrounds, pass_counts))
+    passes = "/".join(str(passes) for passes in sorted(set(pass_counts), key=pass_counts.index))
+    print(f"{name:16} tiles {len(backgrounds)}, PASS_COUNT {passes:>2}, holes {before} before fill, {after} after")
+    return streams, unloads
 
 
 def generate(out):
     written = []
-    for name, registers, make_tiles in CHIP_CASES:
+    for name, pages, make_tiles in CHIP_CASES:
         rng = CaseRandom(f"{SEED}:{name}")
-        write_chip_case(out / name, name, registers, make_tiles(rng))
+        write_chip_case(out / name, name, pages, make_tiles(rng))
         written.append(name)
-    for name, pass_count, makers in FILL_CASES:
+    for name, passes, makers in FILL_CASES:
         rng = CaseRandom(f"{SEED}:{name}")
-        write_fill_case(out / name, name, pass_count, [make(rng) for make in makers], rng)
+        pass_counts = passes if isinstance(passes, list) else [passes] * len(makers)
+        write_fill_case(out / name, name, pass_counts, [make(rng) for make in makers], rng)
         written.append(name)
     return written
 
@@ -484,8 +516,32 @@ def check(committed):
     return 0
 
 
+CASE_FILES = """
+Every file is one hex value a line after a header line. A chip case holds:
+  config.hex    RANGE_SMOOTH, RANGE_TEXT, EDGE_DELTA, EDGE_COUNT and PASS_COUNT
+                as written for tile 0, then tiles, LANES and 0
+  settings.hex  the same five register values for every tile in turn. Where
+                they change, the host writes them between pages (Interface,
+                Registers).
+  pixels.hex    1,024 pixels a tile in raster order
+  class.hex     2 class-map words a tile
+  text.hex      text blocks of each tile
+  mask.hex      64 slots a tile, the mask words first, then zeros
+  fg.hex        32 slots a tile, the foreground words first, then zeros
+  bg.hex        384 background words a tile
+
+A fill case holds:
+  config.hex    PASS_COUNT of tile 0, tiles, LANES and 0
+  passes.hex    PASS_COUNT of every tile in turn, set on cfg_pass_count
+                before the tile's pixel 0 is offered
+  load.hex      256 load pixels a tile, bit 24 valid
+  unload.hex    256 unload pixels a tile
+"""
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes the bench cases from the reference model.")
+    parser = argparse.ArgumentParser(description="Writes the bench cases from the reference model.",
+                                     epilog=CASE_FILES, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--out", type=Path, default=CASES, help="case folder (default tests/cases)")
     parser.add_argument("--check", action="store_true", help="compare the case folder with a fresh generation")
     arguments = parser.parse_args()

@@ -287,3 +287,28 @@ def process_tile(pixels, settings):
                       mask_words=mask_words(blocks),
                       foreground_words=foreground_words(blocks),
                       background_words=background_words(unload_stream(filled)))
+
+
+# PAGES
+def settings_by_tile(tile_count, changes):
+    # changes maps a tile index to the Settings copied for that tile and the ones after it.
+    if 0 not in changes:
+        raise ValueError("the settings of tile 0 must be given")
+    current = None
+    result = []
+    for tile in range(tile_count):
+        current = changes.get(tile, current)
+        result.append(current)
+    return result
+
+
+def process_tiles(tiles, changes):
+    settings = settings_by_tile(len(tiles), changes)
+    return [process_tile(pixels, tile_settings) for pixels, tile_settings in zip(tiles, settings)]
+
+
+def fill_partition_tiles(streams, pass_counts):
+    # Unload pixels of consecutive tiles, each filled with its own pass count.
+    if len(streams) != len(pass_counts):
+        raise ValueError(f"{len(streams)} tiles but {len(pass_counts)} pass counts")
+    return [fill_partition(stream, passes) for stream, passes in zip(streams, pass_counts)]

@@ -108,5 +108,34 @@ class WordTest(unittest.TestCase):
         self.assertEqual(sorted(model.load_index(i) for i in range(256)), list(range(256)))
 
 
+class PageTest(unittest.TestCase):
+    def test_change_holds_from_its_tile_on(self):
+        first = Settings()
+        second = Settings(edge_count=9, pass_count=1)
+        settings = model.settings_by_tile(4, {0: first, 2: second})
+        self.assertEqual(settings, [first, first, second, second])
+
+    def test_tile_zero_needs_settings(self):
+        with self.assertRaises(ValueError):
+            model.settings_by_tile(2, {1: Settings()})
+
+    def test_each_tile_uses_its_own_settings(self):
+        tile = two_level_tile()
+        results = model.process_tiles([tile, tile], {0: Settings(pass_count=0), 1: Settings(edge_count=9)})
+        self.assertEqual(results[0].class_words, [0x0001, 0x0000])
+        self.assertEqual(results[0].background_words[:3], [0xFFFF, 0xFFFF, 0xFFFF])
+        self.assertEqual(results[1].class_words, [0x0002, 0x0000])
+        self.assertEqual(results[1].background_words, model.process_tile(tile, Settings(edge_count=9)).background_words)
+
+    def test_partition_fills_each_tile_with_its_count(self):
+        background = background_with({(0, 0): rgb(1, 2, 3)})
+        stream = model.load_stream(background)
+        unloads = model.fill_partition_tiles([stream, stream], [0, 1])
+        self.assertEqual(unloads[0][1], model.WHITE)
+        self.assertEqual(unloads[1][1], rgb(1, 2, 3))
+        with self.assertRaises(ValueError):
+            model.fill_partition_tiles([stream], [0, 1])
+
+
 if __name__ == "__main__":
     unittest.main()

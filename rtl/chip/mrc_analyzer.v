@@ -6,7 +6,7 @@ module mrc_analyzer (
     input  wire         advance,
     output wire         stall,
 
-    // THRESHOLDS
+    // THRESHOLDS, HELD FOR THE TILE
     input  wire [7:0]   cfg_range_smooth,
     input  wire [7:0]   cfg_range_text,
     input  wire [7:0]   cfg_edge_delta,
@@ -37,10 +37,6 @@ module mrc_analyzer (
     reg [7:0]  pair_min;
     reg [7:0]  pair_max;
     reg [2:0]  pair_edges;
-    reg [7:0]  block_delta;
-    reg [7:0]  staged_range_smooth;
-    reg [7:0]  staged_range_text;
-    reg [6:0]  staged_edge_count;
     reg [15:0] above_0;              // luma pairs of the last four reads
     reg [15:0] above_1;
     reg [15:0] above_2;
@@ -52,9 +48,6 @@ module mrc_analyzer (
     reg [7:0]  block_min;
     reg [7:0]  block_max;
     reg [6:0]  block_edges;
-    reg [7:0]  range_smooth;
-    reg [7:0]  range_text;
-    reg [6:0]  edge_count;
 
     // CLOCK GATES
     wire analyze = in_valid && !in_index[9];
@@ -92,12 +85,11 @@ module mrc_analyzer (
     wire       in_first = in_index[4:0] == 5'd0;
     wire       in_left = in_index[1:0] != 2'd0;
     wire       in_below = in_index[4:2] != 3'd0;
-    wire [7:0] delta = in_first ? cfg_edge_delta : block_delta;
 
-    wire inside_edge = apart(in_luma_0, in_luma_1, delta);
-    wire left_edge = in_left && apart(in_luma_0, above_0[15:8], delta);
-    wire upper_edge_0 = in_below && apart(in_luma_0, above_3[7:0], delta);
-    wire upper_edge_1 = in_below && apart(in_luma_1, above_3[15:8], delta);
+    wire inside_edge = apart(in_luma_0, in_luma_1, cfg_edge_delta);
+    wire left_edge = in_left && apart(in_luma_0, above_0[15:8], cfg_edge_delta);
+    wire upper_edge_0 = in_below && apart(in_luma_0, above_3[7:0], cfg_edge_delta);
+    wire upper_edge_1 = in_below && apart(in_luma_1, above_3[15:8], cfg_edge_delta);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -114,10 +106,6 @@ module mrc_analyzer (
             pair_min <= 8'd0;
             pair_max <= 8'd0;
             pair_edges <= 3'd0;
-            block_delta <= 8'd0;
-            staged_range_smooth <= 8'd0;
-            staged_range_text <= 8'd0;
-            staged_edge_count <= 7'd0;
             above_0 <= 16'd0;
             above_1 <= 16'd0;
             above_2 <= 16'd0;
@@ -130,12 +118,6 @@ module mrc_analyzer (
             pair_max <= in_luma_0 < in_luma_1 ? in_luma_1 : in_luma_0;
             pair_edges <= {2'b00, inside_edge} + {2'b00, left_edge} +
                           {2'b00, upper_edge_0} + {2'b00, upper_edge_1};
-            block_delta <= delta;
-            if (in_first) begin
-                staged_range_smooth <= cfg_range_smooth;
-                staged_range_text <= cfg_range_text;
-                staged_edge_count <= cfg_edge_count;
-            end
             above_0 <= {in_luma_1, in_luma_0};
             above_1 <= above_0;
             above_2 <= above_1;
@@ -144,8 +126,6 @@ module mrc_analyzer (
     end
 
     // BLOCK ACCUMULATION
-    // The class thresholds move on with the first read of a block, so the
-    // previous block still decides with its own values in this stage.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             sum_valid <= 1'b0;
@@ -160,9 +140,6 @@ module mrc_analyzer (
             block_min <= 8'd0;
             block_max <= 8'd0;
             block_edges <= 7'd0;
-            range_smooth <= 8'd0;
-            range_text <= 8'd0;
-            edge_count <= 7'd0;
         end else begin
             sum_last <= edge_last;
             sum_block <= edge_block;
@@ -170,9 +147,6 @@ module mrc_analyzer (
                 block_min <= pair_min;
                 block_max <= pair_max;
                 block_edges <= {4'd0, pair_edges};
-                range_smooth <= staged_range_smooth;
-                range_text <= staged_range_text;
-                edge_count <= staged_edge_count;
             end else begin
                 block_min <= pair_min < block_min ? pair_min : block_min;
                 block_max <= pair_max > block_max ? pair_max : block_max;
@@ -186,8 +160,8 @@ module mrc_analyzer (
     // (min + max + 1) >> 1, added from the halves to stay within eight bits
     wire [7:0] threshold = {1'b0, block_min[7:1]} + {1'b0, block_max[7:1]} +
                            {7'd0, block_min[0] | block_max[0]};
-    wire       smooth = block_range < range_smooth;
-    wire       text = !smooth && block_range >= range_text && block_edges >= edge_count;
+    wire       smooth = block_range < cfg_range_smooth;
+    wire       text = !smooth && block_range >= cfg_range_text && block_edges >= cfg_edge_count;
     wire [1:0] block_class = smooth ? 2'd0 : text ? 2'd1 : 2'd2;
     wire       block_done = advance && sum_valid && sum_last;
 

@@ -54,6 +54,8 @@ module mrc_core (
     wire io_reg_rst_n;
     wire core_rst_n;
     wire io_rst_n;
+    wire io_close;
+    wire io_ports_closed;
     wire spi_rst_n;
     wire spi_frame_rst_n;
     wire cfg_core_reset;
@@ -71,6 +73,8 @@ module mrc_core (
         .io_reg_rst_n    (io_reg_rst_n),
         .core_rst_n      (core_rst_n),
         .io_rst_n        (io_rst_n),
+        .io_close        (io_close),
+        .io_ports_closed (io_ports_closed),
         .spi_rst_n       (spi_rst_n),
         .spi_frame_rst_n (spi_frame_rst_n)
     );
@@ -89,6 +93,7 @@ module mrc_core (
         .io_rst_n           (io_rst_n),
         .io_reg_rst_n       (io_reg_rst_n),
         .core_rst_n         (core_rst_n),
+        .close              (io_close),
         .host_in_data       (host_in_data),
         .host_in_valid      (host_in_valid),
         .host_in_tile_start (host_in_tile_start),
@@ -149,6 +154,7 @@ module mrc_core (
     wire        load_valid;
     wire [24:0] load_pixel;
     wire        load_ready;
+    wire [5:0]  tile_pass_count;
     wire        tile_taken;
 
     mrc_segmenter u_segmenter (
@@ -159,6 +165,7 @@ module mrc_core (
         .cfg_range_text   (cfg_range_text),
         .cfg_edge_delta   (cfg_edge_delta),
         .cfg_edge_count   (cfg_edge_count),
+        .cfg_pass_count   (cfg_pass_count),
         .bank_full        (bank_full),
         .bank_release     (bank_release),
         .rd_enable        (rd_enable),
@@ -172,6 +179,7 @@ module mrc_core (
         .load_valid       (load_valid),
         .load_pixel       (load_pixel),
         .load_ready       (load_ready),
+        .tile_pass_count  (tile_pass_count),
         .tile_taken       (tile_taken)
     );
 
@@ -191,7 +199,7 @@ module mrc_core (
         .unload_valid     (unload_valid),
         .unload_ready     (unload_ready),
         .unload_pixel     (unload_pixel),
-        .cfg_pass_count   (cfg_pass_count),
+        .cfg_pass_count   (tile_pass_count),
         .stat_busy        (),
         .stat_done        (stat_done),
         .stat_fill_cycles (stat_fill_cycles),
@@ -249,6 +257,7 @@ module mrc_core (
         .io_clk         (io_clk),
         .io_rst_n       (io_rst_n),
         .io_reg_rst_n   (io_reg_rst_n),
+        .ports_closed   (io_ports_closed),
         .read_valid     (read_valid),
         .read_data      (read_data),
         .read_take      (read_take),

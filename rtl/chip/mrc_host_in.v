@@ -4,6 +4,7 @@ module mrc_host_in (
     input  wire        io_rst_n,
     input  wire        io_reg_rst_n,
     input  wire        core_rst_n,        // read as data, through a synchronizer
+    input  wire        close,             // soft reset requested
 
     // PINS
     input  wire [11:0] host_in_data,
@@ -122,7 +123,7 @@ module mrc_host_in (
             host_in_ready <= 1'b0;
             ready_seen <= 1'b0;
         end else begin
-            host_in_ready <= core_running & room;
+            host_in_ready <= core_running & room & ~close;
             ready_seen <= host_in_ready;
         end
     end

@@ -5,6 +5,7 @@ module mrc_host_out #(
     input  wire        io_clk,
     input  wire        io_rst_n,
     input  wire        io_reg_rst_n,
+    input  wire        ports_closed,       // soft reset requested, send no new word
 
     // OUTPUT FIFO
     input  wire        read_valid,
@@ -32,7 +33,7 @@ module mrc_host_out #(
             ready_q <= host_out_ready;
     end
 
-    wire send = read_valid & ready_q;
+    wire send = read_valid & ready_q & ~ports_closed;
 
     assign read_take = send;
 
@@ -65,9 +66,9 @@ module mrc_host_out #(
 
     // VALID AND TAG
     // These hold for the whole cycle, so both halves carry the same bit. The
-    // valid line is the only one cleared by a soft reset. The others are reset
-    // by rst_n alone, so the forwarded clock keeps running and a word whose
-    // first half is out when a soft reset arrives still ends whole.
+    // valid line is the only one reset with the datapath, and it is already
+    // low by then because the ports close first. The others are reset by
+    // rst_n alone, so the forwarded clock keeps running through a soft reset.
     mrc_ddr_out #(
         .DELAY_CELLS (DELAY_CELLS)
     ) u_valid_line (

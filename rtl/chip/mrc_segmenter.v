@@ -4,11 +4,12 @@ module mrc_segmenter (
     input  wire        rst_n,
     input  wire        scan_en,
 
-    // THRESHOLDS
+    // SETTINGS
     input  wire [7:0]  cfg_range_smooth,
     input  wire [7:0]  cfg_range_text,
     input  wire [7:0]  cfg_edge_delta,
     input  wire [6:0]  cfg_edge_count,
+    input  wire [5:0]  cfg_pass_count,
 
     // INPUT BANKS
     input  wire [1:0]  bank_full,
@@ -28,6 +29,7 @@ module mrc_segmenter (
     output wire        load_valid,
     output wire [24:0] load_pixel,
     input  wire        load_ready,
+    output reg  [5:0]  tile_pass_count,
 
     output wire        tile_taken
 );
@@ -58,6 +60,33 @@ module mrc_segmenter (
         .item_pixels  (item_pixels),
         .item_index   (item_index)
     );
+
+    // TILE SETTINGS
+    // The settings are copied at the edge where the reader takes a tile and
+    // TILES_IN counts it. One copy also serves the partition's load port,
+    // because a tile's first background pixel stalls the pipeline until the
+    // partition takes it, and the reader cannot take the next tile before all
+    // reads of this one have been issued.
+    reg [7:0] tile_range_smooth;
+    reg [7:0] tile_range_text;
+    reg [7:0] tile_edge_delta;
+    reg [6:0] tile_edge_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_range_smooth <= 8'd0;
+            tile_range_text <= 8'd0;
+            tile_edge_delta <= 8'd0;
+            tile_edge_count <= 7'd0;
+            tile_pass_count <= 6'd0;
+        end else if (tile_taken) begin
+            tile_range_smooth <= cfg_range_smooth;
+            tile_range_text <= cfg_range_text;
+            tile_edge_delta <= cfg_edge_delta;
+            tile_edge_count <= cfg_edge_count;
+            tile_pass_count <= cfg_pass_count;
+        end
+    end
 
     // LUMA
     wire        luma_valid;
@@ -95,10 +124,10 @@ module mrc_segmenter (
         .scan_en          (scan_en),
         .advance          (advance),
         .stall            (analyzer_stall),
-        .cfg_range_smooth (cfg_range_smooth),
-        .cfg_range_text   (cfg_range_text),
-        .cfg_edge_delta   (cfg_edge_delta),
-        .cfg_edge_count   (cfg_edge_count),
+        .cfg_range_smooth (tile_range_smooth),
+        .cfg_range_text   (tile_range_text),
+        .cfg_edge_delta   (tile_edge_delta),
+        .cfg_edge_count   (tile_edge_count),
         .in_valid         (luma_valid),
         .in_index         (luma_index),
         .in_luma_0        (luma_0),

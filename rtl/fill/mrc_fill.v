@@ -26,14 +26,17 @@ module mrc_fill #(
     // Chains 0 and 1 are stitched in the flow. Until then the scan outputs are tied low.
     assign scan_out = 2'b00;
 
-    // CONFIGURATION
-    reg [5:0] pass_count;
+    // PASS COUNT
+    // Each tile keeps the pass count that was set when its first pixel was
+    // taken, so a write during a page changes no tile already in the partition.
+    wire      load_first;
+    reg [5:0] tile_passes;
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n)
-            pass_count <= 6'd0;
-        else
-            pass_count <= cfg_pass_count;
+            tile_passes <= 6'd0;
+        else if (load_first)
+            tile_passes <= cfg_pass_count;
     end
 
     // CONTROL
@@ -66,7 +69,7 @@ module mrc_fill #(
     ) u_control (
         .clk              (core_clk),
         .rst_n            (rst_n),
-        .pass_count       (pass_count),
+        .tile_passes      (tile_passes),
         .load_request     (load_request),
         .load_grant       (load_grant),
         .load_done        (load_done),
@@ -108,6 +111,7 @@ module mrc_fill #(
         .load_valid (load_valid),
         .load_ready (load_ready),
         .load_pixel (load_pixel),
+        .first      (load_first),
         .request    (load_request),
         .grant      (load_grant),
         .write      (load_write),

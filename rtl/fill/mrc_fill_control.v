@@ -4,7 +4,7 @@ module mrc_fill_control #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire [5:0]  pass_count,
+    input  wire [5:0]  tile_passes,         // passes of the tile being loaded
     input  wire        load_request,
     output wire        load_grant,
     input  wire        load_done,
@@ -76,6 +76,28 @@ module mrc_fill_control #(
     wire [1:0] head = is_head[0] ? 2'd0 : (is_head[1] ? 2'd1 : 2'd2);
     wire done_any = |is_done;
     wire [1:0] done_bank = is_done[0] ? 2'd0 : (is_done[1] ? 2'd1 : 2'd2);
+
+    // PASSES OF EACH BANK
+    reg [5:0] bank_passes0;
+    reg [5:0] bank_passes1;
+    reg [5:0] bank_passes2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_passes0 <= 6'd0;
+            bank_passes1 <= 6'd0;
+            bank_passes2 <= 6'd0;
+        end else if (load_done) begin
+            if (role_load[0])
+                bank_passes0 <= tile_passes;
+            if (role_load[1])
+                bank_passes1 <= tile_passes;
+            if (role_load[2])
+                bank_passes2 <= tile_passes;
+        end
+    end
+
+    wire [5:0] pass_count = is_head[0] ? bank_passes0 : (is_head[1] ? bank_passes1 : bank_passes2);
 
     // EVENTS
     // A loaded tile waiting for its passes takes the free bank before the load side does.

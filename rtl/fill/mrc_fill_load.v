@@ -5,6 +5,7 @@ module mrc_fill_load (
     input  wire        load_valid,
     output reg         load_ready,
     input  wire [24:0] load_pixel,
+    output wire        first,               // first pixel of a tile is taken
     output wire        request,             // no bank open for the next pixel
     input  wire        grant,
     output reg         write,
@@ -19,6 +20,7 @@ module mrc_fill_load (
 
     wire take = load_valid & load_ready;
 
+    assign first = take & (count == 8'd0);
     assign request = ~load_ready;
     assign done = write & last;
 

@@ -1,18 +1,20 @@
 package mrc_bench_pkg;
 
   // CASES
-  localparam int CASE_COUNT       = 5;
+  localparam int CASE_COUNT       = 6;
   localparam int CASE_WORKLOAD    = 0;
   localparam int CASE_MIXED       = 1;
   localparam int CASE_LIMITS      = 2;
   localparam int CASE_NOFILL      = 3;
   localparam int CASE_THRESHOLDS  = 4;
+  localparam int CASE_PAGES       = 5;
   localparam int TILE_SLOTS       = 8;     // tiles reserved for each case
 
   localparam int TILE_PIXELS      = 1024;
   localparam int MASK_SLOTS       = 64;
   localparam int FOREGROUND_SLOTS = 32;
   localparam int BACKGROUND_WORDS = 384;
+  localparam int SETTING_COUNT    = 5;     // RANGE_SMOOTH to PASS_COUNT
 
   // Memories are filled with this value before loading, so that a short or missing file is seen.
   localparam logic [31:0] NO_VALUE = 32'hFFFF_FFFF;
@@ -41,10 +43,12 @@ package mrc_bench_pkg;
 
   localparam logic [15:0] CHIP_ID = 16'h4D52;
 
-  string case_names [CASE_COUNT] = '{"chip_workload", "chip_mixed", "chip_limits", "chip_nofill", "chip_thresholds"};
+  string case_names [CASE_COUNT] = '{"chip_workload", "chip_mixed", "chip_limits", "chip_nofill", "chip_thresholds",
+                                    "chip_pages"};
 
   // CASE DATA
   logic [31:0] case_config     [CASE_COUNT * 8];
+  logic [31:0] settings_mem    [CASE_COUNT * TILE_SLOTS * SETTING_COUNT];
   logic [31:0] pixel_mem       [CASE_COUNT * TILE_SLOTS * TILE_PIXELS];
   logic [31:0] class_mem       [CASE_COUNT * TILE_SLOTS * 2];
   logic [31:0] text_mem        [CASE_COUNT * TILE_SLOTS];
@@ -111,6 +115,11 @@ package mrc_bench_pkg;
     return int'(case_config[case_index * 8 + 5]);
   endfunction
 
+  // Register value that the model applied to one tile, from RANGE_SMOOTH (index 0) to PASS_COUNT (4).
+  function automatic logic [15:0] tile_setting(int case_index, int tile, int index);
+    return settings_mem[slot_of(case_index, tile) * SETTING_COUNT + index][15:0];
+  endfunction
+
   function automatic logic [23:0] case_pixel(int case_index, int tile, int index);
     return pixel_mem[slot_of(case_index, tile) * TILE_PIXELS + index][23:0];
   endfunction
@@ -122,6 +131,7 @@ package mrc_bench_pkg;
     for (int i = first; i < first + count; i++)
       case (file)
         "config.hex": entries += int'(case_config[i] !== NO_VALUE);
+        "settings.hex": entries += int'(settings_mem[i] !== NO_VALUE);
         "pixels.hex": entries += int'(pixel_mem[i] !== NO_VALUE);
         "class.hex":  entries += int'(class_mem[i] !== NO_VALUE);
         "text.hex":   entries += int'(text_mem[i] !== NO_VALUE);
@@ -142,7 +152,8 @@ package mrc_bench_pkg;
 
   function automatic void load_case(int case_index);
     string folder = {"tests/cases/", case_names[case_index], "/"};
-    string files [7] = '{"config.hex", "pixels.hex", "class.hex", "text.hex", "mask.hex", "fg.hex", "bg.hex"};
+    string files [8] = '{"config.hex", "settings.hex", "pixels.hex", "class.hex", "text.hex", "mask.hex", "fg.hex",
+                         "bg.hex"};
     int tiles;
     int base;
     int entries;
@@ -160,6 +171,8 @@ package mrc_bench_pkg;
     base = slot_of(case_index, 0);
     for (int i = 0; i < 8; i++)
       case_config[case_index * 8 + i] = NO_VALUE;
+    for (int i = 0; i < TILE_SLOTS * SETTING_COUNT; i++)
+      settings_mem[base * SETTING_COUNT + i] = NO_VALUE;
     for (int i = 0; i < TILE_SLOTS * TILE_PIXELS; i++)
       pixel_mem[base * TILE_PIXELS + i] = NO_VALUE;
     for (int i = 0; i < TILE_SLOTS * 2; i++)
@@ -181,6 +194,7 @@ package mrc_bench_pkg;
       return;
     end
 
+    $readmemh({folder, "settings.hex"}, settings_mem, base * SETTING_COUNT);
     $readmemh({folder, "pixels.hex"}, pixel_mem, base * TILE_PIXELS);
     $readmemh({folder, "class.hex"}, class_mem, base * 2);
     $readmemh({folder, "text.hex"}, text_mem, base);
@@ -188,17 +202,23 @@ package mrc_bench_pkg;
     $readmemh({folder, "fg.hex"}, foreground_mem, base * FOREGROUND_SLOTS);
     $readmemh({folder, "bg.hex"}, background_mem, base * BACKGROUND_WORDS);
 
-    entries = filled("pixels.hex", base * TILE_PIXELS, tiles * TILE_PIXELS)
+    entries = filled("settings.hex", base * SETTING_COUNT, tiles * SETTING_COUNT)
+            + filled("pixels.hex", base * TILE_PIXELS, tiles * TILE_PIXELS)
             + filled("class.hex", base * 2, tiles * 2)
             + filled("text.hex", base, tiles)
             + filled("mask.hex", base * MASK_SLOTS, tiles * MASK_SLOTS)
             + filled("fg.hex", base * FOREGROUND_SLOTS, tiles * FOREGROUND_SLOTS)
             + filled("bg.hex", base * BACKGROUND_WORDS, tiles * BACKGROUND_WORDS);
-    if (entries != tiles * (TILE_PIXELS + 2 + 1 + MASK_SLOTS + FOREGROUND_SLOTS + BACKGROUND_WORDS)) begin
+    if (entries != tiles * (SETTING_COUNT + TILE_PIXELS + 2 + 1 + MASK_SLOTS + FOREGROUND_SLOTS
+                            + BACKGROUND_WORDS)) begin
       fail($sformatf("case %s holds %0d entries for %0d tiles", case_names[case_index], entries, tiles));
       end_run();
       return;
     end
+
+    for (int index = 0; index < SETTING_COUNT; index++)
+      if (tile_setting(case_index, 0, index) !== config_value(case_index, index))
+        fail($sformatf("case %s: settings.hex and config.hex differ for tile 0", case_names[case_index]));
 
     lanes = int'(config_value(case_index, 6));
     if (lanes_built != 0 && lanes != lanes_built)

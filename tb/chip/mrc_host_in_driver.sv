@@ -3,7 +3,8 @@ module mrc_host_in_driver (
   output logic [11:0] host_in_data,
   output logic        host_in_valid,
   output logic        host_in_tile_start,
-  input  logic        host_in_ready
+  input  logic        host_in_ready,
+  input  logic        rst_n
 );
   import mrc_bench_pkg::*;
 
@@ -15,6 +16,7 @@ module mrc_host_in_driver (
   } host_pixel_t;
 
   localparam real HALF_PERIOD_NS = 10.0;
+  localparam real READY_DELAY_NS = 12.0;     // clock to out of host_in_ready
 
   host_pixel_t pending [$];
   bit ready_seen = 0;           // host_in_ready at the last rising edge
@@ -27,6 +29,10 @@ module mrc_host_in_driver (
   bit expect_not_ready = 0;
   int open_left = 0;            // pixels of the open tile still to send
   bit reset_coming = 0;         // a soft reset is written and may drop ready in mid-tile
+  bit armed = 0;                // port timing is judged once the first reset has ended
+  int ready_rise_cycle = 0;     // first cycle of the last run of ready high
+  bit offer_in_reset = 0;       // offer a pixel in every cycle that ready forbids
+  int offers_ignored = 0;
 
   initial begin
     host_in_clk = 1'b0;
@@ -50,16 +56,35 @@ module mrc_host_in_driver (
     return 1.5 + real'($urandom_range(350)) / 100.0;
   endfunction
 
+  // READY TIMING
+  // Outside rst_n, host_in_ready changes only with a rising edge of host_in_clk.
+  real rise_ns = 0.0;
+
+  always @(posedge host_in_clk)
+    rise_ns = $realtime;
+
+  always @(host_in_ready)
+    if (armed && rst_n === 1'b1 && $realtime - rise_ns > READY_DELAY_NS)
+      fail($sformatf("host_in_ready changed to %b %0.3f ns after the rising edge of host_in_clk", host_in_ready,
+                     $realtime - rise_ns));
+
   // PIXEL LAUNCH
+  bit ready_before = 0;
+
   always @(posedge host_in_clk) begin : launch
     host_pixel_t word;
     bit offer;
+    bit ignored;
 
     cycle++;
     offer = 1'b0;
     word = '0;
     if (expect_not_ready && ready_seen)
       fail("host_in_ready high during a reset");
+    if (ready_seen && !ready_before)
+      ready_rise_cycle = cycle;
+    ready_before = ready_seen;
+    ignored = offer_in_reset && !ready_seen;
 
     // An open tile owns its bank, so ready may fall only for its last pixel or in a reset.
     if (!ready_seen && open_left >= 2 && !reset_coming)
@@ -80,10 +105,18 @@ module mrc_host_in_driver (
       end
     end
 
+    // A pixel that breaks the handshake is a tile start, so that a chip which took it would report
+    // a frame error when the next tile starts.
+    if (ignored) begin
+      offers_ignored++;
+      word.pixel = 24'($urandom);
+      word.tile_start = 1'b1;
+    end
+
     #(launch_delay());
-    host_in_valid = offer;
-    host_in_tile_start = offer && word.tile_start;
-    host_in_data = offer ? word.pixel[11:0] : 12'($urandom);
+    host_in_valid = offer || ignored;
+    host_in_tile_start = (offer || ignored) && word.tile_start;
+    host_in_data = offer || ignored ? word.pixel[11:0] : 12'($urandom);
     if (offer) begin
       pixels_taken++;
       last_taken_cycle = cycle;
@@ -93,7 +126,7 @@ module mrc_host_in_driver (
 
     @(negedge host_in_clk);
     #(launch_delay());
-    host_in_data = offer ? word.pixel[23:12] : 12'($urandom);
+    host_in_data = offer || ignored ? word.pixel[23:12] : 12'($urandom);
   end
 
   // QUEUE

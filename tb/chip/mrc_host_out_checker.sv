@@ -4,11 +4,14 @@ module mrc_host_out_checker (
   input  logic       host_out_valid,
   input  logic [1:0] host_out_tag,
   output logic       host_out_ready,
-  input  logic       irq
+  input  logic       irq,
+  input  logic       rst_n
 );
   import mrc_bench_pkg::*;
 
   string layer_names [4] = '{"class map", "mask", "foreground", "background"};
+
+  localparam real VALID_DELAY_NS = 4.9;     // latest change after the launching edge of host_out_clk
 
   // RECEIVER SETTINGS
   bit armed = 0;                // outputs are judged once the first reset has ended
@@ -75,6 +78,18 @@ module mrc_host_out_checker (
     end
     low_valid = 0;
   end
+
+  // VALID TIMING
+  // Outside rst_n, host_out_valid changes only with a rising edge of host_out_clk.
+  real rise_ns = 0.0;
+
+  always @(posedge host_out_clk)
+    rise_ns = $realtime;
+
+  always @(host_out_valid)
+    if (armed && rst_n === 1'b1 && $realtime - rise_ns > VALID_DELAY_NS)
+      fail($sformatf("host_out_valid changed to %b %0.3f ns after the rising edge of host_out_clk", host_out_valid,
+                     $realtime - rise_ns));
 
   // BACKPRESSURE
   always @(posedge host_out_clk) begin

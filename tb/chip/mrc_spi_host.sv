@@ -11,6 +11,7 @@ module mrc_spi_host (
   localparam real CS_HIGH_NS = 50.0;           // one SCK period between frames
 
   int frames = 0;
+  event last_edge;               // last rising edge of a frame, edge 23 of a write
 
   initial begin
     spi_sck = 1'b0;
@@ -37,6 +38,7 @@ module mrc_spi_host (
       mosi_delay = 2.0 + real'($urandom_range(1800)) / 100.0;
 
       if (edge_index == edges - 1) begin
+        -> last_edge;
         if (cs_delay_ns <= HALF_PERIOD_NS) begin
           #(cs_delay_ns);
           spi_sck = 1'b0;

@@ -12,13 +12,15 @@ package mrc_fill_cases_pkg;
   localparam int CASE_ALLHOLES = 4;
   localparam int CASE_NOHOLES = 5;
   localparam int CASE_SINGLE = 6;
-  localparam int CASE_COUNT = 7;
+  localparam int CASE_PASS_CHANGE = 7;
+  localparam int CASE_COUNT = 8;
 
   string case_names [CASE_COUNT] = '{"fill_passes30", "fill_passes0", "fill_passes1", "fill_passes63",
-                                     "fill_allholes", "fill_noholes", "fill_single"};
-  int    named_passes [CASE_COUNT] = '{30, 0, 1, 63, -1, -1, -1};   // -1 where the name fixes no count
+                                     "fill_allholes", "fill_noholes", "fill_single", "fill_pass_change"};
+  int    named_passes [CASE_COUNT] = '{30, 0, 1, 63, -1, -1, -1, -1};   // -1 where the name fixes no count
 
   logic [31:0] case_config [CASE_COUNT * 4];
+  logic [31:0] passes_mem [CASE_COUNT * MAX_TILES];
   logic [31:0] load_mem [CASE_COUNT * CASE_SLOTS];
   logic [31:0] unload_mem [CASE_COUNT * CASE_SLOTS];
   bit          case_loaded [CASE_COUNT];
@@ -43,6 +45,10 @@ package mrc_fill_cases_pkg;
 
   function automatic int case_lanes(int index);
     return int'(case_config[index * 4 + 2]);
+  endfunction
+
+  function automatic int tile_passes(int index, int tile);
+    return int'(passes_mem[index * MAX_TILES + tile]);
   endfunction
 
   function automatic logic [24:0] load_word(int index, int tile, int pixel);
@@ -70,16 +76,20 @@ package mrc_fill_cases_pkg;
     if (case_loaded[index])
       return;
     require_file({folder, "config.hex"});
+    require_file({folder, "passes.hex"});
     require_file({folder, "load.hex"});
     require_file({folder, "unload.hex"});
 
     for (int word = 0; word < 4; word++)
       case_config[index * 4 + word] = '1;
+    for (int tile = 0; tile < MAX_TILES; tile++)
+      passes_mem[index * MAX_TILES + tile] = '1;
     for (int slot = 0; slot < CASE_SLOTS; slot++) begin
       load_mem[base + slot] = '1;
       unload_mem[base + slot] = '1;
     end
     $readmemh({folder, "config.hex"}, case_config, index * 4);
+    $readmemh({folder, "passes.hex"}, passes_mem, index * MAX_TILES);
     $readmemh({folder, "load.hex"}, load_mem, base);
     $readmemh({folder, "unload.hex"}, unload_mem, base);
 
@@ -93,6 +103,14 @@ package mrc_fill_cases_pkg;
       fail($sformatf("%s: LANES %0d", case_names[index], case_lanes(index)));
     if (named_passes[index] >= 0 && case_passes(index) != named_passes[index])
       fail($sformatf("%s: PASS_COUNT %0d", case_names[index], case_passes(index)));
+
+    // PASS_COUNT of each tile
+    if (tile_passes(index, 0) != case_passes(index))
+      fail($sformatf("%s: passes.hex and config.hex differ for tile 0", case_names[index]));
+    for (int tile = 0; tile < MAX_TILES; tile++)
+      if (tile < case_tiles(index) ? tile_passes(index, tile) > 63 : passes_mem[index * MAX_TILES + tile] != '1)
+        fail($sformatf("%s: passes.hex does not hold one PASS_COUNT of 0 to 63 for each of %0d tiles",
+                       case_names[index], case_tiles(index)));
 
     // pixel files
     words = case_tiles(index) * TILE_PIXELS;

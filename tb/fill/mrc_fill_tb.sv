@@ -189,6 +189,7 @@ module mrc_fill_tb;
   // up to and including its own stat_done. stat_fill_cycles must be within one of it.
   int   lanes = 4;
   bit   stat_checked = 1;
+  bit   stat_last = 0;             // the stat ports are not judged after the last tile with passes
   int   stat_passes [$];
   int   stat_own_log [$];
   int   stat_port_log [$];
@@ -216,6 +217,8 @@ module mrc_fill_tb;
         if (stat_passes.size() == 0)
           error("stat_done with no tile in its passes");
         passes = stat_passes.pop_front();
+        if (stat_last && stat_passes.size() == 0)
+          stat_checked = 0;
         if (own < passes * TILE_PIXELS / lanes)
           error($sformatf("PASS_COUNT %0d in %0d cycles, under the %0d that its writes take alone",
                           passes, own, passes * TILE_PIXELS / lanes));
@@ -250,6 +253,28 @@ module mrc_fill_tb;
     else
       idle_cycles <= idle_cycles + 1;
   end
+
+  // PASS_COUNT CHANGES
+  // cfg_pass_count shows a tile's count from the last pixel of the tile before it until its own pixel
+  // 0 is taken, and otherwise counts that no tile of the case has, changed every 64 cycles.
+  bit pass_change = 0;
+  int pass_case = 0;
+
+  always @(negedge core_clk)
+    if (pass_change) begin
+      int next_tile;
+      int loading;
+
+      next_tile = (pixels_loaded + 1) / TILE_PIXELS;
+      loading = pixels_loaded / TILE_PIXELS;
+      if (pixels_loaded % TILE_PIXELS == 0 && loading < case_tiles(pass_case))
+        cfg_pass_count = 6'(tile_passes(pass_case, loading));
+      else if (pixels_loaded % TILE_PIXELS == TILE_PIXELS - 1 && next_tile < case_tiles(pass_case))
+        cfg_pass_count = 6'(tile_passes(pass_case, next_tile));
+      else
+        cfg_pass_count = 6'(tile_passes(pass_case, loading < case_tiles(pass_case) ? loading : loading - 1)
+                            + (cycle / 64 % 2 == 0 ? 32 : 16));
+    end
 
   // COMMON STEPS
   int tiles_queued = 0;
@@ -402,7 +427,11 @@ module mrc_fill_tb;
     queue_tile(CASE_PASSES30, 1 % case_tiles(CASE_PASSES30), 30);
     queue_tile(CASE_PASSES30, 2 % case_tiles(CASE_PASSES30), 30);
 
-    // cfg_pass_count changed inside the first tile's passes
+    // tile 1 takes PASS_COUNT 1 with its pixel 0, which follows the last pixel of tile 0
+    wait_until_loaded(1, 100, "pixel 0 of tile 0");
+    cfg_pass_count = 6'd1;
+
+    // cfg_pass_count changed inside the first tile's passes, with tile 1 loaded
     wait_for_busy(2000, "tile 0 passes");
     next_cycle(400);
     if (!stat_busy || done_count != 0)
@@ -412,9 +441,9 @@ module mrc_fill_tb;
     if (!stat_busy || done_count != 0)
       error("tile 0 left its passes within 900 cycles of PASS_COUNT 30");
     cfg_pass_count = 6'd1;
-    $display("cycle %0d: cfg_pass_count 30, 63 and 1 in the passes of tile 0", cycle);
+    $display("cycle %0d: cfg_pass_count 63 and then 1 in the passes of tile 0", cycle);
 
-    // tile 1 takes PASS_COUNT 1, and 30 is set inside its pass
+    // 30 is set inside the pass of tile 1, before pixel 0 of tile 2 is taken
     wait_for_done(1, 4000, "tile 0 passes");
     next_cycle(8);
     wait_for_busy(32, "tile 1 pass, with a loaded and a free bank");
@@ -448,7 +477,7 @@ module mrc_fill_tb;
     finish_tiles(20000);
     $display("%0d tiles, %0d pixels compared with unload.hex", tiles_unloaded, pixels_unloaded);
 
-    // tile 0 ran the 30 passes sampled at its first pass
+    // tile 0 ran the 30 passes sampled with its pixel 0
     reference = stat_own_log[2];
     foreach (stat_own_log[tile])
       $display("tile %0d: PASS_COUNT %0d, %0d fill cycles counted, stat_fill_cycles %0d", tile,
@@ -458,6 +487,43 @@ module mrc_fill_tb;
       error("tiles of PASS_COUNT 30 differ by more than a cycle in fill cycles");
     if (stat_own_log[1] * 20 >= reference)
       error("tile 1 took more than one and a half passes' time at PASS_COUNT 1");
+  endtask
+
+  // Tiles are loaded back to back, each with its own PASS_COUNT. A pass costs at most 12 cycles over
+  // its writes.
+  localparam int PASS_OVERHEAD_CYCLES = 12;
+
+  task automatic run_pass_change();
+    int index = CASE_PASS_CHANGE;
+    int passes;
+    int limit;
+
+    load_case(index);
+    lanes = case_lanes(index);
+    pass_case = index;
+    pass_change = 1;
+    stat_last = 1;
+    release_reset();
+
+    for (int tile = 0; tile < case_tiles(index); tile++) begin
+      for (int other = 0; other < case_tiles(index); other++)
+        if ((tile_passes(index, tile) + 16) % 64 == tile_passes(index, other)
+            || (tile_passes(index, tile) + 32) % 64 == tile_passes(index, other))
+          error($sformatf("tile %0d: the changed counts meet the count of tile %0d", tile, other));
+      queue_tile(index, tile, tile_passes(index, tile));
+    end
+    finish_tiles(20000);
+
+    foreach (stat_own_log[tile]) begin
+      passes = stat_pass_log[tile];
+      limit = passes * (TILE_PIXELS / lanes + PASS_OVERHEAD_CYCLES);
+      $display("tile %0d: PASS_COUNT %0d, %0d fill cycles counted, stat_fill_cycles %0d", tile, passes,
+               stat_own_log[tile], stat_port_log[tile]);
+      if (stat_port_log[tile] > limit)
+        error($sformatf("tile %0d: stat_fill_cycles %0d is over the %0d of %0d passes", tile, stat_port_log[tile],
+                        limit, passes));
+    end
+    $display("%0d tiles, %0d pixels compared with unload.hex", tiles_unloaded, pixels_unloaded);
   endtask
 
   task automatic wait_for_tiles(int count, int timeout, string what);
@@ -557,6 +623,7 @@ module mrc_fill_tb;
       "backpressure": run_case(CASE_PASSES30, 35, READY_BURSTS);
       "reset": run_reset();
       "ports": run_ports();
+      "pass_change": run_pass_change();
       default: error({"unknown run ", test});
     endcase
 
