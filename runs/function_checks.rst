@@ -39,11 +39,13 @@ Results
 =========  ============  ======================  ==============================
 level      bench runs    mutants, all / control  survivors left
 =========  ============  ======================  ==============================
-mrc_fill   10, all pass  28 of 30 / 19 of 20     9, 31, 104
-mrc_chip   10, all pass  29 of 30 / 20 of 20     12
+mrc_fill   11, all pass  28 of 30 / 19 of 20     9, 31, 104
+mrc_chip   12, all pass  27 of 30 / 20 of 20     12, 24, 28
 =========  ============  ======================  ==============================
 
-The bars are 26 of 30 and 14 of 20. Figures: ``bench_pass_overhead_cycles``
+The table is from ``signoff run --only bench`` and ``--only mutants`` on the
+RTL of the sequenced soft reset and per-tile settings. The bars are 26 of 30
+and 14 of 20. Figures: ``bench_pass_overhead_cycles``
 8, ``bench_stall_cycles`` 0.
 
 Three survivors of the first draw (fill 93, chip 2 and 16) were caught by
@@ -68,5 +70,14 @@ them in the RTL, so no check at the ports can catch them:
 - chip 12, output FIFO ``storage`` never reset: an entry is read only after it
   has been written since the last reset, because both ends of the FIFO reset
   together.
+- chip 24, the partition's ``first`` (pixel 0 of a tile taken) inverted: the
+  chip holds ``cfg_pass_count`` at the tile's own value for the whole load of
+  that tile, so a sample at any other pixel gives the same count. The
+  partition's bench catches it (``pass_change`` and ``ports`` fail with
+  PASS_COUNT 30 done in 72 cycles), which we ran once on a copy with the
+  mutation made by hand.
+- chip 28, the soft reset request flop never reset: its input is 0 while
+  ``rst_n`` holds the register file in reset, so the first core_clk edge of
+  the reset clears it, and no bench run releases ``rst_n`` before that edge.
 
 Not run here: coverage, gate-level simulation.
