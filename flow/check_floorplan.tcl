@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area [$inst getBBox]]}]
     lappend macros $inst
-  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+  } elseif {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
     set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
     lappend cells $inst
   }
@@ -138,7 +138,41 @@ if {[need halo]} {
 }
 
 # PINS
+# A port of a padded level is judged by its pad, whose bond pad is the pin. Sides are those
+# of the die edge nearest to the pin or pad.
 set die [$block getDieArea]
+
+proc pad_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc nearest_side {box} {
+  global die
+  set distances [list \
+    west [expr {[$box xMin] - [$die xMin]}] \
+    east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] \
+    north [expr {[$die yMax] - [$box yMax]}]]
+  set side ""
+  foreach {name distance} $distances {
+    if {$side eq "" || $distance < $nearest} {
+      set side $name
+      set nearest $distance
+    }
+  }
+  return $side
+}
+
+set padded [info exists target(pads_per_side)]
 if {[need pin_sides]} {
   set misplaced 0
   foreach bterm [$block getBTerms] {
@@ -153,33 +187,71 @@ if {[need pin_sides]} {
         break
       }
     }
-    set pins [$bterm getBPins]
     if {$expected eq ""} {
       fail "port $name matches no pin side"
       incr misplaced
       continue
     }
-    if {[llength $pins] == 0} {
+    set pad [pad_of $bterm]
+    set pins [$bterm getBPins]
+    if {$pad ne ""} {
+      set side [nearest_side [$pad getBBox]]
+      set where "its pad [$pad getName] is"
+    } elseif {$padded} {
+      fail "port $name reaches no pad"
+      incr misplaced
+      continue
+    } elseif {[llength $pins] == 0} {
       fail "port $name has no pin"
       incr misplaced
       continue
-    }
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    set sides {}
-    if {[$box xMin] <= [$die xMin]} { lappend sides west }
-    if {[$box xMax] >= [$die xMax]} { lappend sides east }
-    if {[$box yMin] <= [$die yMin]} { lappend sides south }
-    if {[$box yMax] >= [$die yMax]} { lappend sides north }
-    if {$expected ni $sides} {
-      if {$sides eq {}} {
-        set sides inside
+    } else {
+      set box [lindex [[lindex $pins 0] getBoxes] 0]
+      set side inside
+      if {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]
+          || [$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+        set side [nearest_side $box]
       }
-      fail "port $name is on the [join $sides /] side, expected $expected"
+      set where "it is"
+    }
+    if {$side ne $expected} {
+      fail "port $name: $where on the $side side, expected $expected"
       incr misplaced
     }
   }
   if {$misplaced == 0} {
     pass "every port on its side"
+  }
+}
+
+# PAD RING
+# Signal, supply and I/O supply pads on each side. Corners and I/O fillers are not counted.
+if {$padded && [need supply_pads]} {
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isPad] || [$master getType] eq "PAD_SPACER"} {
+      continue
+    }
+    set side [nearest_side [$inst getBBox]]
+    dict incr counts "$side all"
+    dict incr counts "$side [$master getName]"
+  }
+  set before $failures
+  foreach side {west east south north} {
+    set found [expr {[dict exists $counts "$side all"] ? [dict get $counts "$side all"] : 0}]
+    if {$found != $target(pads_per_side)} {
+      fail "$found pads on the $side side, expected $target(pads_per_side)"
+    }
+    foreach {master wanted} [dict get $target(supply_pads) $side] {
+      set found [expr {[dict exists $counts "$side $master"] ? [dict get $counts "$side $master"] : 0}]
+      if {$found != $wanted} {
+        fail "$found $master on the $side side, expected $wanted"
+      }
+    }
+  }
+  if {$failures == $before} {
+    pass "$target(pads_per_side) pads on each side with their supply pads"
   }
 }
 
@@ -197,7 +269,7 @@ if {[need max_routing_layer]} {
   } else {
     set high 0
     foreach bterm [$block getBTerms] {
-      if {[$bterm getSigType] in {POWER GROUND}} {
+      if {[$bterm getSigType] in {POWER GROUND} || [pad_of $bterm] ne ""} {
         continue
       }
       foreach bpin [$bterm getBPins] {
@@ -209,17 +281,24 @@ if {[need max_routing_layer]} {
         }
       }
     }
-    if {$high == 0} {
+    if {$high == 0 && $padded} {
+      pass "signals and pins on $target(max_routing_layer) and below, bond pads aside"
+    } elseif {$high == 0} {
       pass "signals and pins on $target(max_routing_layer) and below"
     }
   }
 }
 
 # SCAN CHAINS
-# A chain is followed from its scan input through buffers to scan data pins, and from each flop's
-# output to the next scan data pin, until it reaches its scan output.
+# A chain is followed from its scan input to scan data pins, and from each flop's output to the
+# next scan data pin, until it reaches its scan output. Buffers, delay gates and pads pass it on
+# unchanged, and so does a lockup latch, which is counted apart. A hardened block's chain is
+# checked at its own level, so the trace goes on from its scan_out pin of the same number.
 proc is_pass_through {inst} {
   set master [$inst getMaster]
+  if {[$master isPad]} {
+    return [expr {[$master getType] in {PAD_INPUT PAD_OUTPUT}}]
+  }
   if {[$master isSequential]} {
     return 0
   }
@@ -234,6 +313,11 @@ proc is_pass_through {inst} {
   }
   set name [$master getName]
   return [expr {$inputs == 1 && $outputs == 1 && ([string match *buf* $name] || [string match *dlygate* $name])}]
+}
+
+proc is_latch {master} {
+  return [expr {[$master findMTerm D] ne "NULL" && [$master findMTerm Q] ne "NULL"
+    && ([$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL")}]
 }
 
 proc next_scan_loads {net scan_outputs} {
@@ -257,11 +341,17 @@ proc next_scan_loads {net scan_outputs} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
         lappend found [list flop $inst]
+      } elseif {$pin eq "D" && [is_latch $master]} {
+        lappend found [list latch $inst]
+      } elseif {[$master isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> bit]} {
+        lappend found [list block $inst scan_out$bit]
       } elseif {[is_pass_through $inst]} {
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          if {$output ne $iterm && [$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
           }
         }
@@ -279,7 +369,9 @@ if {[need scan_chains] && [need scan_balance_pct]} {
     }
   }
   set lengths {}
+  set summaries {}
   set stitched 0
+  set steps_limit [expr {2 * [llength [$block getInsts]]}]
   foreach {scan_in scan_out} $target(scan_chains) {
     set bterm [$block findBTerm $scan_in]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -288,6 +380,9 @@ if {[need scan_chains] && [need scan_balance_pct]} {
     }
     set net [$bterm getNet]
     set length 0
+    set latches 0
+    set blocks {}
+    set steps 0
     set ended ""
     while {$ended eq ""} {
       set loads [next_scan_loads $net [dict values $target(scan_chains)]]
@@ -295,38 +390,68 @@ if {[need scan_chains] && [need scan_balance_pct]} {
         set ended "broken after $length flops with [llength $loads] scan loads"
         break
       }
-      lassign [lindex $loads 0] kind object
+      lassign [lindex $loads 0] kind object block_output
       if {$kind eq "port"} {
         set ended $object
         break
       }
-      incr length
-      if {$length > $scan_flops} {
+      if {[incr steps] > $steps_limit} {
         set ended "a loop"
         break
       }
-      set net [[$object findITerm Q] getNet]
-      if {$net eq "NULL"} {
-        set ended "broken at [$object getName], whose output has no net"
+      switch $kind {
+        flop {
+          incr length
+          set output [$object findITerm Q]
+        }
+        latch {
+          incr latches
+          set output [$object findITerm Q]
+        }
+        block {
+          lappend blocks [$object getName]
+          set output [$object findITerm $block_output]
+        }
       }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        set ended "broken at [$object getName], whose output has no net"
+        break
+      }
+      set net [$output getNet]
     }
     if {$ended ne $scan_out} {
       fail "chain from $scan_in ends in $ended, expected $scan_out"
-    } else {
-      lappend lengths $length
-      incr stitched $length
+      continue
     }
+    set summary "$scan_in $length flops"
+    if {$latches} {
+      append summary " $latches latches"
+    }
+    if {[llength $blocks]} {
+      append summary " through [join $blocks {, }]"
+    }
+    lappend summaries $summary
+    if {$length > 0} {
+      lappend lengths $length
+    }
+    incr stitched $length
   }
+
+  # Balance counts the chains that hold this level's own flops.
   set chains [expr {[llength $target(scan_chains)] / 2}]
-  if {[llength $lengths] == $chains && $chains > 0} {
-    set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest [tcl::mathfunc::min {*}$lengths]
+  if {[llength $summaries] == $chains && $chains > 0} {
     if {$stitched != $scan_flops} {
       fail "$stitched of $scan_flops scan flops are on the chains"
-    } elseif {$shortest == 0 || 100.0 * ($longest - $shortest) / $shortest > $target(scan_balance_pct)} {
-      fail "chains of [join $lengths {, }] flops differ by more than $target(scan_balance_pct)%"
+    } elseif {[llength $lengths] == 0} {
+      fail "no chain holds a scan flop of this level"
     } else {
-      pass "$chains scan chains of [join $lengths {, }] flops"
+      set longest [tcl::mathfunc::max {*}$lengths]
+      set shortest [tcl::mathfunc::min {*}$lengths]
+      if {100.0 * ($longest - $shortest) / $shortest > $target(scan_balance_pct)} {
+        fail "chains of [join $lengths {, }] flops differ by more than $target(scan_balance_pct)%"
+      } else {
+        pass "$chains scan chains: [join $summaries {, }]"
+      }
     }
   }
 }

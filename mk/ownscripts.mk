@@ -68,3 +68,63 @@ UTIL_FILL_DB ?= $(call latest_db,$(OWN_FILL_RESULTS),$(PLACED_STAGES))
 check-utilization:
 	$(call own_check,utilization,scripts/flat_utilization.tcl,\
 	    UTIL_CHIP_DB=$(UTIL_CHIP_DB) UTIL_FILL_DB=$(UTIL_FILL_DB),UTILIZATION)
+
+# FLAT TIMING
+# Both levels' netlists and parasitics in one sta session a corner and mode, with the chip's
+# constraints. The partition's netlist replaces its abstract. make signoff points these at the
+# views and extracted parasitics of its own runs.
+FLAT_STA = sta -no_init -no_splash -exit -threads $(NUM_CORES)
+FLAT_CHIP_NETLIST ?= $(OWN_CHIP_RESULTS)/6_final.v
+FLAT_FILL_NETLIST ?= $(OWN_FILL_RESULTS)/6_final.v
+FLAT_CHIP_SPEF_slow ?= $(OWN_CHIP_RESULTS)/6_final.spef
+FLAT_CHIP_SPEF_fast ?= $(OWN_CHIP_RESULTS)/6_final.spef
+FLAT_FILL_SPEF_slow ?= $(OWN_FILL_RESULTS)/6_final.spef
+FLAT_FILL_SPEF_fast ?= $(OWN_FILL_RESULTS)/6_final.spef
+FLAT_CLOCKS ?= propagated
+FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+
+.PHONY: check-flat-timing check-flat-timing-placed
+
+check-flat-timing:
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	    $(MAKE) --no-print-directory flat-timing-$$run || status=1; \
+	done; \
+	exit $$status
+
+# The timer's numbered warnings stay in the log only, SPEF entries of cells that the netlist
+# leaves out among them.
+flat_mode = $(word 1,$(subst -, ,$*))
+flat_corner = $(word 2,$(subst -, ,$*))
+
+flat-timing-%:
+	@mkdir -p $(OWN_WORK)
+	@FLAT_CORNER=$(flat_corner) FLAT_SDC=constraints/mrc_chip/$(flat_mode).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_FILL_NETLIST=$(FLAT_FILL_NETLIST) \
+	FLAT_CHIP_SPEF=$(FLAT_CHIP_SPEF_$(flat_corner)) FLAT_FILL_SPEF=$(FLAT_FILL_SPEF_$(flat_corner)) \
+	    $(FLAT_STA) scripts/flat_timing.tcl >$(OWN_WORK)/flat_$*.log 2>&1; status=$$?; \
+	grep -v -E '^Warning [0-9]+:' $(OWN_WORK)/flat_$*.log; \
+	test $$status -eq 0 && grep -q '^FLAT TIMING PASS' $(OWN_WORK)/flat_$*.log
+
+# Before the chip is routed: its netlist from the placed database with wire parasitics estimated
+# from placement, against the partition's final views. Clocks stay as the constraints set them,
+# since the chip has no tree yet.
+FLAT_PLACED_DB ?= $(OWN_CHIP_RESULTS)/3_place.odb
+FLAT_PLACED = $(OWN_WORK)/flat_placed
+FLAT_PLACED_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+check-flat-timing-placed:
+	test -f $(FLAT_PLACED_DB)
+	mkdir -p $(FLAT_PLACED)
+	printf '%s\n' $(foreach lib,$(FLAT_PLACED_LIBS),'read_liberty $(lib)') \
+	    'read_db $(FLAT_PLACED_DB)' \
+	    'source $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl' \
+	    'estimate_parasitics -placement -spef_file $(FLAT_PLACED)/mrc_chip.spef' \
+	    'write_verilog $(FLAT_PLACED)/mrc_chip.v' >$(FLAT_PLACED)/views.tcl
+	$(OWN_OPENROAD) $(FLAT_PLACED)/views.tcl >$(FLAT_PLACED)/views.log 2>&1 \
+	    || { tail -20 $(FLAT_PLACED)/views.log; exit 1; }
+	$(MAKE) --no-print-directory check-flat-timing FLAT_CLOCKS=constrained \
+	    FLAT_CHIP_NETLIST=$(FLAT_PLACED)/mrc_chip.v \
+	    FLAT_CHIP_SPEF_slow=$(FLAT_PLACED)/mrc_chip.spef FLAT_CHIP_SPEF_fast=$(FLAT_PLACED)/mrc_chip.spef

@@ -1,6 +1,6 @@
 # DENSITY
-# The partition counts here at its outline, so the chip's own figure is above
-# the flat 53% of the plan.
+# The partition counts here at its outline, so the chip's own utilization is
+# above the flat 53%.
 set target(max_density) 0.30            ;# chip-level standard cells over the rows' area
 set target(max_utilization) 0.67        ;# cells, SRAMs and the partition outline over the core
 
@@ -15,7 +15,7 @@ set target(macro_orientation) {
 set target(halo) 10.0                   ;# um on every side
 
 # PINS
-# Every port is a pad, named by the side of the ring that holds it.
+# Every port is a pad, judged by the side of the ring that holds it.
 set target(pin_sides) {
   host_in_* west
   host_out_* east
@@ -29,12 +29,24 @@ set target(pin_sides) {
   scan_out* north
 }
 
+# PAD RING
+set target(pads_per_side) 18            ;# signal and supply pads, corners and fillers aside
+set target(supply_pads) {
+  west  {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
+  east  {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 2 sg13g2_IOPadIOVss 1}
+  south {sg13g2_IOPadVdd 4 sg13g2_IOPadVss 4 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 2}
+  north {sg13g2_IOPadVdd 3 sg13g2_IOPadVss 3 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
+}
+
 # ROUTING
 set target(max_routing_layer) Metal5
 
 # SCAN
-# Chains 0 and 1 run inside mrc_fill and are checked at its own level.
+# Chains 0 and 1 pass from their pads through mrc_fill, whose own check counts
+# their flops, so the balance here is that of chains 2 and 3.
 set target(scan_chains) {
+  scan_in[0] scan_out[0]
+  scan_in[1] scan_out[1]
   scan_in[2] scan_out[2]
   scan_in[3] scan_out[3]
 }

@@ -1,9 +1,10 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Buffers and pads pass a chain on unchanged.
+# Buffers, delay gates and pads pass a chain on unchanged. Hold repair puts
+# delay gates into the chains of a routed database.
 proc is_transparent {inst} {
-  return [regexp {^sg13g2_(buf_[0-9]+|IOPad)} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+|IOPad)} [[$inst getMaster] getName]]
 }
 
 # Every chain pin, and the chain's end, that a net reaches through buffers and
@@ -81,7 +82,7 @@ foreach chain $::env(CHAINS) {
 
 # NETLIST
 # Physical cells without a function are left out of the simulation netlist.
-write_verilog -remove_cells {sg13g2_Corner sg13g2_Filler* bondpad_* sg13g2_IOPad*Vdd sg13g2_IOPad*Vss sg13g2_fill_* sg13g2_decap_*} $::env(NETLIST)
+write_verilog -remove_cells {sg13g2_Corner sg13g2_Filler* bondpad_* sg13g2_IOPad*Vdd sg13g2_IOPad*Vss sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} $::env(NETLIST)
 
 if {$failed} {
   puts "CHAINS FAIL"

@@ -1,0 +1,80 @@
+SIGNOFF_WORK = build/signoff_make
+SIGNOFF_FILL_RESULTS = build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base
+SIGNOFF_CHIP_RESULTS = build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/base
+SIGNOFF_FILL_DB = $(SIGNOFF_FILL_RESULTS)/6_final.odb
+SIGNOFF_CHIP_DB = $(SIGNOFF_CHIP_RESULTS)/6_final.odb
+SIGNOFF_FILL_OUT = build/signoff/mrc_fill
+SIGNOFF_CHIP_OUT = build/signoff/mrc_chip
+SIGNOFF_STEPS = clean fill-final fill-abstract chip-final mrc_fill mrc_chip \
+    scan-flush xprop fill-loop flat-timing utilization insertion hold-share
+
+# Runs one step into its own log and keeps its exit status, so that every later step still runs.
+signoff_step = echo "make signoff: $(1)"; mkdir -p $(SIGNOFF_WORK); \
+    { $(2); } >$(SIGNOFF_WORK)/$(1).log 2>&1; echo $$? >$(SIGNOFF_WORK)/$(1).status
+
+# The own checks write under the sign-off work folder.
+SIGNOFF_OWN = OWN_WORK=$(SIGNOFF_WORK)/ownscripts CHECKS_WORK=$(SIGNOFF_WORK)/checks
+
+# Flat timing reads each level's netlist and extracted parasitics as its sign-off run wrote them.
+SIGNOFF_FLAT = FLAT_CLOCKS=propagated \
+    FLAT_CHIP_NETLIST=$(SIGNOFF_CHIP_OUT)/layout/final.v FLAT_FILL_NETLIST=$(SIGNOFF_FILL_OUT)/layout/final.v \
+    FLAT_CHIP_SPEF_slow=$(SIGNOFF_CHIP_OUT)/parasitics/slow_1p08V_125C.spef \
+    FLAT_CHIP_SPEF_fast=$(SIGNOFF_CHIP_OUT)/parasitics/fast_1p32V_m40C.spef \
+    FLAT_FILL_SPEF_slow=$(SIGNOFF_FILL_OUT)/parasitics/slow_1p08V_125C.spef \
+    FLAT_FILL_SPEF_fast=$(SIGNOFF_FILL_OUT)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: signoff signoff-checks signoff-summary
+
+# Every level is rebuilt from this checkout, the partition first because the chip reads its
+# abstract. The design is signed off only when both runs end in SIGNOFF PASS and every own
+# check passes, so an OPEN verdict fails the target too.
+signoff:
+	@rm -rf $(SIGNOFF_WORK)
+# LEVELS TO GDS
+	@$(call signoff_step,clean,$(MAKE) --no-print-directory fill-clean chip-clean)
+	@$(call signoff_step,fill-final,$(MAKE) --no-print-directory fill-final && test -s $(SIGNOFF_FILL_RESULTS)/6_final.gds)
+	@$(call signoff_step,fill-abstract,$(MAKE) --no-print-directory fill-abstract)
+	@$(call signoff_step,chip-final,$(MAKE) --no-print-directory chip-final && test -s $(SIGNOFF_CHIP_RESULTS)/6_final.gds)
+# SIGN-OFF COMMAND
+	@$(call signoff_step,mrc_fill,signoff run signoff/mrc_fill.toml --out $(SIGNOFF_FILL_OUT))
+	@$(call signoff_step,mrc_chip,signoff run signoff/mrc_chip.toml --out $(SIGNOFF_CHIP_OUT))
+# OWN CHECKS
+	@$(MAKE) --no-print-directory signoff-checks
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The own checks on the final databases. Run alone, they repeat that part of the last
+# make signoff and replace its results.
+signoff-checks:
+	@$(call signoff_step,scan-flush,$(MAKE) --no-print-directory check-scan-flush SCANFLUSH_WORK=$(SIGNOFF_WORK)/scanflush \
+	    SCANFLUSH_CHIP_ODB=$(SIGNOFF_CHIP_DB) SCANFLUSH_FILL_ODB=$(SIGNOFF_FILL_DB))
+	@$(call signoff_step,xprop,$(MAKE) --no-print-directory check-xprop $(SIGNOFF_OWN))
+	@$(call signoff_step,fill-loop,$(MAKE) --no-print-directory check-fill-loop $(SIGNOFF_OWN))
+	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory check-flat-timing $(SIGNOFF_OWN) $(SIGNOFF_FLAT))
+	@$(call signoff_step,utilization,$(MAKE) --no-print-directory check-utilization $(SIGNOFF_OWN) \
+	    UTIL_CHIP_DB=$(SIGNOFF_CHIP_DB) UTIL_FILL_DB=$(SIGNOFF_FILL_DB))
+	@$(call signoff_step,insertion,$(MAKE) --no-print-directory check-insertion $(SIGNOFF_OWN) \
+	    INSERTION_CHIP_DB=$(SIGNOFF_CHIP_DB) INSERTION_FILL_DB=$(SIGNOFF_FILL_DB))
+	@$(call signoff_step,hold-share,$(MAKE) --no-print-directory check-hold-share $(SIGNOFF_OWN) \
+	    HOLD_DBS="$(SIGNOFF_FILL_DB) $(SIGNOFF_CHIP_DB)")
+
+# One line a step: its result and the last verdict line of its log, else its last line. A step
+# that has not run fails, and so does a sign-off run that exits 0 with OPEN or PARTIAL.
+signoff-summary:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    log=$(SIGNOFF_WORK)/$$step.log; \
+	    status=$$(cat $(SIGNOFF_WORK)/$$step.status 2>/dev/null || echo none); \
+	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$log 2>/dev/null | tail -n 1); \
+	    case "$$verdict" in ""|"SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	    line=$$(grep -E '^[A-Z][A-Z ]* (PASS|FAIL|OPEN|PARTIAL|ERROR)' $$log 2>/dev/null | tail -n 1); \
+	    [ -n "$$line" ] || line=$$(tail -n 1 $$log 2>/dev/null); \
+	    line=$$(echo "$$line" | cut -c 1-110); \
+	    case "$$status" in \
+	        0) result=pass ;; \
+	        none) result=FAIL; line="not run"; failed=$$((failed + 1)) ;; \
+	        *) result=FAIL; failed=$$((failed + 1)) ;; \
+	    esac; \
+	    printf '%-14s %-5s %s\n' "$$step" "$$result" "$$line"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "MAKE SIGNOFF FAIL: $$failed steps failed, logs in $(SIGNOFF_WORK)"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS"
