@@ -5,8 +5,8 @@ FILL_RESULTS = $(FILL_WORK)/results/ihp-sg13g2/mrc_fill/$(FILL_VARIANT)
 FILL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FILL_CONFIG) \
             WORK_HOME=$(FILL_WORK) FLOW_VARIANT=$(FILL_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: fill-synth fill-synth-lanes2 fill-floorplan fill-place fill-cts fill-grt \
-        fill-abstract fill-early fill-check-floorplan fill-images fill-clean
+.PHONY: fill-synth fill-synth-lanes2 fill-floorplan fill-place fill-cts fill-grt fill-route \
+        fill-final fill-abstract fill-early fill-check-floorplan fill-images fill-clean
 
 # FLOW STAGES
 fill-synth:
@@ -26,6 +26,12 @@ fill-cts:
 
 fill-grt:
 	$(FILL_FLOW) grt
+
+fill-route:
+	$(FILL_FLOW) route
+
+fill-final:
+	$(FILL_FLOW) finish
 
 # VIEWS FOR THE CHIP
 # One corner a session, so that each view keeps its own corner's clock-to-output. The run target
@@ -57,13 +63,18 @@ fill-clean:
 	rm -rf $(FILL_WORK)
 
 # PICTURES
-# The placed design is routed again in the picture session. ImageMagick cuts each picture to a
-# small palette so that it stays under 300 kB.
+# The layout is the routed database with its wires. The congestion map needs a global route in the
+# picture session, so it is drawn from the database after the clock tree, before the port diodes
+# that the routing setup adds. ImageMagick cuts each picture to a small palette so that it stays
+# under 300 kB.
 fill-images:
 	rm -f runs/mrc_fill_layout.png runs/mrc_fill_congestion.png
-	$(FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mrc_fill/images.tcl RUN_LOG_NAME_STEM=images \
-	    IMAGE_SOURCE=3_place IMAGE_PREFIX=$(CURDIR)/runs/mrc_fill
+	$(FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mrc_fill/images.tcl RUN_LOG_NAME_STEM=images_layout \
+	    IMAGE_SOURCE=6_final IMAGE_KIND=layout IMAGE_FILE=$(CURDIR)/runs/mrc_fill_layout.png
+	$(FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mrc_fill/images.tcl RUN_LOG_NAME_STEM=images_congestion \
+	    IMAGE_SOURCE=4_cts IMAGE_KIND=congestion IMAGE_FILE=$(CURDIR)/runs/mrc_fill_congestion.png
 	for name in layout congestion; do \
+	    test -s runs/mrc_fill_$$name.png || { echo "fill-images: no $$name picture"; exit 1; }; \
 	    convert runs/mrc_fill_$$name.png -colors 64 PNG8:runs/mrc_fill_$$name.png || exit 1; \
 	    test $$(stat -c %s runs/mrc_fill_$$name.png) -lt 300000 || { echo "fill-images: $$name too large"; exit 1; }; \
 	done

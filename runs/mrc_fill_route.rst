@@ -7,9 +7,7 @@ threads) and then ran the floorplan check, the early sign-off, the views and
 the pictures on its databases. The flow through placement took 273 s of step
 time, the clock tree 68 s and global route 262 s. A rerun through placement
 beside other jobs took 350 s and gave the same database checksum at every
-step.
-
-.. image:: mrc_fill_layout.png
+step. The pictures in this folder now show the later run ``mrc_fill_gds``.
 
 Floorplan and placement
 -----------------------
@@ -52,9 +50,7 @@ slack with placement parasitics. Global route had no overflow:
 Repair at global route started from -0.544 ns on 29 endpoints, the worst on
 bank 2's write data register, and ended at +0.014 ns.
 
-.. image:: mrc_fill_congestion.png
-
-The congestion map (a fresh global route of ``3_place.odb``) is darkest in
+The congestion map of this run (a fresh global route of ``3_place.odb``) was darkest in
 channel B, in the three corridors and in channel A just below bank 0's pin
 edge. Metal4 carries only 8% of its capacity.
 

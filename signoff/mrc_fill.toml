@@ -1,5 +1,11 @@
 include = "signoff/mrc_fill.limits.toml"
 design = "designs/mrc_fill.json"
+patience = 3
+
+[files]
+synth = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/1_2_yosys.v"
+odb = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/6_final.odb"
+gds = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

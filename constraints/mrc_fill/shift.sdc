@@ -13,11 +13,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the partition's test mode input is high, as at the top.
+# scan_en is left free, so that this mode times the shift paths (scan_en at 1) and the capture
+# paths (scan_en at 0) on the scan clock.
+# Test mode: the partition's test mode input is high, as at the top.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: rst_n is held high, so a shifted pattern cannot clear flops in mid-shift.
+# Test mode: rst_n is held high, so a shifted pattern cannot clear flops in mid-shift.
 set_case_analysis 1 [get_ports rst_n]
 
 # BOUNDARY
@@ -35,7 +35,23 @@ set_load 0.05 [all_outputs]
 # split the shift period evenly from the mean register arrival, as in functional mode.
 set period 50.0
 set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $data_inputs
-set_input_delay {*}$outside -min 0.1 $data_inputs
+set port_inputs {}
+foreach port $data_inputs {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend port_inputs $port
+  }
+}
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $port_inputs
+set_input_delay {*}$outside -min 0.1 $port_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# SCAN ENABLE
+# The tester changes scan_en on a scan clock edge, after the last shift and again after the
+# capture pulse. The north pad and the top's short route to our pin get half the period, which
+# leaves 25 ns for the buffer tree to every scan flop and clock gate. The earliest change is
+# taken as 0.1 ns after the edge, the same as in functional mode, so the flow's hold repair of
+# scan_en at the core clock also covers this mode.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $scan_enable
+set_input_delay {*}$outside -min 0.1 $scan_enable

@@ -46,6 +46,11 @@ export PDN_TCL = $(FILL_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Every repair leaves a fifth of the slew and capacitance limits, because the SRAM pins (0.6 ns,
+# 0.064 pF) were missed again after the incremental routes at the end of global routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FILL_FLOW_DIR)/pin_registers.tcl
 export PRE_IO_PLACEMENT_TCL = $(FILL_FLOW_DIR)/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FILL_FLOW_DIR)/scan_stitch.tcl
@@ -53,11 +58,26 @@ export POST_GLOBAL_PLACE_TCL = $(FILL_FLOW_DIR)/ties.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FILL_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Repair aims past zero, because extraction after detailed routing read setup about 0.1 ns worse
+# than the estimate at global route.
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FILL_FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FILL_FLOW_DIR)/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(FILL_FLOW_DIR)/post_route.tcl
+
+# FILL
+# Plain fill only, since decap cells break the Metal1 spacing rule beside routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# The final stage does not see FILL_CELLS, so the ECO ahead of the final report gets a copy.
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export PRE_FINAL_REPORT_TCL = $(FILL_FLOW_DIR)/eco.tcl

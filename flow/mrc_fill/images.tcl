@@ -1,13 +1,7 @@
 set stage $::env(IMAGE_SOURCE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-proc save_fill_images {} {
-  # The congestion map is filled by the router only while the GUI is up, so the placed design
-  # is routed again here.
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30
-
-  set prefix $::env(IMAGE_PREFIX)
+proc save_fill_image {} {
   set resolution 2.0            ;# um per pixel
   gui::fit
   gui::set_display_controls "*" visible false
@@ -18,16 +12,24 @@ proc save_fill_images {} {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
 
-  # LAYOUT
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  save_image -resolution $resolution ${prefix}_layout.png
+  # LAYOUT WITH WIRES
+  if {$::env(IMAGE_KIND) eq "layout"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
 
   # CONGESTION MAP
-  gui::set_display_controls "Instances/StdCells/*" visible false
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  gui::set_heatmap Routing ShowLegend 1
-  save_image -resolution $resolution ${prefix}_congestion.png
+  # The congestion map is filled by the router only while the GUI is up, so the design is routed
+  # again here with the flow's own routing setup.
+  if {$::env(IMAGE_KIND) eq "congestion"} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route -congestion_iterations 30
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing ShowLegend 1
+  }
+  save_image -resolution $resolution $::env(IMAGE_FILE)
 }
 
-gui::show save_fill_images false
+gui::show save_fill_image false

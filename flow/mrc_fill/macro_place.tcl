@@ -87,3 +87,9 @@ foreach span $corridor_spans {
 }
 lassign [lindex $corridor_spans 1] left right
 create_blockage -soft -region [list $left $core_ly $right [expr {$core_ly + $sram_height}]]
+
+# CHANNEL B BLOCKAGE
+# Channel B holds only bank 2's read registers, which are placed at their pins before global
+# placement. Logic that the placer spread into it crossed the bank stack twice on the lanes' own
+# paths, so a soft blockage keeps it in channel A.
+create_blockage -soft -region [list $core_lx $bank2_top $core_ux $core_uy]

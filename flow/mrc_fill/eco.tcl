@@ -1,0 +1,102 @@
+# CAPACITANCE ECO ON THE ROUTED DATABASE
+# The antenna rounds at the end of detailed routing add diodes after the last design repair, and
+# a few drivers of long routes across the bank stack ended just over their capacitance limit
+# (u_bank2.read_data[26] at 317 fF of 300 in sign-off). Each driver above 90% of its limit on
+# the extracted routes takes the next drive strength of its cell, and only its own nets are
+# routed again.
+set cap_share 0.9
+
+set block [ord::get_db_block]
+set routed $::env(RESULTS_DIR)/6_1_fill.odb
+set_propagated_clock [all_clocks]
+
+# EXTRACTION
+# The routed database on disk is extracted in sessions of their own, one RC corner each, with
+# the capacitance scaled for the slow and fast corners as sign-off does.
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  set spef $::env(RESULTS_DIR)/6_eco_$corner.spef
+  exec env EXTRACT_DB=$routed EXTRACT_SPEF=$spef EXTRACT_FACTOR=$factor \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# DRIVERS NEAR THEIR LIMIT
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+with_output_to_variable cap_report {report_check_types -max_capacitance -max_count 2000 -digits 4}
+set resized {}
+foreach line [split $cap_report "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit cap]} {
+    continue
+  }
+  if {$cap < $cap_share * $limit} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    utl::error FLW 971 "$name: no drive strength in the name of $master"
+  }
+  set stronger [[ord::get_db] findMaster $family[expr {2 * $drive}]]
+  if {$stronger eq "NULL"} {
+    utl::error FLW 972 "$name: no cell $family[expr {2 * $drive}] to replace $master"
+  }
+  $inst swapMaster $stronger
+  lappend resized $inst
+  utl::info FLW 973 [format "%s at %.0f fF of %.0f: %s becomes %s" $name [expr {$cap * 1000}] \
+    [expr {$limit * 1000}] $master [$stronger getName]]
+}
+
+# PLACEMENT
+# Every other cell is locked, so that only the resized cells move, and keeps its own status
+# afterwards (the pin registers stay firm).
+remove_fillers
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status $inst [$inst getPlacementStatus]
+  if {$inst in $resized} {
+    $inst setPlacementStatus PLACED
+  } elseif {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
+check_placement -verbose
+
+# ROUTES OF THE RESIZED CELLS
+set touched {}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 974 "[llength $resized] cells resized, [llength [lsort -unique $touched]] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
+
+# FILL
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
