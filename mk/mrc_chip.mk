@@ -5,8 +5,8 @@ CHIP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             WORK_HOME=$(CHIP_WORK) NUM_CORES=$(NUM_CORES)
 CHIP_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: chip-netlist chip-synth chip-floorplan chip-place chip-early chip-early-placed chip-host-out-timing \
-        chip-host-in-timing chip-check-floorplan chip-picture chip-clean
+.PHONY: chip-netlist chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-final chip-early chip-early-placed chip-host-out-timing \
+        chip-host-in-timing chip-check-floorplan chip-picture chip-picture-placed chip-clean
 
 # FLOW STAGES
 # The netlist alone needs no view of the partition, so the early checks can
@@ -22,6 +22,31 @@ chip-floorplan:
 
 chip-place:
 	$(CHIP_FLOW) place
+
+chip-cts:
+	$(CHIP_FLOW) cts
+
+chip-grt:
+	$(CHIP_FLOW) grt
+
+chip-route:
+	$(CHIP_FLOW) route
+
+# FINAL GDS
+# The seal ring and the metal fill go into the top cell of the streamed GDS
+# alone, with the kit's scripts. Activ and GatPoly are not filled (no_activ).
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+CHIP_DIE_UM = $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/mrc_chip/config.mk))
+CHIP_GDS = $(CHIP_RESULTS)/mrc_chip.gds
+
+chip-final:
+	$(CHIP_FLOW) finish
+	rm -f $(CHIP_GDS) $(CHIP_WORK)/sealed.gds
+	$(KIT_KLAYOUT_RUN)/sealring.py -rd width=$(CHIP_DIE_UM) -rd height=$(CHIP_DIE_UM) \
+	    -rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_WORK)/sealed.gds
+	$(KIT_KLAYOUT_RUN)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(CHIP_WORK)/sealed.gds
+	test -s $(CHIP_GDS)
 
 # CHECKS
 chip-early: chip-netlist
@@ -54,12 +79,20 @@ chip-check-floorplan:
 	CHECK_DB=$(CHIP_PLACED) CHECK_TARGETS=flow/mrc_chip/targets.tcl \
 	    $(CHIP_OPENROAD) flow/check_floorplan.tcl
 
-# PICTURE
+# PICTURES
+# The routed layout is cut to a small palette, so that it stays under 300 kB.
+CHIP_FILL_LEF = $(wildcard $(or $(FILL_VIEWS),build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base)/mrc_fill.lef)
+
 chip-picture:
+	DEF=$(CHIP_RESULTS)/6_final.def IMAGE=runs/mrc_chip_layout.png MACRO_LEFS="$(CHIP_FILL_LEF)" \
+	    $(PYTHON_EXE) flow/mrc_chip/picture.py
+	convert runs/mrc_chip_layout.png -colors 64 PNG8:runs/mrc_chip_layout.png
+	test $$(stat -c %s runs/mrc_chip_layout.png) -lt 300000
+
+chip-picture-placed:
 	echo 'read_db $(CHIP_PLACED); write_def $(CHIP_WORK)/placed.def' >$(CHIP_WORK)/write_def.tcl
 	$(CHIP_OPENROAD) $(CHIP_WORK)/write_def.tcl
-	DEF=$(CHIP_WORK)/placed.def IMAGE=runs/mrc_chip_placed.png \
-	    MACRO_LEFS="$(wildcard build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill.lef)" \
+	DEF=$(CHIP_WORK)/placed.def IMAGE=runs/mrc_chip_placed.png MACRO_LEFS="$(CHIP_FILL_LEF)" \
 	    $(PYTHON_EXE) flow/mrc_chip/picture.py
 
 chip-clean:

@@ -1,5 +1,15 @@
 include = "signoff/mrc_chip.limits.toml"
 design = "design.json"
+# The padded top takes several times a block's time in extraction, timing and DRC.
+patience = 4
+
+[vars]
+fill_views = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base"
+
+[files]
+synth = "build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/base/1_2_yosys.v"
+odb = "build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/base/6_final.odb"
+gds = "build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/base/mrc_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -32,9 +42,15 @@ sdc = ["constraints/mrc_chip/shift.sdc"]
 
 [[macro]]
 name = "mrc_fill"
-lef = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill.lef"
-gds = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/6_final.gds"
-lib = { slow = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_slow.lib", typical = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_typ.lib", fast = "build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base/mrc_fill_fast.lib" }
+lef = "$fill_views/mrc_fill.lef"
+gds = "$fill_views/6_final.gds"
+lib = { slow = "$fill_views/mrc_fill_slow.lib", typical = "$fill_views/mrc_fill_typ.lib", fast = "$fill_views/mrc_fill_fast.lib" }
+
+# The tester's timing of scan_en against the scan clock, as in the shift constraints.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [5.0, 15.0]
 
 [[timing.macro_pin]]
 name = ["u_pad_host_in_ready/pad", "u_pad_host_out_clk/pad", "u_pad_host_out_data_*/pad", "u_pad_host_out_valid/pad", "u_pad_host_out_tag_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]

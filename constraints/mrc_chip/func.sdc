@@ -108,6 +108,8 @@ set_false_path -hold -to [get_ports irq]
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # Scan outputs carry the last flop of each chain, which the tester reads only
-# in shift, so they are bounded like irq.
-set_max_delay 8.474 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# in shift. They get the 20 ns bound of the shift mode's tester outputs,
+# because chains 0 and 1 end inside the partition, whose clock to output and
+# the output pad leave less than a core period.
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

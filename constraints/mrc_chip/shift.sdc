@@ -7,8 +7,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # Test mode: the clock multiplexers pass the scan clock to every domain and
 # the reset wrapper passes rst_n straight to every flop.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # rst_n is held high for the whole shift, so no flop is cleared mid-shift.
 set_case_analysis 1 [get_ports rst_n]
 
@@ -21,6 +19,15 @@ set_timing_derate -late -net_delay 1.05
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+
+# SCAN ENABLE
+# scan_en is left free, so shift (scan_en high) and capture (scan_en low) are
+# both timed, the capture paths between the clock trees included. The tester
+# changes it with its other inputs, between 5 and 15 ns after the rising scan
+# clock edge at the pin. The 5 ns keep the change clear of the edge it follows,
+# and a change at 15 ns still has 35 ns to reach every scan flop and clock gate.
+set_input_delay -clock scan_clk -max 15.0 [get_ports scan_en]
+set_input_delay -clock scan_clk -min 5.0 [get_ports scan_en]
 
 # TESTER
 # The tester drives scan_in, holds the other pins steady through a shift and

@@ -69,7 +69,7 @@ export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
 export TAPCELL_TCL = $(CHIP_FLOW)/tapcell.tcl
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(CHIP_FLOW)/launch_groups.tcl
+export POST_PDN_TCL = $(CHIP_FLOW)/fixed_cells.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
@@ -77,6 +77,32 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/supplies.tcl
 
+# CLOCK TREE
+# Leaves of at most 8 sinks, because the kit's Liberty allows a fanout of 8
+# on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(CHIP_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(CHIP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CHIP_FUNC_SDC = $(PROJECT_DIR)/constraints/mrc_chip/func.sdc
+export CHIP_SHIFT_SDC = $(PROJECT_DIR)/constraints/mrc_chip/shift.sdc
+
+# TIMING REPAIR
+# The route stage does not get the flow's margins, so they are passed to its
+# hook under names of their own as well.
+export CHIP_SETUP_MARGIN = 0.1
+export CHIP_HOLD_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = $(CHIP_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN = $(CHIP_HOLD_MARGIN)
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(CHIP_FLOW)/post_route.tcl
+
+# FILL CELLS
+# Plain fill only, since decap cells break the Metal1 spacing rule beside
+# routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

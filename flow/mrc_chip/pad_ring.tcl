@@ -139,3 +139,26 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) $io_pads \
   -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
 global_connect
+
+# PORT PINS
+# Each signal port stands on its bond pad, whose metal stack runs from Metal2
+# to TopMetal2. Its pin is moved from TopMetal2 to Metal5, because no signal
+# net may reach above Metal5.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+    }
+    $bpin setPlacementStatus FIRM
+    incr moved
+  }
+}
+utl::info FLW 6 "$moved port pins on Metal5"

@@ -1,0 +1,306 @@
+# CLOCK MEASUREMENT
+# Latency of the rising clock edge at a clock pin, at the slow corner, from
+# the clock's own start at its source. Falling-edge sinks and the fast corner
+# are skipped, because the tree is balanced on the rising edges at slow.
+proc chip_latency {pin} {
+  set latency ""
+  set vertex [lindex [$pin vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {![regexp {^\S+ slow \^max \S+ \^ \(clock prop\)} [$path tag]]} {
+      continue
+    }
+    set value [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+    if {$latency eq "" || $value > $latency} {
+      set latency $value
+    }
+  }
+  $iterator finish
+  return $latency
+}
+
+# Earliest and latest latency over a list of clock pins.
+proc chip_spread {pins} {
+  sta::find_timing -full_update
+  set low ""
+  set high ""
+  foreach pin $pins {
+    set latency [chip_latency $pin]
+    if {$latency eq ""} {
+      continue
+    }
+    if {$low eq "" || $latency < $low} {
+      set low $latency
+    }
+    if {$high eq "" || $latency > $high} {
+      set high $latency
+    }
+  }
+  if {$low eq ""} {
+    utl::error FLW 110 "no clocked pin among [llength $pins] sinks"
+  }
+  return [list $low $high]
+}
+
+# CLOCK SINKS
+# The timer's register clock pins are mapped to database pins once. Clock
+# gates count as latches there, and are left out so that the trees behind
+# them are followed instead.
+proc chip_map_clock_pins {} {
+  set ::chip_clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[regexp {^sg13g2_(slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set ::chip_clock_pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]" $pin
+  }
+}
+
+proc chip_sinks_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set key "[$inst getId]/[[$iterm getMTerm] getName]"
+    if {[dict exists $::chip_clock_pins $key]} {
+      lappend pins [dict get $::chip_clock_pins $key]
+    } elseif {[regexp {^sg13g2_(inv|buf|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[chip_sinks_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc chip_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc chip_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# DELAY STAGES
+# Puts one more buffer between a clock net and the given loads, next to the
+# net's driver or in the middle of the loads, and returns the new buffer.
+proc chip_delay_stage {net loads name {master sg13g2_buf_4} {place driver}} {
+  set block [ord::get_db_block]
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  if {$place eq "loads"} {
+    lassign [chip_centre $loads] x y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+# LEAF LIFTING
+# Leaf nets are the tree nets that drive register or macro clock pins
+# directly, found below a root through buffers and clock gates.
+proc chip_leaf_nets {net} {
+  set leaves {}
+  set direct 0
+  foreach iterm [chip_net_loads $net] {
+    set inst [$iterm getInst]
+    if {[dict exists $::chip_clock_pins "[$inst getId]/[[$iterm getMTerm] getName]"]} {
+      set direct 1
+    } elseif {[regexp {^sg13g2_(buf|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[chip_leaf_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$direct} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Every leaf below root whose latest sink is more than tolerance ahead of the
+# target gets one more buffer in the middle of its own sinks, round by round,
+# so that a tree net with sinks of its own does not delay the branches below
+# it. Pins in skip are left out of the measure, and leaves with an untouched
+# cell (the DDR launch groups) are left as they are.
+proc chip_lift_leaves {root target tolerance prefix {skip {}}} {
+  set added 0
+  for {set round 0} {$round < 10} {incr round} {
+    sta::find_timing -full_update
+    set lifted 0
+    foreach leaf [chip_leaf_nets $root] {
+      set late ""
+      set kept 0
+      set sinks {}
+      foreach iterm [chip_net_loads $leaf] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+          set kept 1
+        }
+        set key "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"
+        if {![dict exists $::chip_clock_pins $key]} {
+          continue
+        }
+        lappend sinks $iterm
+        set pin [dict get $::chip_clock_pins $key]
+        if {$pin in $skip} {
+          continue
+        }
+        set latency [chip_latency $pin]
+        if {$latency ne "" && ($late eq "" || $latency > $late)} {
+          set late $latency
+        }
+      }
+      if {!$kept && $late ne "" && $late < $target - $tolerance} {
+        # A stage of the leaf driver's own type adds its intrinsic delay
+        # alone, where a smaller buffer on the same wire overshot by 0.2 ns.
+        set master [[[$leaf getFirstOutput] getInst] getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+          set master [[ord::get_db] findMaster sg13g2_buf_4]
+        }
+        chip_delay_stage $leaf $sinks "${prefix}_$added" [$master getName] loads
+        incr added
+        incr lifted
+      }
+    }
+    if {!$lifted} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+# Takes one delay stage out again: its loads go back to its input net, which
+# is listed in ::chip_touched_nets to be routed again.
+proc chip_remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [chip_net_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  lappend ::chip_touched_nets $input
+}
+
+# Delay of a buffer from its input to its output, rising, at the slow corner.
+proc chip_stage_delay {inst} {
+  set name [$inst getName]
+  return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+# Direct clock pins of a leaf net, or nothing where an untouched cell hangs
+# on it.
+proc chip_leaf_sinks {leaf} {
+  set sinks {}
+  foreach iterm [chip_net_loads $leaf] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      return {}
+    }
+    if {[dict exists $::chip_clock_pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# FANOUT
+# Every tree net below root, through buffers and clock gates.
+proc chip_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [chip_net_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|slgcp|lgcp)_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[chip_tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A tree net with more than 8 loads has its loads split, in order of x, into
+# groups of 8 behind buffers of its driver's type, until none is left over.
+# Nets with an untouched load (the DDR launch groups) are left as they are.
+proc chip_split_fanout {root prefix} {
+  set added 0
+  set split 1
+  while {$split} {
+    set split 0
+    foreach net [chip_tree_nets $root] {
+      set loads [chip_net_loads $net]
+      if {[llength $loads] <= 8 || [lsearch -exact [lmap iterm $loads {[$iterm getInst] isDoNotTouch}] 1] >= 0} {
+        continue
+      }
+      set master [[[$net getFirstOutput] getInst] getMaster]
+      if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+      }
+      set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $loads {
+        list [lindex [$iterm getAvgXY] 1] $iterm}]] {lindex $entry 1}]
+      for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+        chip_delay_stage $net [lrange $ordered $first [expr {$first + 7}]] "${prefix}_$added" \
+          [$master getName] loads
+        incr added
+      }
+      set split 1
+    }
+  }
+  return $added
+}
+
+# PARTITION
+# Earliest and latest latency of the partition's own tree behind its clock
+# pin, from the clock tree paths of its slow Liberty.
+proc liberty_tree_path {file pin kind} {
+  set text [read [set channel [open $file]]]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set at [string first "timing_type : $kind" $text $start]
+  if {$start < 0 || $at < 0 || ![regexp {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+          [string range $text $at [expr {$at + 300}]] -> value]} {
+    utl::error FLW 123 "no $kind of $pin in $file"
+  }
+  return $value
+}
+
+proc chip_fill_inside {} {
+  set file [lsearch -inline $::env(SLOW_LIB_FILES) *mrc_fill_slow.lib]
+  if {$file eq ""} {
+    utl::error FLW 117 "no slow Liberty of mrc_fill among the flow's libraries"
+  }
+  return [list [liberty_tree_path $file core_clk min_clock_tree_path] \
+    [liberty_tree_path $file core_clk max_clock_tree_path]]
+}

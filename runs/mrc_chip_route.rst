@@ -1,0 +1,88 @@
+mrc_chip routing, GDS and sign-off
+==================================
+
+``make chip-final`` now takes the chip from the clock tree through global
+and detailed routing to ``mrc_chip.gds``, the routed GDS with the kit's seal
+ring and metal fill. Routing uses Metal2 to Metal5 with the tracks of
+``flow/mrc_chip/make_tracks.tcl`` and the global-route adjustments of
+``flow/mrc_chip/fastroute.tcl`` (0.65, 0.5, 0.15, 0.15), set again before
+global routing because the database does not keep them.
+
+Route stage
+-----------
+
+- Before global routing, ``flow/mrc_chip/route_setup.tcl`` puts an
+  ``sg13g2_antennanp`` beside every partition input and beside every gate
+  that a partition output drives (155 diodes), because the partition's
+  abstract carries no antenna areas.
+- After detailed routing, ``flow/mrc_chip/post_route.tcl`` extracts both RC
+  corners in sessions of their own, sets the io_clk taps and the partition
+  pin against the core tree again on the extracted parasitics, repairs hold
+  in shift mode, then slew, capacitance, setup and hold in functional mode,
+  and routes the touched nets again, with up to three rounds of antenna
+  repair.
+- Fill cells are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only.
+- ``flow/mrc_chip/pad_ring.tcl`` puts the port pins on Metal5 of the bond
+  pads' metal stack.
+
+First sign-off
+--------------
+
+The first routed database of the new RTL (partition views from
+``fill_snapshot_2047``) went through sign-off without ``drc``::
+
+    signoff run signoff/mrc_chip.toml -D fill_views=/var/cache/nederland-mrc/fill_snapshot_2047 -j 5 \
+        --out build/flow/mrc_chip/signoff_full --only <every check but drc>
+    SIGNOFF FAIL mrc_chip (not signed off): 21 passed; failed: crossings, routing, lvs, slack, clocks,
+        electrical, sdc, levels, record; not applicable: frozen, rebuilt, faults; not run: drc
+
+Its failures and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - check
+     - sign-off's line
+     - cause and fix
+   * - routing
+     - ``top_layer: 46 nets above Metal5: core_clk on TopMetal2 at 970.000 105.000 um``
+     - The pad ring leaves each port pin on TopMetal2 of its bond pad. The pins now stand on Metal5 of the same stack.
+   * - clocks
+     - ``slew/func/typ_1p20V_25C: 353.06 ps (at most 150), u_core.u_host_in.tile_open$_DFFE_PN0P_/CLK; 22 of 2089 pins over``
+     - A leaf buffer of the west io_clk tap stood at (1513, 1043) um, 600 um from its registers in the bank channel. Leaves over 150 um from their registers now get a buffer among them, and balancing buffers go in the middle of their registers.
+   * - electrical
+     - ``fanout/func/slow_1p08V_125C: clkbuf_0_u_core.u_segmenter.u_luma.first_clk/X 32 (at most 8)``
+     - The tree builder left 32 loads on the root of a gated tree. Clock nets of over 8 loads are now split behind buffers.
+   * - electrical
+     - ``slew/func/slow_1p08V_125C: 13 pins over; worst _14585_/A 2.701 ns (at most 2.507)``
+     - Gates in the bank channel drive across the upper SRAM row. The post-route repair keeps a fifth of the slew and capacitance limits.
+   * - sdc
+     - ``input_delay/shift: scan_en: no [[timing.port]] gives input_ns``
+     - ``signoff/mrc_chip.toml`` now states the tester's 5 to 15 ns for ``scan_en`` in shift mode.
+   * - slack
+     - ``output_setup/func/slow_1p08V_125C: -0.76128 ns``, ``output_hold/func/fast_1p32V_m40C: -0.13312 ns``
+     - The host_out window (pending row ``host_out_window``). The tree's latency on the launch groups adds to the miss.
+   * - crossings
+     - ``unlisted/func: 425 crossings with no [[crossing]] entry``, ``unlisted/shift: 31``
+     - The configuration lists no crossing yet.
+   * - lvs, levels
+     - ``inside/mrc_fill: nothing shows that this macro is clean``
+     - The partition views were the snapshot's, with no sign-off run of their own.
+   * - record
+     - ``runs/signoff.csv has no row for mrc_chip``
+     - No run has been recorded.
+
+Per mode and corner (worst of all groups):
+
+=====  =======  ==========  ==========
+mode   corner   setup       hold
+=====  =======  ==========  ==========
+func   slow     -0.761 ns   +0.304 ns
+func   fast     0           -0.133 ns
+shift  slow     0           +0.182 ns
+shift  fast     0           +0.101 ns
+=====  =======  ==========  ==========
+
+Shift hold at fast is the 0.1 ns margin of the flow's repair. Both misses
+are the host_out lines.
