@@ -4,9 +4,9 @@ mrc_chip clock trees and shift-mode hold
 The chip flow now builds its clock trees from ``flow/mrc_chip/clock_tree.tcl``
 (before the tree builder) and ``flow/mrc_chip/post_cts.tcl`` (after it), with
 ``SKIP_CTS_REPAIR_TIMING`` set so that timing is repaired in the post-tree
-hook. The partition is placed from the views of its last routed run
-(``fill_snapshot_2047``, given by ``FILL_VIEWS``), so every figure that
-includes the partition is an estimate on those views.
+hook. The first runs placed the partition from the views of an earlier routed run
+(``fill_snapshot_2047``, given by ``FILL_VIEWS``). The last one used the views
+of its new run.
 
 Tree structure
 --------------
@@ -21,8 +21,7 @@ Tree structure
   the east band (27) and the west part with the input banks' A_CLK pins (84).
 - Core tree: the tree builder's tree from the core_clk pad. The partition's
   clock pin is fed early, through four ``buf_16`` straight from the pad,
-  because the partition adds 1.09 to 1.43 ns behind its pin (its slow
-  Liberty).
+  because the partition adds over a nanosecond behind its pin.
 - SRAM clock pins are taken off before the tree and hung on the register
   tree afterwards, each through a buffer of the nearest leaf's type on that
   leaf's input net. The tree builder had put the ten clock gates on a macro
@@ -38,7 +37,8 @@ Balancing
 ---------
 
 The first tree, measured with ``make check-insertion-chip`` (placement
-parasitics, slow corner, 5% derates), missed the skew limit in the core:
+parasitics, slow corner, 5% derates, partition views of the snapshot),
+missed the skew limit in the core:
 
 ::
 
@@ -107,47 +107,62 @@ global route, functional                               128
 Results
 -------
 
-.. list-table::
-   :header-rows: 1
+The last run used the partition's views from its own new routed run. The
+tree step's log::
 
-   * - domain
-     - insertion, placement estimate
-     - skew, placement estimate
-     - insertion, first route
-     - skew, first route
-   * - core_clk
-     - 2.526 ns
-     - 0.476 ns
-     - 2.226 ns
-     - 0.529 ns
-   * - io_clk, rising
-     - 2.788 ns
-     - 0.597 ns
-     - 2.294 ns
-     - 0.692 ns
-   * - io_clk, falling
-     - 3.257 ns
-     - 0.553 ns
-     - 2.684 ns
-     - 0.378 ns
-   * - spi_sck
-     - 2.025 ns
-     - 0.488 ns
-     - 2.062 ns
-     - 0.454 ns
+    [INFO FLW-0124] partition tree at slow from its Liberty: 1.16129 1.47741 ns
+    [INFO FLW-0119] 16 leaves far from their registers buffered near them
+    [INFO FLW-0118] pad_core_clk: 8 buffers split nets of over 8 loads
+    [INFO FLW-0129] core tree: 886 leaves lifted, registers 2.386 to 2.482 ns, before 1.855 to 2.436 ns
+    [INFO FLW-0129] io tree: 64 leaves lifted, registers 2.470 to 2.688 ns, before 2.252 to 2.639 ns
+    [INFO FLW-0125] core tree round 2: top 2.483 to 2.580 ns, partition 2.363 to 2.679 ns
 
-The estimate columns are from the tree database before the last balancing
-fix, the route columns from the first routed database with its own
-extraction. The io_clk falling edge is latest because the input pad falls in
-0.94 ns and rises in 0.28 ns.
+and after routing, on the extracted parasitics::
+
+    [INFO FLW-0141] io_clk west tap: 2.595 to 2.795 ns with 3 delay stages
+    [INFO FLW-0143] top 2.246 to 2.763 ns, partition pin 1.030 ns, middles -0.155 ns apart, stage 0.166 ns
+
+``make check-insertion`` on the routed databases of both levels (slow
+corner, 5% derates, each level's own extraction):
+
+==================  ==========  ==========  ==========  ===================
+domain              insertion   skew        verdict     place of the miss
+==================  ==========  ==========  ==========  ===================
+mrc_fill core_clk   1.725 ns    0.469 ns    pass        (limit 1.8 ns)
+core_clk            2.855 ns    0.894 ns    fail        partition's latest
+io_clk, rising      2.302 ns    0.434 ns    pass
+io_clk, falling     2.938 ns    0.656 ns    fail        host_out launch
+spi_sck             1.978 ns    0.392 ns    pass
+==================  ==========  ==========  ==========  ===================
+
+::
+
+    core_clk rise edge: 1881 sinks, 4 of them SRAM clock pins
+      latest   2.855 ns  u_core.u_fill/core_clk
+      earliest 1.961 ns  u_core.u_segmenter.u_analyzer.threshold_table[52]$_DFFE_PN0P_/CLK
+      skew     0.894 ns
+
+The insertion limit of 3.5 ns holds everywhere. Skew misses for three
+reasons, which the next run has to address:
+
+- The leaves are balanced on placement parasitics. Once routed, the top's
+  registers spread from 2.246 to 2.763 ns, against 2.386 to 2.482 ns at the
+  tree.
+- The partition's Liberty gives 1.16 to 1.48 ns behind its pin, while its own
+  routed database reads 1.256 to 1.725 ns with derates. The post-route step
+  took the Liberty's middle and put the partition pin one stage later, which
+  the partition's own figures show was the wrong way.
+- Only rising edges are balanced. The falling-edge sinks of io_clk are the
+  host_in capture flops at the west tap and the DDR launch flops behind their
+  inverters at the launch tap, 0.656 ns apart.
+
+Hold buffers take 2.73% of the chip's cell area and 3.11% of both levels
+together (``make check-hold-share``, 519 and 791 buffers).
 
 Open
 ----
 
-- The partition's views are those of its last routed run, not of the new RTL.
-- ``check-insertion-chip`` uses the partition's latency from its Liberty
-  (1.090 and 1.428 ns, in ``build/flow/mrc_chip/fill_latency_snapshot.txt``),
-  because the partition's own database was being rebuilt.
+- The skew of core_clk and of the falling edge of io_clk misses 0.6 ns.
 - The top's part of the insertion delay is above the plan's 1.4 ns: the
-  partition pin is reached in about 1.1 ns, but the top's registers sit at
-  2.3 ns so that they meet the middle of the partition's spread.
+  partition pin is reached in about 1.0 ns, but the top's registers sit at
+  2.2 to 2.8 ns so that they meet the partition's own spread.

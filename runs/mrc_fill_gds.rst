@@ -142,8 +142,20 @@ included:
    SIGNOFF FAIL mrc_fill (not signed off): 29 passed; failed: record
 
 The one failure is the record check, which holds the run's figures to a row
-of ``runs/signoff.csv`` that has not been written yet. No design check
-failed. Density was not checked, since the configuration does not ask for
+of ``runs/signoff.csv`` that had not been written yet. No design check
+failed. A second whole run on the same database with ``--record`` (``--out
+build/signoff/mrc_fill``, 79 minutes) wrote the 13 figures to
+``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4720 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mrc_fill: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The database was built by three ``make fill-final`` calls (from synthesis,
+then the route and final stages again after each change of their scripts),
+not yet by one run from a clean checkout. Density was not checked, since the configuration does not ask for
 fill. Three mutants survive, as before, within the bars of the mutants
 check.
 

@@ -9,3 +9,10 @@ chip_place_outline,mrc_chip,placed,1.11,0.00,,,,196500,mrc_chip_host_out.rst,par
 chip_place_views,mrc_chip,placed,1.11,0.00,-0.82,,,196200,mrc_chip_floorplan.rst,partition views from its tree database (estimate); hold before the tree
 chip_place_fall_stretch,mrc_chip,placed,-0.19,-2.05,-1.40,,,197100,mrc_chip_host_out.rst,host_out fall stretch and six delay cells; window 0.891 to 5.086 ns; partition views from its tree database (estimate); hold before the tree
 chip_place_scan,mrc_chip,placed,-0.31,-3.44,-1.39,,,227959,mrc_chip_scan.rst,scan chains 2 and 3 of 1048 flops with 3 lockup latches; partition views from its tree database (estimate); hold before the tree
+mrc_fill_gds,mrc_fill,placed,0.82,0,,,,642046,mrc_fill_gds.rst,cfg_pass_count kept per bank; ideal clocks
+mrc_fill_gds,mrc_fill,clock tree,0.64,0,0.10,,,664013,mrc_fill_gds.rst,685 hold buffers; latest clock arrival 1.701 ns
+mrc_fill_gds,mrc_fill,global route,0.38,0,0.00,0,,677719,mrc_fill_gds.rst,estimated parasitics
+mrc_fill_gds,mrc_fill,routed,0.049,0,0.091,,0,679514,mrc_fill_gds.rst,sign-off timing group; 5 bank 2 SRAM pins over their slew limit (A_WEN 0.883 of 0.595 ns)
+mrc_fill_gds,mrc_fill,routed,0.064,0,0.093,,0,679838,mrc_fill_gds.rst,buffers beside slow inputs; 2 drivers over their capacitance limit (317 fF of 300)
+mrc_fill_gds,mrc_fill,final,0.064,0,0.093,,0,679846,mrc_fill_gds.rst,capacitance ECO of 4 cells; whole sign-off passes but for record (no runs/signoff.csv row)
+mrc_fill_signoff,mrc_fill,sign-off,0.064,0,0.093,,0,376911,mrc_fill_gds.rst,signoff run signoff/mrc_fill.toml --record: SIGNOFF PASS (29 checks; area is standard cells without filler)
