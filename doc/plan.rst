@@ -431,6 +431,32 @@ between channel B and channel A, and the middle corridor also carries the
 ports to the south edge, where ``core_clk``, ``load_*``, ``unload_*``,
 ``cfg_*`` and ``stat_*`` sit. The scan ports sit on the north edge.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen with the soft reset handshake and the per-tile settings in
+place. The outline follows from the routed areas of both levels (runs
+mrc_fill_gds and chip_route_snapshot), standard cells without filler cells,
+counted on the routed databases:
+
+==========================  ===========
+area                        um2
+==========================  ===========
+mrc_fill cells              376,911
+mrc_chip cells              310,090
+six 64x64 SRAMs             302,935
+four 512x32 SRAMs           602,601
+total                       1,592,537
+==========================  ===========
+
+At 53% flat utilization the core is 1,592,537 / 0.53 = 3.005 mm2, a side of
+1,733 um, and with the 361 um of pad ring, bond pads and seal ring offset on
+each side the die is about 2,455 um. The partition is 1,749 um wide, 16 um
+more than that core side, so the core stays at 1,848.5 um (die 2,570 um),
+where the same areas give 46.6%. A 53% core needs a partition narrower by
+the width of one corridor, which is a floorplan change of the partition and
+not of the RTL.
+
 Power
 -----
 
