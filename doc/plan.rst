@@ -436,7 +436,7 @@ Outline at RTL freeze
 
 The RTL is frozen with the soft reset handshake and the per-tile settings in
 place. The outline follows from the routed areas of both levels (runs
-mrc_fill_gds and chip_route_snapshot), standard cells without filler cells,
+mrc_fill_gds and chip_route_views), standard cells without filler cells,
 counted on the routed databases:
 
 ==========================  ===========

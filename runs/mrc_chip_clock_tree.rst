@@ -94,15 +94,20 @@ repairs leave the host_out lines out, because with both corners loaded the
 forwarded clock takes its latency from the fast pads and its data from the
 slow ones (-4.15 ns of setup and -4.68 ns of hold at placement).
 
-The hold repairs of the second run:
+The hold repairs of the last run:
 
 =================================  ==================  ==============
 step                               worst hold before   hold buffers
 =================================  ==================  ==============
-after the tree, functional         -1.11 ns            210
-after the tree, shift              -0.36 ns            102
-global route, functional                               128
+after the tree, functional         -1.04 ns            191
+after the tree, shift              -0.30 ns            108
+global route, functional                               200
+after routing, shift                                   18
+after routing, functional                              2
 =================================  ==================  ==============
+
+Sign-off then read shift-mode hold of +0.306 ns at slow and +0.096 ns at
+fast, and setup with 8 ns or more to spare.
 
 Results
 -------

@@ -73,16 +73,52 @@ Its failures and what followed:
      - ``runs/signoff.csv has no row for mrc_chip``
      - No run has been recorded.
 
-Per mode and corner (worst of all groups):
+Second sign-off
+---------------
 
-=====  =======  ==========  ==========
-mode   corner   setup       hold
-=====  =======  ==========  ==========
-func   slow     -0.761 ns   +0.304 ns
-func   fast     0           -0.133 ns
-shift  slow     0           +0.182 ns
-shift  fast     0           +0.101 ns
-=====  =======  ==========  ==========
+The fixes above went into a run from synthesis with the partition's views
+from its own new routed run, which has passed its own sign-off. Sign-off
+without ``drc`` then read::
 
-Shift hold at fast is the 0.1 ns margin of the flow's repair. Both misses
-are the host_out lines.
+    SIGNOFF FAIL mrc_chip (not signed off): 25 passed; failed: crossings, slack, clocks,
+        electrical, record; not applicable: frozen, rebuilt, faults; not run: drc
+
+=============  ================================================================================
+check          sign-off's line
+=============  ================================================================================
+slack          ``output_setup/func/slow_1p08V_125C: -0.79368 ns``, ``output_hold/func/fast_1p32V_m40C: -0.13749 ns``
+clocks         ``slew/func/typ_1p20V_25C: 286.46 ps (at most 150), u_core.u_handshake.crossing[0].u_released_sync.stage1$_DFF_PN0_/CLK; 1 of 2089 pins over``
+electrical     ``slew/func/slow_1p08V_125C: 6 pins over; worst fanout4819/A 2.783 ns (at most 2.507)``
+electrical     ``capacitance/shift/slow_1p08V_125C: 2 pins over; worst fanout4839/X 434.7 fF (at most 300)``
+crossings      ``unlisted/func: 425 crossings``, ``unlisted/shift: 31 crossings with no [[crossing]] entry``
+record         ``runs/signoff.csv has no row for mrc_chip``
+=============  ================================================================================
+
+Routing, antenna, lvs, levels, sdc, grid, ir (1.82% on VDD), power and the
+function checks passed.
+
+- The only slack misses are the host_out lines. The window now reads 0.913
+  to 5.694 ns after the forwarded edge, against 1.05 to 4.9 ns.
+- The remaining electrical misses sit on the buffer tree of ``scan_en``
+  (``fanout*`` cells), which only shift mode sees switching. The post-route
+  repair keeps its margins in functional mode alone, so that tree was not
+  repaired after routing. It should be repaired in shift mode too.
+- One clock pin has 286 ps of slew at typical.
+
+Worst paths per mode and corner, from sign-off's reports (register paths;
+the output misses above come on top):
+
+=====  =======  =========================================================================  ==========
+mode   corner   path                                                                       slack
+=====  =======  =========================================================================  ==========
+func   slow     setup, u_reset.u_core_sync.u_sync.stage2 to u_former.background_blue[4]    +1.437 ns
+func   slow     hold, u_reset.datapath_clear to u_reset.u_core_sync.u_sync.stage1           +0.833 ns
+func   fast     setup, u_reset.u_core_sync.u_sync.stage2 to u_former.background_green[7]   +5.653 ns
+func   fast     hold, u_reset.datapath_clear to u_reset.u_core_sync.u_sync.stage1           +0.294 ns
+shift  slow     setup, core_clk to host_out_tag[1] (20 ns bound)                            +8.010 ns
+shift  slow     hold, u_analyzer.threshold_table[98] to threshold_table[99]                 +0.306 ns
+shift  fast     setup, core_clk to host_out_tag[0] (20 ns bound)                            +14.846 ns
+shift  fast     hold, u_host_in.write_data[8] to write_data[11]                             +0.096 ns
+=====  =======  =========================================================================  ==========
+
+Shift hold at fast is the 0.1 ns margin of the flow's repair.

@@ -24,12 +24,11 @@ view.max_hier()
 view.clear_layers()
 
 # LAYERS
-# Cell outlines show the pads, macros and placed cells, over the signal
-# routing and the top supply straps.
+# Signal routing and the top supply straps. Cell outlines are left out, since
+# the fill cells would cover the core.
 layout = view.cellview(0).layout()
 shown = [("TopMetal2", 0x6080c0, 9), ("TopMetal1", 0x60a060, 9), ("Metal5", 0xc09040, 1),
-         ("Metal4", 0xa050a0, 1), ("Metal3", 0x4090a0, 1), ("Metal2", 0xa04040, 1),
-         ("OUTLINE", 0xe0e0e0, 1)]
+         ("Metal4", 0xa050a0, 1), ("Metal3", 0x4090a0, 1), ("Metal2", 0xa04040, 1)]
 for name, colour, pattern in shown:
     for index in layout.layer_indexes():
         info = layout.get_info(index)

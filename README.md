@@ -20,27 +20,27 @@ with its seal ring and fill, but is **not signed off**. Its open items are in
 Figures come from the routed databases, with the sign-off command's
 extracted parasitics at the slow and fast corners and 5% derate, unless the
 run is marked "est.". The chip runs were built against an earlier routed
-partition of the same pins (chip_route_snapshot), so their figures at the
+partition of the same pins (chip_route_views), so their figures at the
 partition's boundary are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.064 ns; mrc_chip core paths met, flat across the hierarchy -0.143 ns inside the partition, **missed** | mrc_fill_signoff, chip_route_snapshot, make check-flat-timing |
-| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met, but for the host_out window below | chip_route_snapshot |
-| hold | 50 ps uncertainty, both corners | mrc_fill +0.093 ns; mrc_chip met but for host_out (-0.137 ns at fast), **missed** | mrc_fill_signoff, chip_route_snapshot |
+| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.064 ns; mrc_chip core paths met, flat across the hierarchy -0.143 ns inside the partition, **missed** | mrc_fill_signoff, chip_route_views, make check-flat-timing |
+| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met, but for the host_out window below | chip_route_views |
+| hold | 50 ps uncertainty, both corners | mrc_fill +0.093 ns; mrc_chip met but for host_out (-0.137 ns at fast), **missed** | mrc_fill_signoff, chip_route_views |
 | insertion delay | at most 3.5 ns pad to any sink, 1.8 ns inside mrc_fill | mrc_fill 1.725 ns; chip 2.855 (core), 2.938 (I/O), 1.978 (SPI) ns | make check-insertion |
 | clock skew | at most 0.6 ns per domain, macro pins included | mrc_fill 0.469 ns; chip core_clk 0.894 ns and io_clk falling edge 0.656 ns, **missed**; SPI 0.392 ns | make check-insertion |
 | hold buffers | under 8% of cell area | 3.11% (mrc_fill 3.43%, mrc_chip 2.73%) | make check-hold-share |
-| host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners | chip_route_snapshot |
-| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | setup -0.794 ns at slow, hold -0.137 ns at fast, **missed** (DR-8) | chip_route_snapshot |
+| host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners | chip_route_views |
+| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | setup -0.794 ns at slow, hold -0.137 ns at fast, **missed** (DR-8) | chip_route_views |
 | fill loop | at most 6 cycles | 6 | make check-fill-loop |
 | pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, passes30 |
 | input stalls | 0 with tiles back to back | 0 | mrc_chip bench, workload |
 | scan | full scan, four chains balanced within 10% | chains of 1,232, 1,232, 1,043 and 1,043 flops, **missed** by 15%; flush through all four on the routed databases passes | make chip-check-floorplan, make check-scan-flush |
 | utilization | square core, 53% flat | 46.6% flat, **missed** (mrc_chip 62.6%, mrc_fill 56.8%) | make check-utilization |
-| IR drop | 3% per rail (2.0% chip, 1.0% partition) | mrc_fill 0.12%, mrc_chip 1.82% (static) | mrc_fill_signoff, chip_route_snapshot |
-| DRC, LVS | clean | mrc_fill clean; mrc_chip LVS clean, DRC not finished | mrc_fill_signoff, chip_route_snapshot |
-| cells | about 32,000 | 32,467 synthesized (mrc_fill 20,514, mrc_chip 11,953 with 72 pads and 4 SRAMs); 40,248 placed and routed | mrc_fill_signoff, chip_route_snapshot |
+| IR drop | 3% per rail (2.0% chip, 1.0% partition) | mrc_fill 0.12%, mrc_chip 1.82% (static) | mrc_fill_signoff, chip_route_views |
+| DRC, LVS | clean | mrc_fill clean; mrc_chip LVS clean, DRC not finished | mrc_fill_signoff, chip_route_views |
+| cells | about 32,000 | 32,467 synthesized (mrc_fill 20,514, mrc_chip 11,953 with 72 pads and 4 SRAMs); 40,248 placed and routed | mrc_fill_signoff, chip_route_views |
 
 ## RTL freeze
 
