@@ -19,9 +19,9 @@ with its seal ring and fill, but is **not signed off**. Its open items are in
 
 Figures come from the routed databases, with the sign-off command's
 extracted parasitics at the slow and fast corners and 5% derate, unless the
-run is marked "est.". The chip runs were built against an earlier routed
-partition of the same pins (chip_route_views), so their figures at the
-partition's boundary are estimates.
+run is marked "est.". The chip is timed with the partition's Liberty views,
+written from its signed-off database; flat timing across the hierarchy
+reads both netlists and SPEF (make check-flat-timing).
 
 | target | specification | measured | run |
 |---|---|---|---|
