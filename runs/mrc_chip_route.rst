@@ -122,3 +122,40 @@ shift  fast     hold, u_host_in.write_data[8] to write_data[11]                 
 =====  =======  =========================================================================  ==========
 
 Shift hold at fast is the 0.1 ns margin of the flow's repair.
+
+DRC
+---
+
+``signoff run signoff/mrc_chip.toml -j 5 --only drc`` on ``mrc_chip.gds``
+(seal ring, metal fill by ``filler.py -rd no_activ``). The main deck's front
+end and wells found nothing. Its back end reported only ``Pad.fR`` markers,
+which sign-off notes and does not count on IHP. The density and extra decks
+reported:
+
+===========  =======  ======================================================
+rule         markers  where and why
+===========  =======  ======================================================
+AFil.g       1        global Activ density under 35%; Activ is not filled
+AFil.g2      1        800 um window at the east band under 25%
+GFil.g       1        global GatPoly density under 15%; GatPoly is not filled
+M2Fil.h      3        800 um windows over the partition under 25%
+M3Fil.h      2        as M2Fil.h
+M4Fil.h      2        as M2Fil.h
+M5Fil.h      1        as M2Fil.h
+M2.d         451      minimum Metal2 area, inside the partition's outline
+M3.d         33       as M2.d
+M4.d         60       as M2.d
+M5.d         8        as M2.d
+===========  =======  ======================================================
+
+The metal windows that miss all overlap the partition, whose GDS carries no
+fill of its own. Two of the six extra decks had not ended after two hours,
+so this table is not the whole of ``drc``.
+
+Open
+----
+
+- The host_out window misses by 0.794 ns at slow and 0.137 ns at fast.
+- ``scan_en``'s buffer tree is not repaired in shift mode after routing.
+- Activ and GatPoly are not filled, and the partition has no metal fill.
+- No [[crossing]] is listed, and no sign-off run of the chip is recorded.
