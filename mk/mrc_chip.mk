@@ -34,7 +34,10 @@ chip-route:
 
 # FINAL GDS
 # The seal ring and the metal fill go into the top cell of the streamed GDS
-# alone, with the kit's scripts. Activ and GatPoly are not filled (no_activ).
+# alone, with the kit's scripts. The kit's Activ and GatPoly fill of the flat
+# chip does not end in a session's time (no_activ), so device_fill.py runs the
+# kit's fill macro on the free space outside the cells alone, and
+# metal_fill.py fills the windows that the kit's metal fill leaves thin.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
 CHIP_DIE_UM = $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/mrc_chip/config.mk))
@@ -42,10 +45,12 @@ CHIP_GDS = $(CHIP_RESULTS)/mrc_chip.gds
 
 chip-final:
 	$(CHIP_FLOW) finish
-	rm -f $(CHIP_GDS) $(CHIP_WORK)/sealed.gds
+	rm -f $(CHIP_GDS) $(CHIP_WORK)/sealed.gds $(CHIP_WORK)/kit_filled.gds $(CHIP_WORK)/metal_filled.gds
 	$(KIT_KLAYOUT_RUN)/sealring.py -rd width=$(CHIP_DIE_UM) -rd height=$(CHIP_DIE_UM) \
 	    -rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_WORK)/sealed.gds
-	$(KIT_KLAYOUT_RUN)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(CHIP_WORK)/sealed.gds
+	$(KIT_KLAYOUT_RUN)/filler.py -rd output_file=$(CHIP_WORK)/kit_filled.gds -rd no_activ $(CHIP_WORK)/sealed.gds
+	$(PYTHON_EXE) flow/mrc_chip/metal_fill.py $(CHIP_WORK)/kit_filled.gds $(CHIP_WORK)/metal_filled.gds
+	$(PYTHON_EXE) flow/mrc_chip/device_fill.py $(CHIP_WORK)/metal_filled.gds $(CHIP_GDS) $(CHIP_WORK)/device_fill
 	test -s $(CHIP_GDS)
 
 # CHECKS

@@ -106,3 +106,10 @@ export POST_DETAIL_ROUTE_TCL = $(CHIP_FLOW)/post_route.tcl
 # Plain fill only, since decap cells break the Metal1 spacing rule beside
 # routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# The final stage repairs what sign-off found on the routed chip (see the
+# script), and refills the rows with all four fill widths, for the Activ and
+# GatPoly density of the many empty rows.
+export PRE_FINAL_REPORT_TCL = $(CHIP_FLOW)/eco.tcl
+export ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,5 +1,7 @@
-set chip_flow [file dirname [info script]]
+set ::chip_flow [file dirname [info script]]
+set chip_flow $::chip_flow
 source $chip_flow/modes.tcl
+source $chip_flow/routed.tcl
 set block [ord::get_db_block]
 
 # EXTRACTION
@@ -9,24 +11,14 @@ set block [ord::get_db_block]
 # are read again after each.
 set routed $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 write_db $routed
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  set spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
-  exec env EXTRACT_DB=$routed EXTRACT_SPEF=$spef EXTRACT_FACTOR=$factor \
-    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $chip_flow/extract.tcl >@ stdout 2>@ stderr
-}
-set ::chip_routed_parasitics "read_spef -corner slow $::env(RESULTS_DIR)/5_2_route_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/5_2_route_fast.spef"
+set ::chip_routed_parasitics [chip_extract_corners $routed 5_2_route]
 chip_func_mode
 eval $::chip_routed_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [chip_cell_record $block]
 global_route -start_incremental
 
 # I/O TAPS ON EXTRACTED PARASITICS
@@ -127,36 +119,6 @@ check_placement -verbose
 # ROUTES OF TOUCHED NETS
 # Every net on a cell that was added, resized or moved loses its wires, so
 # that the router draws it again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend touched $net
-    }
-  }
-}
-set touched [lsort -unique [concat $touched $::chip_touched_nets]]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 140 "[llength $touched] nets routed again after the repair"
-global_connect
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
+set count [chip_reroute_touched $block $before $::chip_touched_nets $::env(REPORTS_DIR)/5_route_repair_drc.rpt]
+utl::info FLW 140 "$count nets routed again after the repair"
 file delete $routed

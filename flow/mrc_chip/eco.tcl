@@ -1,0 +1,216 @@
+# ECO ON THE ROUTED CHIP (PRE_FINAL_REPORT_TCL)
+# Three fixes that sign-off asked for after routing (run chip_route_views), on the routed
+# database, with only the touched nets routed again:
+# - a synchronizer whose first stage sat on another clock leaf than its second stage, 830 um
+#   from that leaf's buffer (286 ps of clock slew at the typical corner, against 150 ps);
+# - the scan_en buffer tree, which the route stage repairs only in the functional mode, where
+#   scan_en is held, so that its slew and capacitance were over their limits in the shift mode,
+#   and the long test_mode net from its pad, whose core pin drove it with 1.27 ns of slew;
+# - fill cells of all four widths in place of the two narrow ones, which raises the Activ and
+#   GatPoly density of the empty rows (the kit's fill_8 is 37% Activ and 36% GatPoly, its
+#   fill_2 29% and 23%).
+set ::chip_flow [file dirname [info script]]
+set chip_flow $::chip_flow
+source $chip_flow/modes.tcl
+source $chip_flow/routed.tcl
+set block [ord::get_db_block]
+set routed $::env(RESULTS_DIR)/6_1_fill.odb
+
+# EXTRACTION, one RC corner a session
+set ::chip_eco_parasitics [chip_extract_corners $routed 6_eco]
+
+set before [chip_cell_record $block]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set ::chip_touched_nets {}
+
+# SYNCHRONIZER STAGES ON ONE LEAF
+# Each first stage goes onto its second stage's clock leaf where the two differ and that leaf
+# has room under the fanout limit of 8. An antenna diode of the old leaf within 20 um of the
+# first stage was placed for the wire to it, and goes with it.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(.*)\.stage1(\$.*)$} $name -> prefix suffix]} {
+    continue
+  }
+  set second [$block findInst "$prefix.stage2$suffix"]
+  if {$second eq "NULL"} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set old [$pin getNet]
+  set new [[$second findITerm CLK] getNet]
+  if {$old eq "NULL" || $new eq "NULL" || $old eq $new} {
+    continue
+  }
+  set sinks [llength [lsearch -all -inline -not [lmap it [$new getITerms] {$it isOutputSignal}] 1]]
+  if {$sinks >= 8} {
+    utl::warn FLW 981 "$name: leaf [$new getName] of its second stage is full, left on [$old getName]"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach it [$old getITerms] {
+    set other [$it getInst]
+    if {[[$other getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    if {abs($ox - $x) + abs($oy - $y) <= 20000} {
+      $it disconnect
+      $it connect $new
+    }
+  }
+  $pin disconnect
+  $pin connect $new
+  lappend ::chip_touched_nets $old $new
+  incr moved
+  utl::info FLW 982 "$name: clock from [$old getName] to [$new getName], its second stage's leaf"
+}
+utl::info FLW 983 "$moved synchronizer first stages moved to their second stage's leaf"
+
+# SHIFT MODE DESIGN RULES
+# scan_en is free in the shift constraints, so its tree is seen here. A fifth of the slew and
+# capacitance limits is kept, as in the route stage's repair.
+# The resizer sizes from its own estimate of the wires (with extracted parasitics alone it
+# takes wire load models, EST-0027, and left a scan_en fanout buffer at 318 fF of 300), so
+# each mode's repair runs on the placement estimate.
+# First, on the extracted parasitics: the scan_en pad stands on the north edge and its fanout
+# buffers there drive across the partition to the rows south of it, about 700 um of wire with
+# no row between (435 fF on a buf_1, against its 300 fF). Each driver at 90% or more of its
+# capacitance limit, and each driver of a pin over its slew limit, takes the smallest drive of
+# its cell family whose limit is at least twice its load (the kit's buffer limits grow with
+# the drive: 0.3 pF a unit). Clock tree cells are left to the tree's own scripts.
+chip_shift_mode
+eval $::chip_eco_parasitics
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_output_to_variable cap_report {report_check_types -max_capacitance -max_count 2000 -digits 4}
+with_output_to_variable slew_report {report_check_types -max_slew -violators -max_count 2000 -digits 4}
+# The cells are swapped after the resizer's last repair below: swapped before it, the resizer
+# crashed on the changed cells (ORD-2018 after a database swap, signal 11 after replace_cell).
+set upsize [dict create]
+set ::chip_upsized {}
+foreach line [split $cap_report "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit cap] && $cap >= 0.9 * $limit} {
+    dict set upsize [get_cells -of_objects [get_pins $name]] [list $limit $cap]
+  }
+}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+    continue
+  }
+  set load [get_pins $name]
+  if {[get_property $load direction] ne "input"} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {![dict exists $upsize $cell]} {
+      dict set upsize $cell [list {} {}]
+    }
+  }
+}
+dict for {cell figures} $upsize {
+  lassign $figures limit cap
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> family drive] || [string match clk* $name]} {
+    continue
+  }
+  set chosen ""
+  foreach stronger {2 4 8 16} {
+    if {[[ord::get_db] findMaster $family[expr {$drive * $stronger}]] eq "NULL"} {
+      break
+    }
+    set chosen $family[expr {$drive * $stronger}]
+    if {$limit eq "" || $limit * $stronger >= 2 * $cap} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::warn FLW 986 "$name: no stronger cell than $master"
+    continue
+  }
+  lappend ::chip_upsized [list [sta::sta_to_db_inst $cell] $chosen]
+  utl::info FLW 987 "$name: $master to become $chosen ([expr {$cap eq {} ? {slew} : [format {%.0f fF of %.0f} [expr {$cap * 1000}] [expr {$limit * 1000}]]}])"
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+chip_func_mode
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+eval $::chip_eco_parasitics
+
+# PAD CORE PINS
+# An input pad's core pin has a slew limit of its own (1.2 ns), which the resizer does not
+# repair by buffering. Each input pad whose core pin is over it gets a buf_8 on the core's
+# edge in front of the pad, which takes all of the net's loads. The pins are read on the
+# extracted parasitics, since the placement estimate put the test_mode pad's at 1.18 ns.
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+with_output_to_variable slews {report_check_types -max_slew -violators -max_count 1000}
+set buffered {}
+foreach line [split $slews "\n"] {
+  if {![regexp {^(u_pad_\S+)/p2c\s} $line -> pad] || $pad in $buffered} {
+    continue
+  }
+  lappend buffered $pad
+  set pin [[$block findInst $pad] findITerm p2c]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set inset [expr {5.0 * $dbu}]
+  if {$y > [$core yMax]} {
+    set y [expr {[$core yMax] - $inset}]
+  } elseif {$y < [$core yMin]} {
+    set y [expr {[$core yMin] + $inset}]
+  } elseif {$x > [$core xMax]} {
+    set x [expr {[$core xMax] - $inset}]
+  } else {
+    set x [expr {[$core xMin] + $inset}]
+  }
+  set net [[$pin getNet] getName]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name ${pad}_core_buf -net_name ${pad}_core
+  utl::info FLW 985 [format "%s: buf_8 at (%.1f, %.1f) in front of the pad's core pin on %s" $pad \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] $net]
+}
+eval $::chip_eco_parasitics
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach entry $::chip_upsized {
+  lassign $entry inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 988 "[llength $::chip_upsized] drivers upsized"
+
+# PLACEMENT
+# Every other cell is locked, so that only new and resized cells move, and keeps its own status
+# afterwards.
+remove_fillers
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status $inst [$inst getPlacementStatus]
+  if {[chip_cell_unchanged $before $inst]} {
+    if {[$inst isPlaced] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![$inst isFixed]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+dict for {inst placement} $status {
+  if {$placement ne "NONE" && $placement ne "UNPLACED"} {
+    $inst setPlacementStatus $placement
+  }
+}
+check_placement -verbose
+
+# ROUTES OF TOUCHED NETS
+set count [chip_reroute_touched $block $before $::chip_touched_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
+utl::info FLW 984 "$count nets routed again after the ECO"
+
+# FILL
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
