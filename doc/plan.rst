@@ -457,6 +457,28 @@ where the same areas give 46.6%. A 53% core needs a partition narrower by
 the width of one corridor, which is a floorplan change of the partition and
 not of the RTL.
 
+Seal ring and fill
+~~~~~~~~~~~~~~~~~~
+
+The chip's GDS gets the kit's seal ring and the kit's density rules are
+checked on it, so every layer that they count is filled in the top cell:
+
+* rows: filler cells of all four widths, widest first, since the kit's
+  ``sg13g2_fill_8`` is 37% Activ and 36% GatPoly against 29% and 23% for
+  ``sg13g2_fill_2``, and the chip's rows are mostly empty;
+* Metal1 to TopMetal2: the kit's fill script; and in each 800 um window where
+  Metal2 to Metal5 stay under 27% with it, 1 um squares at the kit's minimum
+  fill spacing, because between the partition's routes the script's wider
+  spacing leaves the windows across the partition's south edge under 25%;
+* Activ and GatPoly: the kit's own fill macro, on the free space outside
+  every cell's outline, with 1.5 um kept clear, so that no device layer lies
+  over a cell. The kit's script does not end in a session's time on the flat
+  chip.
+
+The partition's GDS has no fill layers. The chip's metal fill covers its
+outline too, and the partition's own filler cells carry its Activ and
+GatPoly.
+
 Power
 -----
 

@@ -67,6 +67,80 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree or edge to another, which hold the launching flop's bit for half a shift cycle against the skew between the trees"
 
+# CROSSINGS
+# Schemes of the plan's clock domains and asynchronous pads (plan, Clocks and
+# Resets; interface, Order rules). Resets come first, for the functional mode
+# alone, since the test mode bypasses the reset synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset.*"]
+modes = ["func"]
+reason = "the reset pad enters each core_clk and io_clk domain through a two-stage reset synchronizer that asserts at once and releases on the domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_reset.datapath_clear"]
+to = ["u_core.u_reset.u_io_sync.u_sync.*"]
+modes = ["func"]
+reason = "the soft reset clears the io_clk datapath reset synchronizer asynchronously from a core_clk flop, and the synchronizer releases on io_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_control.u_spi.*"]
+modes = ["func"]
+reason = "the SPI target is reset straight from the pad, since spi_sck runs only inside a frame: the interface requires rst_n to rise while spi_cs_n is high and SCK is idle, so no spi_sck edge meets the release (interface, SPI frame); the bench's rst_n and spi runs reset in mid-traffic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_control.u_regfile.read_ack_toggle", "u_core.u_control.u_spi.read_toggle", "u_core.u_control.u_spi.write_toggle", "u_core.u_handshake.released", "u_core.u_handshake.written", "u_core.u_host_in.frame_error_toggle", "u_core.u_out_fifo.read_bin[4]", "u_core.u_out_fifo.read_gray", "u_core.u_out_fifo.write_bin[4]", "u_core.u_out_fifo.write_gray", "u_core.u_reset.close_request", "u_core.u_reset.closed_ack"]
+reason = "toggles of the SPI and register file handshakes, bank handshake flags, the frame error toggle, the output FIFO's Gray pointers with their wrap bits, and the soft reset's request and acknowledge: each a single bit, or a Gray code that changes one bit a step, into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset.u_io_sync.u_sync.stage2", "u_core.u_reset.u_core_sync.u_sync.stage2"]
+to = ["u_core.u_reset.u_core_sync.u_sync.stage1", "u_core.u_out_fifo.u_read_running_sync.stage1", "u_core.u_host_in.u_core_running_sync.stage1"]
+reason = "each datapath reset's released state is synchronized into the other domain, so that the core side leaves reset only after the io side has and each side sees when the other runs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out_fifo.storage"]
+to = ["u_core.u_out_fifo.read_data"]
+reason = "FIFO words, written on core_clk and read on io_clk only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_control.u_regfile.read_data"]
+to = ["u_core.u_control.u_spi.shift_out"]
+reason = "register read data, held on core_clk and taken by the SPI shifter only once the synchronized acknowledge toggle matches its request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_control.u_spi.write_data", "u_core.u_control.u_spi.write_addr", "u_core.u_control.u_spi.read_addr"]
+to = ["u_core.u_control.u_regfile.write_data_held", "u_core.u_control.u_regfile.write_addr_held", "u_core.u_control.u_regfile.read_addr_held"]
+reason = "SPI address and data, held on spi_sck until the frame's toggle has been synchronized into core_clk, which then loads them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_core.u_fill.scan_in"]
+modes = ["func"]
+reason = "the partition's scan inputs feed only its scan multiplexers, which scan_en = 0 holds on the functional data in this mode; the shift mode times them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_host_out.u_clock_line.u_rise_flop"]
+to = ["scan_lockup_2_0"]
+modes = ["func"]
+reason = "a scan path: the lockup latch feeds only the next scan flop's scan input, which scan_en = 0 leaves unselected in this mode"
+
+[[crossing]]
+scheme = "static"
+from = ["host_in_data", "host_in_valid", "host_in_tile_start", "host_out_ready", "spi_mosi"]
+modes = ["shift"]
+reason = "functional inputs, which the tester holds steady through a scan test; the shift mode times the scan ports alone"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "mrc_fill_control"
