@@ -26,7 +26,8 @@ endef
 # then stand in for its flops and SRAMs behind its clock pin at the top, which is held to the
 # limit from the pads.
 SLOW_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FILL_SLOW_LIBS = $(SLOW_STDCELL) $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+# The views that the flow and sign-off read: the 64x64 SRAM from the platform, the 512x32 from the kit.
+FILL_SLOW_LIBS = $(SLOW_STDCELL) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 CHIP_SLOW_LIBS = $(SLOW_STDCELL) $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                  $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(OWN_FILL_RESULTS)/mrc_fill_slow.lib
 INSERTION_FILL_DB ?= $(call latest_db,$(OWN_FILL_RESULTS),$(TREE_STAGES))
@@ -111,7 +112,7 @@ flat-timing-%:
 # since the chip has no tree yet.
 FLAT_PLACED_DB ?= $(OWN_CHIP_RESULTS)/3_place.odb
 FLAT_PLACED = $(OWN_WORK)/flat_placed
-FLAT_PLACED_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+FLAT_PLACED_LIBS = $(SLOW_STDCELL) \
                    $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                    $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
