@@ -4,10 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, in
 three independent passes that each worked concrete cases for one kind of
 fault: ordinary operation, limits and mode changes, and budgets. Each finding
-below was fixed in the plan, and each has a test or run that covers it. The
-second table holds what the specification work found afterwards, and the
-third a second review of the plan, worked through the same way once the RTL
-existed.
+below was fixed in the plan or stands in the pending list, and each has a
+test or run that covers it. The second table holds what the specification
+and sign-off work found afterwards, and the third a second review of the
+plan, worked through the same way once the RTL existed.
 
 Bench runs are named ``LEVEL:RUN`` (for example ``mrc_chip:reset_close``).
 Flow runs and the project's own scripts are named as in the runs table.
@@ -110,8 +110,8 @@ Review of the plan
      - Listed as a crossing of its own, released while ``spi_cs_n`` holds the logic and SCK is idle.
      - Sign-off crossings check
 
-Findings of the specification work
-----------------------------------
+Findings of the specification and sign-off work
+-----------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,16 @@ Findings of the specification work
      - serious
      - A falling-edge stretch stage (OR with a delayed copy) on every host_out line, the clock included. It narrows the miss from 0.76 ns at fast to 0.16 ns at fast and 0.19 ns at slow; the budget stays open in the pending list.
      - ``make chip-host-out-timing`` at slow and fast on the placed chip; runs chip_place_outline and chip_place_fall_stretch
+   * - SP-6
+     - The flow and sign-off time the standard cells with the flow platform's Liberty (revision 0.1.3), while the kit's ``libs.ref`` holds revision 0.1.4. The project's flat timing read the kit's copy and reported a 0.143 ns setup miss inside the partition that sign-off does not see; on revision 0.1.4 the partition's worst path reads -0.170 ns at slow against +0.064 ns on 0.1.3.
+     - serious
+     - Flat timing reads the views that sign-off reads. The design is closed on revision 0.1.3 only; the difference stays in the pending list (``liberty_revision``).
+     - ``make check-flat-timing`` on run chip_eco; the partition's worst path timed by hand on both revisions (runs/mrc_chip_eco.rst)
+   * - SP-7
+     - At the chip, sign-off checks the partition as a black box with only its top cell's metal, so Metal2 to Metal5 route ends inside it, without their via cells' metal, read as under the minimum area (451, 33, 60 and 8 markers).
+     - minor
+     - None in the layout, which is clean there on the whole GDS. The rows stand as a ``tool:`` item, and an own check of minimum area on the whole GDS stands in.
+     - ``make check-min-area`` and ``make check-min-area-inject`` on run chip_eco
 
 Second review of the plan
 -------------------------
