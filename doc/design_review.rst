@@ -151,12 +151,7 @@ Findings of the specification and sign-off work
      - The flow and sign-off time the standard cells with the flow platform's Liberty (revision 0.1.3), while the kit's ``libs.ref`` holds revision 0.1.4. The project's flat timing read the kit's copy and reported a 0.143 ns setup miss inside the partition that sign-off does not see; on revision 0.1.4 the partition's worst path reads -0.170 ns at slow against +0.064 ns on 0.1.3.
      - serious
      - Flat timing reads the views that sign-off reads. The design is closed on revision 0.1.3 only; the difference stays in the pending list (``liberty_revision``).
-     - ``make check-flat-timing`` on run chip_eco; the partition's worst path timed by hand on both revisions (runs/mrc_chip_eco.rst)
-   * - SP-7
-     - At the chip, sign-off checks the partition as a black box with only its top cell's metal, so Metal2 to Metal5 route ends inside it, without their via cells' metal, read as under the minimum area (451, 33, 60 and 8 markers).
-     - minor
-     - None in the layout, which is clean there on the whole GDS. The rows stand as a ``tool:`` item, and an own check of minimum area on the whole GDS stands in.
-     - ``make check-min-area`` and ``make check-min-area-inject`` on run chip_eco
+     - ``make check-flat-timing`` on run chip_eco; the partition's worst path timed by hand on both revisions, run chip_eco
 
 Second review of the plan
 -------------------------

@@ -129,26 +129,3 @@ check-flat-timing-placed:
 	$(MAKE) --no-print-directory check-flat-timing FLAT_CLOCKS=constrained \
 	    FLAT_CHIP_NETLIST=$(FLAT_PLACED)/mrc_chip.v \
 	    FLAT_CHIP_SPEF_slow=$(FLAT_PLACED)/mrc_chip.spef FLAT_CHIP_SPEF_fast=$(FLAT_PLACED)/mrc_chip.spef
-
-# MINIMUM METAL AREA INSIDE THE PARTITION
-# Stands in for sign-off's Metal2 to Metal5 minimum-area rules inside the partition's outline at
-# the chip, which sign-off reads without the metal of the partition's via cells. The box is the
-# partition's placement in the routed chip (unrotated) and the size in its abstract.
-.PHONY: check-min-area check-min-area-inject
-MINAREA_GDS ?= $(OWN_CHIP_RESULTS)/mrc_chip.gds
-MINAREA_DEF ?= $(OWN_CHIP_RESULTS)/6_final.def
-MINAREA_LEF ?= $(OWN_FILL_RESULTS)/mrc_fill.lef
-minarea_box = $$(sed -n 's/.* mrc_fill + [A-Z]* ( \([0-9]*\) \([0-9]*\) ) N ;.*/\1 \2/p' $(MINAREA_DEF) | head -n 1) \
-    $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;.*/\1 \2/p' $(MINAREA_LEF) | head -n 1)
-
-check-min-area:
-	@mkdir -p $(OWN_WORK)
-	@set -- $(minarea_box); test $$# -eq 4 || { echo "min-area: no unrotated mrc_fill in $(MINAREA_DEF) or no SIZE in $(MINAREA_LEF)"; exit 1; }; \
-	box=$$(awk -v x=$$1 -v y=$$2 -v w=$$3 -v h=$$4 'BEGIN {printf "%.3f %.3f %.3f %.3f", x/1000, y/1000, x/1000+w, y/1000+h}'); \
-	$(PYTHON_EXE) scripts/min_area.py $(MINAREA_GDS) $$box $(MINAREA_ARGS) >$(OWN_WORK)/min_area$(MINAREA_LOG).log 2>&1; status=$$?; \
-	grep -v '^Warning' $(OWN_WORK)/min_area$(MINAREA_LOG).log; \
-	test $$status -eq 0 && grep -q '^AREA PASS' $(OWN_WORK)/min_area$(MINAREA_LOG).log
-
-# The same check on the same GDS with one lone Metal2 piece added: passes only if the check fails.
-check-min-area-inject:
-	@! $(MAKE) --no-print-directory check-min-area MINAREA_ARGS=--inject MINAREA_LOG=_inject

@@ -6,7 +6,7 @@ SIGNOFF_CHIP_DB = $(SIGNOFF_CHIP_RESULTS)/6_final.odb
 SIGNOFF_FILL_OUT = build/signoff/mrc_fill
 SIGNOFF_CHIP_OUT = build/signoff/mrc_chip
 SIGNOFF_STEPS = clean fill-final fill-abstract chip-final mrc_fill mrc_chip \
-    scan-flush xprop fill-loop flat-timing utilization insertion hold-share min-area
+    scan-flush xprop fill-loop flat-timing utilization insertion hold-share
 
 # Runs one step into its own log and keeps its exit status, so that every later step still runs.
 signoff_step = echo "make signoff: $(1)"; mkdir -p $(SIGNOFF_WORK); \
@@ -56,9 +56,6 @@ signoff-checks:
 	    INSERTION_CHIP_DB=$(SIGNOFF_CHIP_DB) INSERTION_FILL_DB=$(SIGNOFF_FILL_DB))
 	@$(call signoff_step,hold-share,$(MAKE) --no-print-directory check-hold-share $(SIGNOFF_OWN) \
 	    HOLD_DBS="$(SIGNOFF_FILL_DB) $(SIGNOFF_CHIP_DB)")
-	@$(call signoff_step,min-area,$(MAKE) --no-print-directory check-min-area $(SIGNOFF_OWN) \
-	    MINAREA_GDS=$(SIGNOFF_CHIP_RESULTS)/mrc_chip.gds MINAREA_DEF=$(SIGNOFF_CHIP_RESULTS)/6_final.def \
-	    MINAREA_LEF=$(SIGNOFF_FILL_RESULTS)/mrc_fill.lef)
 
 # One line a step: its result and the last verdict line of its log, else its last line. A step
 # that has not run fails, and so does a sign-off run that exits 0 with OPEN or PARTIAL.

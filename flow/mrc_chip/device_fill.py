@@ -4,7 +4,8 @@ The kit's filler script takes longer than a session allows to fill Activ and Gat
 whole flat chip, so the chip flow runs it with no_activ, and this script adds the two layers
 afterwards with the kit's own fill macro: the macro runs on a scratch layout that holds only the
 seal ring's EdgeSeal, the top cell's own device shapes, and every placed cell's outline grown by
-1.5 um (the largest of the Activ and GatPoly fill spacings) on the two no-fill layers. Its fill
+1.5 um (the largest of the Activ and GatPoly fill spacings) on the two no-fill layers, with the
+seal ring's device shapes. Its fill
 shapes are then copied flat into the chip's top cell, so no device layer lies over a cell.
 
     PDK_ROOT=... $PYTHON_EXE flow/mrc_chip/device_fill.py IN.gds OUT.gds WORK_DIR
@@ -52,10 +53,19 @@ def main():
     keep_out = outlines.sized(int(round(KEEP_OUT_UM / dbu)))
     for layer in NO_FILL:
         scratch_top.shapes(scratch.layer(*layer)).insert(keep_out)
+    # The seal ring's own device shapes reach inside its EdgeSeal, so they go in as well, for the
+    # macro to keep its spacings to them (without them, 247 Activ fill squares stood within
+    # 0.42 um of the ring's Activ).
+    seals = [inst for inst in top.each_inst() if inst.cell.name == SEAL_CELL]
     for layer in DEVICE_LAYERS:
         index = layout.find_layer(*layer)
-        if index is not None:
-            scratch_top.shapes(scratch.layer(*layer)).insert(top.shapes(index))
+        if index is None:
+            continue
+        shapes = scratch_top.shapes(scratch.layer(*layer))
+        shapes.insert(top.shapes(index))
+        for inst in seals:
+            ring = db.Region(inst.cell.begin_shapes_rec(index))
+            shapes.insert(ring.transformed(inst.cplx_trans))
     scratch_gds = work / "device_fill_scratch.gds"
     filled_gds = work / "device_fill_filled.gds"
     scratch.write(str(scratch_gds))

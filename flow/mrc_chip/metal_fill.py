@@ -34,6 +34,27 @@ def region(layout, top, layer, datatype):
     return result
 
 
+# The kit's SRAMs, at the top or inside the partition. Sign-off checks them as black boxes and
+# keeps pieces of their metal around the chip's shapes, where their bit cells' own 0.05 um
+# gaps then read as Metal2 spacing errors, so the denser fill keeps 2 um clear of them.
+KIT_MACROS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist")
+MACRO_CLEARANCE_UM = 2.0
+
+
+def kit_macro_outlines(top):
+    """Outlines of the kit's SRAMs placed in the top cell or one level below."""
+    outlines = db.Region()
+    for inst in top.each_inst():
+        if inst.cell.name in KIT_MACROS:
+            outlines.insert(inst.bbox())
+            continue
+        for sub in inst.cell.each_inst():
+            if sub.cell.name in KIT_MACROS:
+                outlines.insert(sub.bbox().transformed(inst.cplx_trans))
+    outlines.merge()
+    return outlines
+
+
 def main():
     source, target = sys.argv[1], sys.argv[2]
     layout = db.Layout()
@@ -47,7 +68,8 @@ def main():
         sys.exit("metal_fill: no EdgeSeal (39/0) in %s" % source)
     inside = seal.holes()
     die = top.bbox()
-    trans = region(layout, top, 26, 0).sized(um(TRANS_SPACE_UM))
+    trans = region(layout, top, 26, 0).sized(um(TRANS_SPACE_UM)) \
+        + kit_macro_outlines(top).sized(um(MACRO_CLEARANCE_UM))
     report = []
     for name, layer in METALS.items():
         metal = region(layout, top, layer, 0) + region(layout, top, layer, 2) \
@@ -88,9 +110,14 @@ def main():
                       db.Vector(pitch, 0), db.Vector(0, pitch), None, rest, db.Vector(um(SPACE_UM), um(SPACE_UM)))
             left = rest
         added = db.Region(holder.begin_shapes_rec(layout.layer(layer, 22)))
+        # Free polygons that meet only at a corner, and the passes over what a pass left, can set
+        # squares closer than the fill spacing: every square of such a pair is dropped.
+        close = added.space_check(um(SPACE_UM)).edges()
+        dropped = added.interacting(close)
+        added = added.not_interacting(close)
         top.shapes(layout.layer(layer, 22)).insert(added)
-        report.append("%s: %d squares in %.0f um2 of thin windows" % (
-            name, added.count(), windows.area() * dbu * dbu))
+        report.append("%s: %d squares in %.0f um2 of thin windows, %d dropped as too close" % (
+            name, added.count(), windows.area() * dbu * dbu, dropped.count()))
     for name in ["metal_fill_%s" % metal for metal in METALS] + \
             ["Met%s_D_FILL_CELL" % metal[-1] for metal in METALS]:
         cell = layout.cell(name)
