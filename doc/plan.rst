@@ -4,7 +4,7 @@ nederland-mrc plan
 nederland-mrc is a mixed-raster-content segmenter and layer encoder for the
 scan path of a multifunction printer. It sits beside the printer's controller
 SoC, which streams scanned pages to it in tiles of 16 lines by 64 columns of
-24-bit RGB. For each tile we return a text mask, one foreground colour for each
+24-bit RGB. For each tile it returns a text mask, one foreground colour for each
 8x8 text block, and a background at half resolution whose masked-out holes are
 filled from their neighbours. The SoC then compresses each layer with the
 coder that suits it.
@@ -18,7 +18,7 @@ floorplan and the budgets, with their derivations.
 Levels
 ------
 
-We build two physical levels. The fill partition holds most of the area and
+The design has two physical levels. The fill partition holds most of the area and
 all of the fill arithmetic, so it is hardened once and placed as a macro in
 the chip.
 
@@ -64,7 +64,7 @@ control        chip    spi_sck,         SPI target and register file
 
 The host captures are described in the Interface note. Bits 11:0, valid and
 tile start are launched by the host with the rising edge, so they are stable
-around the falling edge, where we capture them. Bits 23:12 are captured on the
+around the falling edge, where the chip captures them. Bits 23:12 are captured on the
 following rising edge, where the pixel is assembled. Capturing the low half on
 the rising edge would join halves of two different pixels, and STA would not
 see it.
@@ -177,8 +177,8 @@ Clock trees
 ~~~~~~~~~~~
 
 Insertion delay is at most 3.5 ns at the slow corner with 5% derate, from the
-pad to any flop or SRAM clock pin, on both the core and the I/O tree. We
-budget 1.4 ns at the top to the partition's clock pin and 1.8 ns inside it,
+pad to any flop or SRAM clock pin, on both the core and the I/O tree. The
+budget is 1.4 ns at the top to the partition's clock pin and 1.8 ns inside it,
 3.2 ns in all, or 3.36 ns after derate. The partition is built to its stated
 latency, and the top balances to it. Skew is at most 0.6 ns in each domain,
 SRAM clock pins included, and hold buffers take under 8% of the cell area.
@@ -208,7 +208,7 @@ with 5% derate on pad delays of about 4 ns.
 
 A delay of about 3.2 ns at the slow corner shrinks to about 1.4 ns at the
 fast corner, so the window cannot be met by delay matching across corners
-alone. We launch ``host_out_clk`` through the same flop type, DDR output
+alone. ``host_out_clk`` is launched through the same flop type, DDR output
 multiplexer and output pad as the data, from the same io_clk branch, so the
 two paths differ only by a delay chain in each data line. The multiplexer's
 select is io_clk, and each line holds the bit shown in the high phase in a

@@ -1,7 +1,7 @@
 Function checks of both levels
 ==============================
 
-We ran ``signoff run --only lock,design,bench,mutants`` on both levels at the
+``signoff run --only lock,design,bench,mutants`` ran on both levels at the
 commit of the fill control fix (6eeeebb), four cores each.
 
 First mutant run
@@ -54,8 +54,8 @@ to the next ``stat_done``, the chip bench fails ``host_in_ready`` low while an
 open tile has two or more pixels to come, and a new chip run holds
 ``host_out_ready`` low for 50 us in the middle of a background.
 
-These survivors change nothing that a port shows, as far as we could trace
-them in the RTL, so no check at the ports can catch them:
+These survivors change nothing that a port shows, as far as they could be traced
+in the RTL, so no check at the ports can catch them:
 
 - fill 9, the lane clock gate's ``scan_en`` inverted: the gate then passes
   every clock, and the lane registers are rewritten before any use. Only
@@ -74,7 +74,7 @@ them in the RTL, so no check at the ports can catch them:
   chip holds ``cfg_pass_count`` at the tile's own value for the whole load of
   that tile, so a sample at any other pixel gives the same count. The
   partition's bench catches it (``pass_change`` and ``ports`` fail with
-  PASS_COUNT 30 done in 72 cycles), which we ran once on a copy with the
+  PASS_COUNT 30 done in 72 cycles), which was run once on a copy with the
   mutation made by hand.
 - chip 28, the soft reset request flop never reset: its input is 0 while
   ``rst_n`` holds the register file in reset, so the first core_clk edge of

@@ -13,7 +13,7 @@ estimate on those views.
 Sizes
 -----
 
-The partition's outline sets the core. It is 1,750 um wide, and we keep
+The partition's outline sets the core. It is 1,750 um wide, and the core keeps
 about 50 um on each side for its corner wiring, so the core is 1,848.5 um
 square (3,851 sites by 489 rows). From south to north it holds a 150 um
 band for the SPI, reset and clock logic and the I/O trunk, the 2x2 input

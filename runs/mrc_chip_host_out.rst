@@ -1,7 +1,7 @@
 mrc_chip host_out window at placement
 =====================================
 
-We time the host_out interface flat on the placed ``mrc_chip`` with
+The host_out interface is timed flat on the placed ``mrc_chip`` with
 ``make chip-host-out-timing``, which runs ``flow/mrc_chip/host_out_timing.tcl``
 once per corner with propagated clocks and placement parasitics. The script
 reads the worst setup and hold slack of every DDR line against the forwarded
@@ -93,7 +93,7 @@ case analysis ``rising`` on every ``u_fall_or/A`` and ``falling`` on every
 0.420 ns. The early sign-off on the new placement accepts both lines
 (``exceptions`` 3 of 3, ``sdc`` 22 of 22).
 
-We sized the stage and the chain in scratch sessions that rebuilt all twelve
+The stage and the chain were sized in scratch sessions that rebuilt all twelve
 lines on the placed database, both corners each:
 
 =====================================  ===============  ===============

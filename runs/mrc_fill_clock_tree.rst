@@ -22,7 +22,7 @@ along its long segments (three ``buf_16`` in a row on the first level).
 Cause and fix
 -------------
 
-We rebuilt the tree on the placed database of ``mrc_fill_route`` with other
+The tree was rebuilt on the placed database of ``mrc_fill_route`` with other
 settings and read the arrival at every register clock pin and SRAM clock pin,
 with placement parasitics, at the slow corner with the 5% derate:
 
@@ -66,13 +66,13 @@ delay buffers                 33               24
 
 The before column rests on placement parasitics and the after column on the
 routed database, so the two are not measured alike. The latency was read with
-a session of our own on the flow's databases.
+a session of the project's own on the flow's databases.
 
 Project script
 --------------
 
 ``make check-insertion-fill`` times every register and SRAM clock pin at the
-slow corner with the 5% derate, from the partition's clock pin. We ran it on
+slow corner with the 5% derate, from the partition's clock pin. It ran on
 the run ``mrc_fill_gds`` (the RTL that keeps ``cfg_pass_count`` per bank,
 built with ``make fill-final``), once on the tree database and once on the
 final one with the flow's own extraction:
@@ -85,7 +85,7 @@ final one with the flow's own extraction:
      skew     0.469 ns
    INSERTION PASS core_clk insertion 1.725 ns (limit 1.800), skew 0.469 ns (limit 0.600)
 
-The flow's extraction is nominal. We also ran the same script by hand on the
+The flow's extraction is nominal. The same script also ran by hand on the
 final database with sign-off's slow parasitics, whose capacitance is 12%
 higher. That run is the one to hold against the budget:
 

@@ -35,7 +35,7 @@ requirement is about 0.41 ns.
 Clock tree and global route
 ---------------------------
 
-The clock tree step, followed by our own repair on the re-read constraints,
+The clock tree step, followed by the project's own repair on the re-read constraints,
 inserted 619 hold buffers and left +0.40 ns of setup and +0.03 ns of hold
 slack with placement parasitics. Global route had no overflow:
 

@@ -34,9 +34,9 @@ flow, at 8.474 ns, and the shift mode needs no repair of its own.
 Same database, both constraints
 -------------------------------
 
-To see the change alone, we timed the database signed off before this work
-(old RTL, final database of 20:47) at the fast corner with the flow's
-parasitics, in a session of our own, once with each version of the shift
+To see the change alone, the database signed off before this work
+(old RTL, final database of 20:47) was timed at the fast corner with the flow's
+parasitics, in a session of its own, once with each version of the shift
 constraints:
 
 ===================================  ============  ============

@@ -1,7 +1,7 @@
 mrc_fill synthesis at four and two lanes
 ========================================
 
-We synthesized the partition at ``LANES`` = 4 and at ``LANES`` = 2 from the RTL
+The partition was synthesized at ``LANES`` = 4 and at ``LANES`` = 2 from the RTL
 of commit 17c0a41, with the flow's settings (ABC area script, flat
 synthesis, ABC buffers removed at the floorplan):
 

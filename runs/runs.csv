@@ -24,3 +24,6 @@ chip_route_snapshot,mrc_chip,sign-off,-0.761,,-0.133,,,303896,mrc_chip_route.rst
 chip_route_views,mrc_chip,global route,-0.21,-0.45,-0.009,0,,309569,mrc_chip_route.rst,flow figures without the host_out lines; partition views of its new routed run
 chip_route_views,mrc_chip,routed,0.00,0.00,0.095,0,0,310090,mrc_chip_route.rst,flow figures without the host_out lines; hold buffers 2.73% (both levels 3.11%)
 chip_route_views,mrc_chip,sign-off,-0.794,,-0.137,,,310090,mrc_chip_route.rst,sign-off without drc: only the host_out lines miss; core_clk skew 0.894 ns and io_clk falling-edge skew 0.656 ns (make check-insertion)
+chip_eco,mrc_chip,routed,0.00,0.00,0.094,0,0,310166,mrc_chip_eco.rst,flow figures without the host_out lines after the ECO on the routed database (25 nets routed again)
+chip_eco,mrc_chip,sign-off,-0.795,,-0.137,,1078,310166,mrc_chip_eco.rst,first whole run with drc: 28 checks pass; drc fails on the project's fill (AFil.c1 247; GFil.d 7; M2Fil.b to M5Fil.b 824); slack open on the host_out window
+chip_eco,mrc_chip,sign-off,-0.795,,-0.137,,0,310166,mrc_chip_eco.rst,second whole run after the fill fixes: SIGNOFF OPEN; 29 checks pass with drc and density; slack open on the host_out window only
