@@ -209,7 +209,10 @@ there and the host_out figures exactly as sign-off does. Every figure of
 this project's timing rests on revision 0.1.3; on 0.1.4 this path would miss
 by about 0.2 ns.
 The same path on the flow platform's views, timed by hand in the partition
-alone, reads +0.064 ns, as sign-off does.
+alone, reads +0.064 ns, as sign-off does. On revision 0.1.4 the partition's
+register-to-register paths miss setup at slow on 2 endpoints (worst -0.170
+ns) and meet hold at both corners (+0.171 ns at slow, +0.063 ns at fast,
+against +0.213 and +0.093 ns on 0.1.3); at fast setup meets (+5.082 ns).
 
 The chip's core_clk skew is not a matter of the partition branch alone. Per
 sink, at slow with derate (``make check-insertion`` arrivals), the chip's
