@@ -220,3 +220,7 @@ own core tree runs from 1.969 ns early (``u_analyzer.threshold_table``) to
 2.683 ns late (``u_reader.entry_1[29]`` and its neighbours), 0.714 ns by
 itself, so no delay stage in front of the partition or of the chip's tree
 can bring the domain under 0.6 ns; the chip's tree itself needs balancing.
+Nor can the chip alone: the partition's registers span 2.259 ns (its pin at
+1.003 ns early, plus its earliest register at 1.256 ns) to 2.864 ns (1.139
+plus 1.725 ns late), 0.605 ns with derate, so its own tree (0.469 ns within
+its 0.6 ns) would need to be tighter too.
