@@ -6,8 +6,9 @@ three independent passes that each worked concrete cases for one kind of
 fault: ordinary operation, limits and mode changes, and budgets. Each finding
 below was fixed in the plan or stands in the pending list, and each has a
 test or run that covers it. The second table holds what the specification
-and sign-off work found afterwards, and the third a second review of the
-plan, worked through the same way once the RTL existed.
+and sign-off work found afterwards, the third a second review of the plan,
+worked through the same way once the RTL existed, and the fourth the review
+of the outline change.
 
 Bench runs are named ``LEVEL:RUN`` (for example ``mrc_chip:reset_close``).
 Flow runs and the project's own scripts are named as in the runs table.
@@ -190,3 +191,103 @@ Second review of the plan
      - minor
      - Every reset drops every tile whose last output word has not been sent, complete tiles in the input banks included, and the host sends them all again. The RTL resets both ends of the bank handshake together, which frees both banks, so no RTL change.
      - ``mrc_chip:reset_full_bank``
+
+Review of the outline change
+----------------------------
+
+The outline was changed for 53% flat utilization (plan, Outline at RTL
+freeze), and the changed plan was reviewed once more, by a reviewer who took
+no part in the change and read only the requirements and the plan. The first
+two rows came with the outline change itself, the others from that review.
+Runs mrc_fill_outline and chip_outline are the rebuild of both levels on the
+new outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR-1
+     - A narrower partition leaves the corridors about 125 um in all for about 274 bank 2 nets, which can cross the bank stack only on Metal2 and Metal4 in the corridors, since the SRAMs block Metal1 to Metal3, hold their supply pins on Metal4 and carry the grid's straps on Metal5. Spread evenly, the middle corridor would carry twice the nets of the others.
+     - serious
+     - The side gaps are 15 um, the corridors get the rest and share it 1:2:1 after the lanes that cross in each, and the router keeps more of Metal2, Metal3 and Metal4 in the corridors than in the channels. The first global route overflowed by 53 at the corridor edges and mouths, and the next, with those adjustments, had none.
+     - Global route of run mrc_fill_outline with no overflow; ``make check-fill-loop``
+   * - AR-2
+     - With skew taken over every pair of sinks, the first pass's top sinks (from 2.07 ns at nominal delays) against the partition's latest (2.73 ns) fail for any common trunk, because the top balanced to the partition's clock pin and only insertion was shared between the levels.
+     - serious
+     - Skew is shared like insertion. The partition lifts its early leaves until its sinks lie within 0.3 ns, and the top lifts its own early core leaves into the partition's window as seen from the pad. The skew check takes every pair with common path pessimism removed and prints the old figure beside it.
+     - ``make check-insertion`` on both levels, flat, at slow with derate, runs mrc_fill_outline and chip_outline
+   * - OR-1
+     - The input pad's falling edge is about 0.55 ns slower than its rising edge at slow, so io_clk's falling-edge sinks sit that much later than its rising-edge sinks.
+     - serious
+     - Skew pairs are taken among sinks of one clock edge, and the falling-edge group is balanced on its own. The half-cycle paths between the groups are timed with the difference in them.
+     - ``make check-insertion`` (io_clk rise and fall lines); sign-off timing of the half-cycle paths, run chip_outline
+   * - OR-2
+     - The split of 0.6 ns into 0.3 ns a level left the derate on the diverging tree unstated, about 0.25 ns, and "nominal" undefined.
+     - serious
+     - Nominal is the slow corner without derate. The plan states the derate allowance on the part past the common trunk.
+     - ``make check-insertion`` on both levels, run chip_outline
+   * - OR-3
+     - The timer's own skew report covers only pairs joined by a timing path, and the partition's sinks are visible only flat.
+     - moderate
+     - The skew check walks the clock tree of the flat netlist with both levels' parasitics and takes every pair, SRAM clock pins included. The top reads the partition's window from the latencies in its timing views.
+     - ``make check-insertion``, run chip_outline
+   * - OR-4
+     - Shift-mode insertion and the capture cycle of all domains on one scan clock were not budgeted.
+     - moderate
+     - The shift mode is timed at both corners by sign-off with ``scan_en`` free (see DR-21), which covers capture across the domains.
+     - Sign-off timing of the shift mode, run chip_outline
+   * - OR-5
+     - The corridor budget left out the nets that channel B needs besides the buses (clock, reset, scan enable) and the supply straps' vias.
+     - moderate
+     - The budget is judged at global route, with the router's adjustments per region, and the congestion picture is kept.
+     - Global route of run mrc_fill_outline with no overflow
+   * - OR-6
+     - Every south port of the partition must enter through the middle corridor beside bank 1.
+     - moderate
+     - The ports stand between the bank 1 SRAMs as before, about 80 pins on Metal2 and Metal4 over 54 um, and the global route judges them.
+     - Global route of run mrc_fill_outline with no overflow
+   * - OR-7
+     - The top two host_out launch pads (tag) stand beside the partition, where the 15 um gap holds no row for a launch group.
+     - moderate
+     - Launch groups whose pad stands beside the partition take the nearest free rows below it, and the host_out window is timed on the routed chip.
+     - Chip floorplan of run chip_outline; ``make chip-host-out-timing``
+   * - OR-8
+     - The 53% comes from routed areas, so a placed database reads lower, and the stage of the figure was not given.
+     - moderate
+     - Utilization is measured on the routed databases without filler cells, within half a point of 53%.
+     - ``make check-utilization``, run chip_outline
+   * - OR-9
+     - The core clock trunk's path past the input block was not given.
+     - moderate
+     - No fixed path is drawn. The tree builder routes the core tree from the south pad as in the first pass, and its insertion to every sink, the partition's through its pin included, is measured against the 3.5 ns limit.
+     - ``make check-insertion``, run chip_outline
+   * - OR-10
+     - The core is 2.52 um from square, and the partition's origin is off the routing grid.
+     - minor
+     - The difference is under one row (3.78 um), which the utilization check allows. The partition's pins are reached by the router as in the first pass.
+     - ``make check-utilization``; detailed route of run chip_outline
+   * - OR-11
+     - The plan gave the longest pad side as 19 pads and 1,700 um.
+     - minor
+     - Corrected to 18 pads and 1,610 um.
+     - ``make check-pad-map``
+   * - OR-12
+     - The tester timing of ``scan_in`` and ``scan_out`` was not in the constraints, and the place of chain 2's lockup latch was open.
+     - minor
+     - The shift constraints time both with the tester timing of the plan, and chain 2 enters the partition's segment through a lockup latch beside its ``scan_in[2]`` pin.
+     - Sign-off timing of the shift mode; ``make check-scan-flush``, run chip_outline
+   * - OR-13
+     - The Floorplan section still derived a core of 1,770 to 1,850 um.
+     - minor
+     - It now refers to the outline fixed at RTL freeze.
+     - Plan, Floorplan
+   * - OR-14
+     - The scan flop counts were given in the reverse order of the levels.
+     - minor
+     - Each figure names its level.
+     - Plan, Test

@@ -183,6 +183,26 @@ budget is 1.4 ns at the top to the partition's clock pin and 1.8 ns inside it,
 latency, and the top balances to it. Skew is at most 0.6 ns in each domain,
 SRAM clock pins included, and hold buffers take under 8% of the cell area.
 
+Skew is the figure that the timer gives for a pair of sinks of one domain at
+the slow corner with 5% derate: the late arrival at one sink less the early
+arrival at the other, with the pessimism of their common path removed. The
+domain's skew is the largest over every pair, the SRAM clock pins and the
+partition's sinks behind its clock pin included. The skew check also prints
+the latest late arrival less the earliest early one, without that removal,
+beside it. The 0.6 ns is shared between the levels like the insertion delay:
+the partition keeps its own sinks within 0.3 ns of each other at the slow
+corner without derate, and the top places its own core sinks inside the window of the
+partition's sink latencies as seen from the pad, not at the partition's clock
+pin. The top's earliest core sinks therefore get delay in their branches,
+within the 3.5 ns insertion. With 5% derate on the part of the tree past the
+common trunk (about 2.5 ns), the pairs lose about 0.25 ns more, which is what
+the two 0.3 ns shares leave room for. Pairs are taken among sinks of one
+clock edge. On the I/O tree the falling-edge sinks (the host_in low-half flops
+and the host_out launch flops of the high phase) form a group of their own,
+since the input pad's falling edge is about 0.55 ns slower than its rising
+edge at the slow corner, and the half-cycle paths between the two groups are
+timed with that difference in them.
+
 The I/O tree crosses the die. Its trunk runs from the west pad through the
 south half of the core, below the partition, to the host_out band at the east
 edge, on Metal4 and Metal5 at double width and spacing. Branches go to the
@@ -338,10 +358,23 @@ Test
 ----
 
 The design is full scan with four chains, shifted at 20 MHz on the
-``core_clk`` port. Chains 0 and 1 run inside ``mrc_fill``, whose RTL declares
-its scan ports, and chains 2 and 3 in ``mrc_chip``, balanced within 10%. A
-chain that changes clock tree gets a lockup latch, and no chain ends on the
-first stage of a synchronizer.
+``core_clk`` port, all four within 10% of each other (longest less shortest,
+over the longest). ``mrc_fill`` holds about 2,460 scan flops and the chip's
+own logic about 2,090, so
+two chains a level cannot balance. ``mrc_fill``, whose RTL declares its scan
+ports, holds chains 0 and 1 and a short third segment of 190 flops with its
+own ports ``scan_in[2]`` and ``scan_out[2]`` on its north edge. The chip
+stitches the segment into its chain 2, so that chain 2 is about 948 chip
+flops and the segment, chain 3 the other chip flops, and chains 0 and 1 about
+1,137 each. A chain that changes clock tree gets a lockup latch, where the
+chip's part of chain 2 enters the partition's tree too, and no chain ends on
+the first stage of a synchronizer.
+
+The tester drives ``scan_in`` and samples ``scan_out`` against the scan clock
+at the ``core_clk`` pin: inputs change 5 to 15 ns after the rising scan clock
+edge, as ``scan_en`` does, and outputs are sampled 5 ns before the next
+rising edge. Hold at the first flop of each chain and at the tester's sample
+is therefore timed at both corners, as setup is.
 
 With ``test_mode`` at 1, every asynchronous reset comes straight from the
 ``rst_n`` pad through a multiplexer in the reset wrapper, and
@@ -383,23 +416,26 @@ The core is square. The macros take about 0.91 mm2:
 * four 512x32 SRAMs, 4 x 685.49 x 219.77 um, 0.603 mm2
 * six 64x64 SRAMs, 6 x 784.48 x 64.36 um, 0.303 mm2
 
-With about 0.75 mm2 of standard cells at 53% flat utilization the core is
-(0.91 + 0.75) / 0.53 = 3.13 mm2, a side of about 1,770 um. Clock tree and
-repair cells take it toward 1,850 um. The outline is fixed at RTL freeze from
-the real cell area. Utilization is the flat figure, standard cells and macros
+The outline is fixed at RTL freeze from the routed cell area (see Outline at
+RTL freeze below), tree and repair cells included and filler cells left out.
+Utilization is the flat figure, standard cells and macros
 of both levels over the chip core, and each level's own density is reported
 beside it.
 
-* North band: ``mrc_fill``, about 1,750 by 700 um (1.2 mm2), with the scan
-  pads above it.
+* North band: ``mrc_fill``, 1,703.5 by 700 um (1.19 mm2), with the scan
+  pads above it, 20 um below the core's north edge and 15 um from each side
+  edge. The side gaps carry about ten nets from the north pads
+  (``test_mode``, ``scan_en``, chains 2 and 3) and the supply grid.
 * South-west: the input banks as a 2x2 block of about 1,390 by 520 um. The
   lower row is MX and the upper row R0, so all four pin edges face one channel
   of about 80 um, which holds the write logic (io_clk) and the read registers
   (core_clk) of both banks. The host_in flops sit at its west end, opposite
   the host_in pads.
-* Between the input block and the partition, a band of about 400 um holds the
+* Between the input block and the partition, a band of about 340 um holds the
   segmenter, the bank handshake, the register file and the packer, under the
-  partition's load and unload ports.
+  partition's load and unload ports. The segmenter's and packer's logic is
+  drawn toward the partition's ports and into the free space east of the
+  input block, so that the south-east quadrant is used.
 * East band, about 100 um wide below the partition: the FIFO read side, the
   host_out launch groups and delay chains in pad order, the forwarded clock
   and the end of the I/O trunk, next to the host_out pads.
@@ -422,8 +458,11 @@ channel A, about 320 um    lanes, window, load and unload, registers of
 bank 1                     low and high SRAM side by side                  MX, pins up
 =========================  ==============================================  =============
 
-The width is two SRAMs (2 x 784.48 um) and three corridors of about 60 um,
-1,749 um in all. The height is three SRAM rows (3 x 64.36 um), channel A,
+The width is two SRAMs (2 x 784.48 um), three corridors and the core's
+margins of 4.8 um, 1,703.5 um in all. The corridors share the 125 um that the
+SRAM columns leave 1:2:1 (31, 62.5 and 31 um), because lane 0's bank 2 buses
+cross the bank stack in the west corridor, lanes 1 and 2 in the middle one and
+lane 3 in the east one (see the track budget below). The height is three SRAM rows (3 x 64.36 um), channel A,
 channel B and the halos, about 700 um. Lane ``k`` sits in channel A under the
 part of the pin edge that holds its 32 bits, lanes 0 and 1 under the low
 SRAMs and 2 and 3 under the high ones. The corridors carry bank 2's buses
@@ -451,11 +490,38 @@ total                       1,592,537
 
 At 53% flat utilization the core is 1,592,537 / 0.53 = 3.005 mm2, a side of
 1,733 um, and with the 361 um of pad ring, bond pads and seal ring offset on
-each side the die is about 2,455 um. The partition is 1,749 um wide, 16 um
-more than that core side, so the core stays at 1,848.5 um (die 2,570 um),
-where the same areas give 46.6%. A 53% core needs a partition narrower by
-the width of one corridor, which is a floorplan change of the partition and
-not of the RTL.
+each side the die is about 2,455 um. The first pass kept a partition of
+1,749 um, wider than that core, in a core of 1,848.5 um (die 2,570 um), where
+the same areas give 46.6%. The outline is therefore changed:
+
+* The chip's core is 1,733.76 by 1,731.24 um (3,612 sites by 458 rows) and
+  the die 2,455 um square (6,027,025 um2), which the areas above fill to
+  53.1%.
+* ``mrc_fill`` is 1,703.52 by 700 um, 15 um narrower than the core on each
+  side. Its core is 1,693.92 um wide, and the two SRAM columns leave the
+  corridors 124.96 um.
+* The south band keeps its order, compressed by about 115 um in each
+  direction, and the pad ring keeps its order at the same 90 um pitch, whose
+  longest side (18 pads, 1,610 um) fits the 1,815 um between the corners
+  (the die less 320 um at each corner for the 180 um pad, the 70 um bond
+  pad and the 70 um seal ring offset).
+
+Corridor track budget. Nothing crosses over an SRAM: its LEF blocks Metal1 to
+Metal3, Metal4 holds its supply pins and Metal5 carries the grid's straps
+across it. Bank 2's buses (64 write and 64 read bits a SRAM, with address and
+enables, about 274 nets) therefore cross the stack on Metal2 and Metal4 in
+the corridors. Each lane's 64 nets use the corridor beside its part of the pin
+edge, and the address and enables the middle one, so the west and east
+corridors carry about 70 nets each and the middle one about 140. At 0.48 um a
+track on both layers, a corridor of width w has 2w / 0.48 tracks, of which the
+global router's adjustments (0.3 on Metal2, 0.15 on Metal4) leave about
+1.55w / 0.48. The west and east corridors (31.2 um) then have about 100 usable
+tracks for 70 nets, and the middle one (62.5 um) about 200 for 140, 70% each,
+against about 37% in the first pass; the clock and reset trunks and the
+partition's south ports use the middle corridor below bank 0, beside bank 1,
+and not the stretch past the stack. The budget is judged at the partition's
+global route, by its overflow and congestion picture, before detailed
+routing.
 
 Seal ring and fill
 ~~~~~~~~~~~~~~~~~~

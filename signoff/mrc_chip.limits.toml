@@ -107,3 +107,10 @@ load_ff = 10000
 [[goal]]
 figure = "bench_stall_cycles"
 max = 0
+
+# OUTLINE
+# 53% flat utilization of the standard cells and SRAMs of both levels at RTL freeze
+# (1,592,537 um2) gives a core of 1,733 um square and a die of about 2,455 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6030000

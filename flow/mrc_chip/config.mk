@@ -51,11 +51,12 @@ export ADDITIONAL_TYP_LIBS = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.li
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Core of 1,848.5 um square (3,851 sites by 489 rows) inside a ring of 180 um
-# pads, 70 um bond pads and the seal ring offset of 70 um, with about 40 um
-# between the pads and the core for the supply ring.
-export DIE_AREA = 0 0 2570 2570
-export CORE_AREA = 360 362.88 2208.48 2211.30
+# Core of 1,733.76 by 1,731.24 um (3,612 sites by 458 rows) for 53% flat
+# utilization, inside a ring of 180 um pads, 70 um bond pads and the seal
+# ring offset of 70 um, with about 40 um between the pads and the core for
+# the supply ring.
+export DIE_AREA = 0 0 2455 2455
+export CORE_AREA = 360 362.88 2093.76 2094.12
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
 export IO_BONDPAD_NAME = bondpad_70x70
 export IO_BONDPAD_SIZE = 70
@@ -67,6 +68,9 @@ export FASTROUTE_TCL = $(CHIP_FLOW)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(CHIP_FLOW)/keep_cells.tcl
 export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
+# The partition leaves 15 um to each side of the core, so the platform's halo
+# of 40 um would not fit beside it.
+export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(CHIP_FLOW)/tapcell.tcl
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CHIP_FLOW)/fixed_cells.tcl

@@ -27,12 +27,14 @@ proc pad_input_pin {block port} {
 }
 
 # Rows are cut around macros, so only the pieces that reach the east edge of
-# the core count.
-proc nearest_row {block y} {
+# the core and can hold the whole group count. The top host_out pads stand
+# beside the partition, whose side gap holds no such piece, so their groups
+# take the nearest free rows below it.
+proc nearest_row {block y width used} {
   set edge [[$block getCoreArea] xMax]
   set best ""
   foreach row [$block getRows] {
-    if {[[$row getBBox] xMax] < $edge - 1000} {
+    if {[[$row getBBox] xMax] < $edge - 1000 || [[$row getBBox] dx] < $width + 2000 || $row in $used} {
       continue
     }
     set middle [expr {[[$row getBBox] yMin] + [[$row getBBox] dy] / 2}]
@@ -45,6 +47,7 @@ proc nearest_row {block y} {
 }
 
 set placed 0
+set used_rows {}
 foreach {port group} $groups {
   set cells {}
   foreach kind {u_clock_inverter u_rise_flop u_fall_flop u_mux} {
@@ -65,15 +68,19 @@ foreach {port group} $groups {
     lappend cells $inst
   }
 
-  lassign [[pad_input_pin $block $port] getAvgXY] found pad_x pad_y
-  set row [nearest_row $block $pad_y]
-  set row_box [$row getBBox]
-  set orient [$row getOrient]
-
   set width 0
   foreach inst $cells {
     incr width [[$inst getMaster] getWidth]
   }
+
+  lassign [[pad_input_pin $block $port] getAvgXY] found pad_x pad_y
+  set row [nearest_row $block $pad_y $width $used_rows]
+  if {$row eq ""} {
+    utl::error FLW 34 "no free row at the east edge for launch group $group"
+  }
+  lappend used_rows $row
+  set row_box [$row getBBox]
+  set orient [$row getOrient]
   set x [expr {[$row_box xMax] - $width - 4 * $site_width}]
   set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
   foreach inst $cells {

@@ -270,6 +270,17 @@ for {set round 0} {$round < 20} {incr round} {
   incr stages
   estimate_parasitics -placement
 }
+# PARTITION WINDOW
+# Centring leaves the top's early leaves ahead of the partition's earliest
+# register as seen from the pad, which the skew over every pair of sinks
+# counts. Those leaves are lifted into the partition's window.
+set fill_low [expr {[chip_latency $fill_sta_pin] + [lindex $fill_inside 0]}]
+set added [chip_lift_leaves $core_net $fill_low $tolerance "clkbuf_core_window" [list $fill_sta_pin]]
+lassign [chip_spread $top_pins] top_low top_high
+utl::info FLW 144 [format "core tree: %d leaves lifted into the partition's window from %.3f ns, top %.3f to %.3f ns" \
+  $added $fill_low $top_low $top_high]
+incr stages $added
+
 global_connect
 detailed_placement
 utl::info FLW 127 "$stages buffers added to balance the trees"

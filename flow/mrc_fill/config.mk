@@ -26,7 +26,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_VIEWS)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
 export LIB_FILES = $(TYP_LIB_FILES)
-export CORNERS ?= slow fast
+# The flow and sign-off time the standard cells with the platform's Liberty (revision 0.1.3). The
+# kit's own revision 0.1.4 is slower on some arcs at the slow corner, so repair also sees it as a
+# third corner, slow4, and the register paths are closed on both revisions.
+KIT_STDCELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW4_LIB_FILES = $(KIT_STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+export CORNERS ?= slow fast slow4
 
 # SYNTHESIS
 export ABC_AREA = 1
@@ -34,8 +40,10 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1750 700
-export CORE_AREA = 4.80 7.56 1745.28 695.52
+# The width leaves 15 um on each side inside the chip's core of 1,733.76 um (plan, Outline at RTL
+# freeze), and the two SRAM columns leave 124.96 um of the core to the three corridors.
+export DIE_AREA = 0 0 1703.52 700
+export CORE_AREA = 4.80 7.56 1698.72 695.52
 export MAKE_TRACKS = $(FILL_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FILL_FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FILL_FLOW_DIR)/scan_replace.tcl

@@ -19,6 +19,11 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
   read_spef -corner $corner $spef
+  set spef_$corner $spef
+}
+# The corner of the kit's Liberty revision 0.1.4 shares the slow corner's parasitics.
+if {"slow4" in $::env(CORNERS)} {
+  read_spef -corner slow4 $spef_slow
 }
 report_worst_slack -max
 report_worst_slack -min

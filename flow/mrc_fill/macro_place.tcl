@@ -40,8 +40,12 @@ foreach bank {0 1 2} {
 
 # COLUMNS
 # The lo and hi SRAMs of a bank sit side by side, with corridors at the west end, between
-# them and at the east end.
-set corridor [expr {($core_ux - $core_lx - 2 * $sram_width) / 3.0}]
+# them and at the east end. Each lane's 32 write and 32 read bits of bank 2 cross the stack in
+# the corridor beside its part of the pin edge: lane 0 in the west corridor, lanes 1 and 2 in the
+# middle one and lane 3 in the east one. The middle corridor carries twice the nets of an end
+# corridor, so the free width is shared 1:2:1.
+set free_width [expr {$core_ux - $core_lx - 2 * $sram_width}]
+set corridor [expr {$free_width / 4.0}]
 set column_x [dict create \
   lo [snap [expr {$core_lx + $corridor}] $site_width $core_lx] \
   hi [snap [expr {$core_ux - $corridor - $sram_width}] $site_width $core_lx]]
@@ -68,8 +72,10 @@ dict for {bank sides} $srams {
   }
 }
 set channel_a [expr {[dict get $row_y 0] - [dict get $row_y 1] - $sram_height}]
-utl::info FLW 904 [format "corridors %.1f um, channel A %.1f um, channel B %.1f um" \
-  $corridor $channel_a [expr {$core_uy - $bank2_top}]]
+set middle [expr {[dict get $column_x hi] - [dict get $column_x lo] - $sram_width}]
+utl::info FLW 904 [format "corridors %.1f, %.1f and %.1f um, channel A %.1f um, channel B %.1f um" \
+  [expr {[dict get $column_x lo] - $core_lx}] $middle \
+  [expr {$core_ux - [dict get $column_x hi] - $sram_width}] $channel_a [expr {$core_uy - $bank2_top}]]
 
 # CORRIDOR BLOCKAGES
 # Bank 2 reaches channel A only through the corridors beside banks 0 and 2, and the ports come in

@@ -1,12 +1,16 @@
 # GLOBAL ROUTING LAYERS
 # Placement keeps the even adjustment of the floorplan. For routing, Metal2 and Metal3 are held
 # back in the channels for pin access, which shortens detailed routing. The corridors beside the
-# bank stack keep more of Metal2, because every bus between channel B and channel A crosses the
-# stack there on Metal2 and Metal4 alone. Region adjustments only reduce a layer further, so
-# Metal2 is set for the corridors and cut again over both channels (0.3 then 0.5 gives 0.65).
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# bank stack keep most of Metal2 and Metal4, because every bus between channel B and channel A
+# crosses the stack there on those two layers alone, in straight runs. At 31 um the end corridors
+# overflowed along the stack with 0.3 on Metal2 and 0.15 on Metal4, and the mouths under bank 0
+# on Metal3 with 0.5. Region adjustments only reduce a layer further, so the corridor values are
+# set for the whole die and cut again over both channels (0.15 then 0.6 gives 0.66 on Metal2,
+# 0.3 then 0.3 gives 0.51 on Metal3).
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.15
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,8 +33,9 @@ set halo [expr {10 * $dbu}]
 set channel_a [list [$die xMin] [$die yMin] [$die xMax] [expr {$stack_bottom - $halo}]]
 set channel_b [list [$die xMin] [expr {$stack_top + $halo}] [$die xMax] [$die yMax]]
 foreach box [list $channel_a $channel_b] {
-  set_global_routing_region_adjustment [lmap value $box {expr {$value / double($dbu)}}] \
-    -layer Metal2 -adjustment 0.5
+  set region [lmap value $box {expr {$value / double($dbu)}}]
+  set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.6
+  set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.3
 }
 
 # PORT DIODES

@@ -1,5 +1,11 @@
 set chains 2
 set stripe_width 40.0    ;# um, width of one serpentine stripe
+# Segment 2 is short, and the chip joins it to its chain 2. The two levels hold about 2,460 and
+# 2,090 scan flops, so four equal chains take about 1,137 each, and a segment of
+# (2,460 - 2,090) / 2 = 185 to 190 flops in the partition brings the chip's chain 2 to the same
+# length (plan, Test). The segment takes the northmost flops, bank 2's registers in channel B,
+# next to its ports on the north edge.
+set segment_length 190
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,20 +42,27 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend flops [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
 }
-if {[llength $flops] < $chains} {
-  utl::error FLW 922 "found [llength $flops] scan flops, too few for $chains chains"
+if {[llength $flops] < $chains + $segment_length} {
+  utl::error FLW 922 "found [llength $flops] scan flops, too few for $chains chains and the segment"
 }
 
 # CHAIN ORDER
-# The flops are split at the median x into a west and an east chain of equal length. Each chain
-# runs in serpentine stripes from the middle of the partition, where its scan ports are, outwards.
-set flops [lsort -real -index 0 $flops]
+# The segment takes the northmost flops. The rest are split at the median x into a west and an
+# east chain of equal length. Each chain runs in serpentine stripes from the middle of the
+# partition, where its scan ports are, outwards.
+set flops [lsort -real -decreasing -index 1 $flops]
+set segment [lrange $flops 0 [expr {$segment_length - 1}]]
+set flops [lsort -real -index 0 [lrange $flops $segment_length end]]
 set chain_length [expr {([llength $flops] + $chains - 1) / $chains}]
 set middle [expr {[[$block getDieArea] xMax] / double($dbu) / 2.0}]
 set scan_enable [port_net $block scan_en]
 set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+for {set chain 0} {$chain <= $chains} {incr chain} {
+  if {$chain == $chains} {
+    set members $segment
+  } else {
+    set members [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  }
   set ordered {}
   foreach flop $members {
     lassign $flop x y inst
@@ -58,6 +71,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend ordered [list $stripe $height $inst]
   }
   set ordered [lsort -integer -index 0 [lsort -real -index 1 $ordered]]
+  # The segment lies along channel B on both sides of its ports, so it simply runs west to east.
+  if {$chain == $chains} {
+    set ordered [lsort -real -index 0 $members]
+  }
 
   # STITCH
   set previous [port_net $block "scan_in\[$chain\]"]
@@ -92,4 +109,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths [llength $ordered]
 }
-utl::info FLW 923 "stitched [llength $flops] scan flops into chains of [join $lengths { and }]"
+utl::info FLW 923 "stitched [expr {[llength $flops] + $segment_length}] scan flops into chains 0 and 1 of [join [lrange $lengths 0 1] { and }] and segment 2 of [lindex $lengths 2]"

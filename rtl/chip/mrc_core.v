@@ -190,6 +190,11 @@ module mrc_core (
     wire        stat_done;
     wire [15:0] stat_fill_cycles;
 
+    // Segment 2 of the partition's scan ports, joined to chain 2 in the flow (see below).
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        fill_segment_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     mrc_fill u_fill (
         .core_clk         (core_clk),
         .rst_n            (core_rst_n),
@@ -205,11 +210,13 @@ module mrc_core (
         .stat_fill_cycles (stat_fill_cycles),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[1:0]),
-        .scan_out         (scan_out[1:0])
+        .scan_in          ({1'b0, scan_in[1:0]}),
+        .scan_out         ({fill_segment_out, scan_out[1:0]})
     );
 
-    // Chains 2 and 3 are stitched in the flow.
+    // Chains 2 and 3 are stitched in the flow, and chain 2 runs through the partition's
+    // segment 2 on its way: the flow connects the segment's scan_in[2] in place of the low tie
+    // and takes its scan_out[2] to the chain's pad.
     assign scan_out[3:2] = 2'b00;
 
     // PACKER AND OUTPUT FIFO

@@ -17,14 +17,15 @@ module mrc_fill #(
     input  wire        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        test_mode,
-    input  wire [1:0]  scan_in,
+    input  wire [2:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [1:0]  scan_out
+    output wire [2:0]  scan_out
 );
 
     // SCAN
-    // Chains 0 and 1 are stitched in the flow. Until then the scan outputs are tied low.
-    assign scan_out = 2'b00;
+    // Chains 0 and 1 and the short segment 2 are stitched in the flow. The chip joins segment 2
+    // to one of its own chains. Until then the scan outputs are tied low.
+    assign scan_out = 3'b000;
 
     // PASS COUNT
     // Each tile keeps the pass count that was set when its first pixel was

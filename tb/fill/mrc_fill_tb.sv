@@ -16,8 +16,8 @@ module mrc_fill_tb;
   wire  [15:0] stat_fill_cycles;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [1:0]  scan_in = 2'b00;
-  wire  [1:0]  scan_out;
+  logic [2:0]  scan_in = 3'b000;
+  wire  [2:0]  scan_out;
 
   mrc_fill dut (
     .core_clk         (core_clk),
