@@ -63,8 +63,8 @@ Review of the plan
    * - DR-8
      - DDR output window: data must change 1.05 to 4.9 ns after the forwarded edge at both corners; a delay of 3.2 ns at slow is about 1.4 ns at fast and misses hold by 0.25 ns.
      - serious
-     - ``host_out_clk`` is launched by the same flop, DDR multiplexer and pad as the data; the delay chain has per-corner bounds; launch groups sit in pad order with matched routes.
-     - Flat STA of the host_out interface at slow and fast from the first placement; sign-off timing at both corners
+     - ``host_out_clk`` is launched from the same branch and pad as the data; the delay chain has per-corner bounds; launch groups sit in pad order with matched routes. Two attempts (chain length, then a fall stretch) missed by about 0.9 ns in all. The third aims at the spread: data lines switch at an XOR of their launch flops so that the shared clock path is credited, and a duty stage behind the ``host_in_clk`` pad restores the low phase.
+     - Flat STA of the host_out interface at slow and fast from the first placement; sign-off timing at both corners, runs chip_eco and chip_outline
    * - DR-9
      - A west-to-east arrangement left the host_out launch flops 0.2 to 1.3 mm from their pads, a spread of about 0.35 ns against a slot of tenths of a nanosecond.
      - serious

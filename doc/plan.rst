@@ -228,26 +228,43 @@ with 5% derate on pad delays of about 4 ns.
 
 A delay of about 3.2 ns at the slow corner shrinks to about 1.4 ns at the
 fast corner, so the window cannot be met by delay matching across corners
-alone. ``host_out_clk`` is launched through the same flop type, DDR output
-multiplexer and output pad as the data, from the same io_clk branch, so the
-two paths differ only by a delay chain in each data line. The multiplexer's
-select is io_clk, and each line holds the bit shown in the high phase in a
-flop on the falling edge and the bit shown in the low phase in a flop on the
-rising edge. The chain must give at least 1.05 ns plus the mismatch at the
-fast corner and at most 4.9 ns less the mismatch at the slow one. The 12
-launch groups sit in pad order in the east band with matched routes, and flat
-timing of this interface at both corners is run from the first placement.
+alone. ``host_out_clk`` is launched from the same io_clk branch, through the
+same output pad and load, as the data. Each line holds the bit shown in the
+high phase in a flop on the rising edge and the bit of the low phase in a
+flop on the falling edge, and its delay chain gives the data at least 1.05 ns
+plus the mismatch at the fast corner and at most 4.9 ns less the mismatch at
+the slow one. The 12 launch groups sit in pad order in the east band, and
+flat timing of this interface at both corners is run from the first
+placement.
 
-The output pad rises slower than it falls at 10 pF, by about 0.53 ns at the
-fast corner and 0.71 ns at the slow one. A falling data edge against a rising
-clock edge loses that twice from the window. Every line, the clock included,
-therefore ends in the same stage before its pad: an OR of the line and a
-delayed copy of itself, which delays falling edges only. A data line changes
-at most every 10 ns, so the stage cannot glitch. The timer is told by case
-analysis that rising edges pass the undelayed input and falling edges the
-delayed one. With this stage and six delay cells the window is still missed
-by about 0.2 ns at each corner at placement (see the runs table), so this
-budget is open.
+Three terms spread the data change within a corner (3.2 ns at slow, 1.2 ns
+at fast, against a window of 3.85 ns):
+
+* The 5% derates, about 0.9 ns each way at slow. With the pin switched at a
+  multiplexer select, io_clk is the data of the path, and the timer credits
+  none of the clock path that the forwarded clock shares with it. The data
+  lines therefore switch at a flop output: the line is the XOR of the two
+  launch flops (taken from Q_N, so that the scan chain on Q does not load
+  it), a third flop holds the low-phase bit from the same rising edge, and
+  each edge changes one flop. The forwarded clock keeps its multiplexer.
+* The ``host_in_clk`` pad falls about 0.6 ns slower than it rises at slow
+  (0.27 ns at fast), which shortens the low phase. A duty stage behind the
+  pad, an AND of the clock and its copy through two delay cells, delays the
+  rising edges by 0.74 ns at slow and 0.32 ns at fast. Every io_clk sink
+  moves with it, so the skew within the domain is unchanged. The timer is
+  told by case analysis that the AND switches falling edges on its direct
+  input and rising edges on its delayed one.
+* The output pad rises slower than it falls at 10 pF, by about 0.23 ns at
+  slow and 0.37 ns at fast. Every line, the clock included, ends in the same
+  stage before its pad: an OR of the line and a delayed copy of itself, which
+  delays falling edges only. A data line changes at most every 10 ns, so the
+  stage cannot glitch.
+
+On the first pass's routed chip, copies with these changes (new cells
+unrouted) read +0.257 ns setup at slow and +0.027 ns hold at fast, where the
+multiplexer launch alone read -0.795 ns and -0.137 ns. The margins are small
+against what the new outline's tree and routing can move, so the window is
+judged again on the routed chip (see the runs table).
 
 Port timing
 ~~~~~~~~~~~

@@ -292,8 +292,9 @@ if {[need max_routing_layer]} {
 # SCAN CHAINS
 # A chain is followed from its scan input to scan data pins, and from each flop's output to the
 # next scan data pin, until it reaches its scan output. Buffers, delay gates and pads pass it on
-# unchanged, and so does a lockup latch, which is counted apart. A hardened block's chain is
-# checked at its own level, so the trace goes on from its scan_out pin of the same number.
+# unchanged, and so does a lockup latch, which is counted apart. Where a chain enters a hardened
+# block at scan_in[k], the block's chain k is traced in the block's own placed database, which the
+# targets name, its flops are added, and the trace goes on from the block's scan_out[k].
 proc is_pass_through {inst} {
   set master [$inst getMaster]
   if {[$master isPad]} {
@@ -348,7 +349,7 @@ proc next_scan_loads {net scan_outputs} {
       } elseif {$pin eq "D" && [is_latch $master]} {
         lappend found [list latch $inst]
       } elseif {[$master isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> bit]} {
-        lappend found [list block $inst scan_out$bit]
+        lappend found [list block $inst $bit]
       } elseif {[is_pass_through $inst]} {
         foreach output [$inst getITerms] {
           if {$output ne $iterm && [$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -361,6 +362,84 @@ proc next_scan_loads {net scan_outputs} {
   return $found
 }
 
+# Returns the chain's end (its scan output, or where and why it stops), its flops, its latches
+# and the blocks that it passes, each with its flops.
+proc trace_chain {block scan_in scan_outputs} {
+  set bterm [$block findBTerm $scan_in]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return [list "no net on $scan_in" 0 0 {}]
+  }
+  set net [$bterm getNet]
+  set flops 0
+  set latches 0
+  set blocks {}
+  set steps 0
+  set steps_limit [expr {2 * [llength [$block getInsts]]}]
+  while 1 {
+    set loads [next_scan_loads $net $scan_outputs]
+    if {[llength $loads] != 1} {
+      return [list "a break after $flops flops with [llength $loads] scan loads" $flops $latches $blocks]
+    }
+    lassign [lindex $loads 0] kind object bit
+    if {$kind eq "port"} {
+      return [list $object $flops $latches $blocks]
+    }
+    if {[incr steps] > $steps_limit} {
+      return [list "a loop" $flops $latches $blocks]
+    }
+    switch $kind {
+      flop {
+        incr flops
+        set output [$object findITerm Q]
+      }
+      latch {
+        incr latches
+        set output [$object findITerm Q]
+      }
+      block {
+        lassign [block_chain [[$object getMaster] getName] $bit] inner_end inner_flops inner_latches
+        if {$inner_end ne "scan_out$bit"} {
+          return [list "[$object getName] at scan_in$bit, whose chain ends in $inner_end" $flops $latches $blocks]
+        }
+        incr flops $inner_flops
+        incr latches $inner_latches
+        lappend blocks [list [$object getName] $inner_flops]
+        set output [$object findITerm scan_out$bit]
+      }
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return [list "a break at [$object getName], whose output has no net" $flops $latches $blocks]
+    }
+    set net [$output getNet]
+  }
+}
+
+# A hardened block's chain, traced once in the block's database.
+proc block_chain {master bit} {
+  global target block_dbs block_chains
+  if {[info exists block_chains($master$bit)]} {
+    return $block_chains($master$bit)
+  }
+  if {![info exists block_dbs($master)]} {
+    set block_dbs($master) ""
+    if {![info exists target(scan_block_db)] || ![dict exists $target(scan_block_db) $master]} {
+      fail "the targets name no database of $master"
+    } elseif {![file exists [dict get $target(scan_block_db) $master]]} {
+      fail "no database [dict get $target(scan_block_db) $master] of $master"
+    } else {
+      set db [odb::dbDatabase_create]
+      odb::read_db $db [dict get $target(scan_block_db) $master]
+      set block_dbs($master) [[$db getChip] getBlock]
+    }
+  }
+  if {$block_dbs($master) eq ""} {
+    set block_chains($master$bit) [list "$master, which could not be traced" 0 0 {}]
+  } else {
+    set block_chains($master$bit) [trace_chain $block_dbs($master) scan_in$bit [list scan_out$bit]]
+  }
+  return $block_chains($master$bit)
+}
+
 if {[need scan_chains] && [need scan_balance_pct]} {
   set scan_flops 0
   foreach inst $cells {
@@ -368,90 +447,82 @@ if {[need scan_chains] && [need scan_balance_pct]} {
       incr scan_flops
     }
   }
-  set lengths {}
+  set lengths [dict create]
   set summaries {}
   set stitched 0
-  set steps_limit [expr {2 * [llength [$block getInsts]]}]
   foreach {scan_in scan_out} $target(scan_chains) {
-    set bterm [$block findBTerm $scan_in]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      fail "no net on scan input $scan_in"
-      continue
-    }
-    set net [$bterm getNet]
-    set length 0
-    set latches 0
-    set blocks {}
-    set steps 0
-    set ended ""
-    while {$ended eq ""} {
-      set loads [next_scan_loads $net [dict values $target(scan_chains)]]
-      if {[llength $loads] != 1} {
-        set ended "broken after $length flops with [llength $loads] scan loads"
-        break
-      }
-      lassign [lindex $loads 0] kind object block_output
-      if {$kind eq "port"} {
-        set ended $object
-        break
-      }
-      if {[incr steps] > $steps_limit} {
-        set ended "a loop"
-        break
-      }
-      switch $kind {
-        flop {
-          incr length
-          set output [$object findITerm Q]
-        }
-        latch {
-          incr latches
-          set output [$object findITerm Q]
-        }
-        block {
-          lappend blocks [$object getName]
-          set output [$object findITerm $block_output]
-        }
-      }
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        set ended "broken at [$object getName], whose output has no net"
-        break
-      }
-      set net [$output getNet]
-    }
+    lassign [trace_chain $block $scan_in [dict values $target(scan_chains)]] ended flops latches blocks
     if {$ended ne $scan_out} {
       fail "chain from $scan_in ends in $ended, expected $scan_out"
       continue
     }
-    set summary "$scan_in $length flops"
-    if {$latches} {
-      append summary " $latches latches"
+    set own $flops
+    set inside {}
+    foreach entry $blocks {
+      lassign $entry name count
+      incr own -$count
+      lappend inside "$count in $name"
     }
-    if {[llength $blocks]} {
-      append summary " through [join $blocks {, }]"
+    set summary "$scan_in $flops flops"
+    if {[llength $inside]} {
+      append summary " ([join [linsert $inside 0 "$own own"] {, }])"
+    }
+    if {$latches} {
+      append summary ", $latches latches"
     }
     lappend summaries $summary
-    if {$length > 0} {
-      lappend lengths $length
-    }
-    incr stitched $length
+    dict set lengths $scan_in $flops
+    incr stitched $own
   }
 
-  # Balance counts the chains that hold this level's own flops.
+  # Balance is judged over the chains that the targets list, or else over every chain. Chains
+  # that the scan stitch makes equal may differ by one flop.
   set chains [expr {[llength $target(scan_chains)] / 2}]
-  if {[llength $summaries] == $chains && $chains > 0} {
+  if {[dict size $lengths] == $chains && $chains > 0} {
+    set balanced [dict keys $lengths]
+    if {[info exists target(scan_balanced_chains)]} {
+      set balanced $target(scan_balanced_chains)
+    }
+    set before $failures
+    set figures {}
+    foreach scan_in $balanced {
+      if {![dict exists $lengths $scan_in]} {
+        fail "the balanced chain $scan_in is not among the scan chains"
+      } else {
+        lappend figures [dict get $lengths $scan_in]
+      }
+    }
     if {$stitched != $scan_flops} {
       fail "$stitched of $scan_flops scan flops are on the chains"
-    } elseif {[llength $lengths] == 0} {
-      fail "no chain holds a scan flop of this level"
+    }
+    if {[llength $figures] == 0 || [tcl::mathfunc::min {*}$figures] == 0} {
+      fail "a balanced chain holds no scan flop"
     } else {
-      set longest [tcl::mathfunc::max {*}$lengths]
-      set shortest [tcl::mathfunc::min {*}$lengths]
-      if {100.0 * ($longest - $shortest) / $shortest > $target(scan_balance_pct)} {
-        fail "chains of [join $lengths {, }] flops differ by more than $target(scan_balance_pct)%"
-      } else {
-        pass "$chains scan chains: [join $summaries {, }]"
+      set longest [tcl::mathfunc::max {*}$figures]
+      set shortest [tcl::mathfunc::min {*}$figures]
+      set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+      set balance [format "balance %.1f%% over %s (longest less shortest, over the longest)" $spread [join $balanced {, }]]
+      if {$spread > $target(scan_balance_pct)} {
+        fail "$balance, above $target(scan_balance_pct)%"
       }
+    }
+    if {[info exists target(scan_equal_chains)]} {
+      set equal {}
+      foreach scan_in $target(scan_equal_chains) {
+        if {[dict exists $lengths $scan_in]} {
+          lappend equal [dict get $lengths $scan_in]
+        } else {
+          fail "the equal chain $scan_in is not among the scan chains"
+        }
+      }
+      if {[llength $equal] && [tcl::mathfunc::max {*}$equal] - [tcl::mathfunc::min {*}$equal] > 1} {
+        fail "chains [join $target(scan_equal_chains) { and }] hold [join $equal { and }] flops, which the scan stitch makes equal"
+      }
+    }
+    if {$failures == $before} {
+      pass "$chains scan chains, $balance: [join $summaries {; }]"
+    } else {
+      puts "scan chains: [join $summaries {; }]"
     }
   }
 }

@@ -22,19 +22,51 @@ endef
 .PHONY: check-insertion check-insertion-fill check-insertion-chip check-hold-share check-utilization
 
 # CLOCK INSERTION AND SKEW
-# The partition is held to its own budget from its clock pin. Its earliest and latest latency
-# then stand in for its flops and SRAMs behind its clock pin at the top, which is held to the
-# limit from the pads.
+# The chip is timed flat, both levels' netlists and parasitics in one session, so that the
+# partition's flops and SRAMs behind its clock pin are sinks of the chip's core_clk domain. The
+# partition is also held to its own budgets from its clock pin.
+INSERTION_STA = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 SLOW_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # The views that the flow and sign-off read: the 64x64 SRAM from the platform, the 512x32 from the kit.
 FILL_SLOW_LIBS = $(SLOW_STDCELL) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 CHIP_SLOW_LIBS = $(SLOW_STDCELL) $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(OWN_FILL_RESULTS)/mrc_fill_slow.lib
+                 $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+INSERTION_FLAT_LIBS = $(CHIP_SLOW_LIBS) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 INSERTION_FILL_DB ?= $(call latest_db,$(OWN_FILL_RESULTS),$(TREE_STAGES))
 INSERTION_CHIP_DB ?= $(call latest_db,$(OWN_CHIP_RESULTS),$(TREE_STAGES))
-# A routed database is timed with its own parasitics and never with placement estimates.
-routed_spef = $(if $(filter %/6_final.odb,$(1)),$(1:.odb=.spef))
-FILL_LATENCY = $(OWN_WORK)/mrc_fill_latency.txt
+INSERTION_FILL_SIGNOFF ?= $(SIGNOFF_FILL_OUT)
+INSERTION_CHIP_SIGNOFF ?= $(SIGNOFF_CHIP_OUT)
+INSERTION_ESTIMATE = $(OWN_WORK)/insertion_estimate
+
+# Views of a level (arguments: database, sign-off folder, stem for estimated views). Sign-off's
+# netlist and slow parasitics are read when its run is newer than the final database, else the
+# flow's final netlist and parasitics. A database before the final stage has no extracted
+# parasitics, so its views are written from it with wire parasitics estimated from placement.
+insertion_final = $(filter %/6_final.odb,$(1))
+insertion_signoff = $(and $(call insertion_final,$(1)),$(shell test -f $(1) && test $(2)/layout/final.v -nt $(1) \
+    && test -f $(2)/parasitics/slow_1p08V_125C.spef && echo yes))
+insertion_netlist = $(if $(call insertion_signoff,$(1),$(2)),$(2)/layout/final.v,$(if $(call insertion_final,$(1)),$(1:.odb=.v),$(3).v))
+insertion_spef = $(if $(call insertion_signoff,$(1),$(2)),$(2)/parasitics/slow_1p08V_125C.spef,$(if $(call insertion_final,$(1)),$(1:.odb=.spef),$(3).spef))
+
+INSERTION_FILL_NETLIST ?= $(call insertion_netlist,$(INSERTION_FILL_DB),$(INSERTION_FILL_SIGNOFF),$(INSERTION_ESTIMATE)/mrc_fill)
+INSERTION_FILL_SPEF ?= $(call insertion_spef,$(INSERTION_FILL_DB),$(INSERTION_FILL_SIGNOFF),$(INSERTION_ESTIMATE)/mrc_fill)
+INSERTION_CHIP_NETLIST ?= $(call insertion_netlist,$(INSERTION_CHIP_DB),$(INSERTION_CHIP_SIGNOFF),$(INSERTION_ESTIMATE)/mrc_chip)
+INSERTION_CHIP_SPEF ?= $(call insertion_spef,$(INSERTION_CHIP_DB),$(INSERTION_CHIP_SIGNOFF),$(INSERTION_ESTIMATE)/mrc_chip)
+
+# Writes estimated views when a level's netlist is to come from them (arguments: netlist,
+# database, libraries).
+insertion_views = $(if $(filter $(INSERTION_ESTIMATE)/%,$(1)),mkdir -p $(INSERTION_ESTIMATE); \
+    VIEWS_DB=$(2) VIEWS_LIBS="$(3)" VIEWS_OUT=$(1:.v=) $(OWN_OPENROAD) scripts/clock_skew_views.tcl \
+    >$(1:.v=.log) 2>&1 || { tail -n 20 $(1:.v=.log); exit 1; };)
+
+# Runs the check, shows its own lines and needs both its exit status and its PASS line
+# (arguments: log name, environment).
+insertion_check = mkdir -p $(OWN_WORK); \
+    $(2) $(INSERTION_STA) scripts/clock_insertion.tcl >$(OWN_WORK)/$(1).log 2>&1; status=$$?; \
+    grep -v -E '^Warning [0-9]+:' $(OWN_WORK)/$(1).log; \
+    test $$status -eq 0 && grep -q '^INSERTION PASS' $(OWN_WORK)/$(1).log
+
+.PHONY: check-insertion-bad
 
 check-insertion:
 	@status=0; \
@@ -42,19 +74,41 @@ check-insertion:
 	$(MAKE) --no-print-directory check-insertion-chip || status=1; \
 	exit $$status
 
+# The partition alone: 1.8 ns from its clock pin, and its own sinks within 0.3 ns of each other
+# at nominal delays.
 check-insertion-fill:
-	@rm -f $(FILL_LATENCY)
-	$(call own_check,insertion_mrc_fill,scripts/clock_insertion.tcl,\
-	    INSERTION_DB=$(INSERTION_FILL_DB) INSERTION_SPEF="$(call routed_spef,$(INSERTION_FILL_DB))" \
+	@$(call insertion_views,$(INSERTION_FILL_NETLIST),$(INSERTION_FILL_DB),$(FILL_SLOW_LIBS)) \
+	$(call insertion_check,insertion_mrc_fill,\
+	    INSERTION_TOP=mrc_fill INSERTION_NETLIST=$(INSERTION_FILL_NETLIST) INSERTION_SPEF=$(INSERTION_FILL_SPEF) \
 	    INSERTION_SDC=constraints/mrc_fill/func.sdc INSERTION_LIBS="$(FILL_SLOW_LIBS)" \
-	    INSERTION_CLOCKS=core_clk INSERTION_LIMIT=1.8 INSERTION_LATENCY_FILE=$(FILL_LATENCY),INSERTION)
+	    INSERTION_CLOCKS=core_clk INSERTION_LIMIT=1.8 SKEW_LIMIT=0.6 NOMINAL_SKEW_LIMIT=0.3)
 
+# The chip: 3.5 ns from the pads. The forwarded clock io_clk_out starts at the host_out_clk port
+# and clocks no register, so it is no domain here.
 check-insertion-chip:
-	$(call own_check,insertion_mrc_chip,scripts/clock_insertion.tcl,\
-	    INSERTION_DB=$(INSERTION_CHIP_DB) INSERTION_SPEF="$(call routed_spef,$(INSERTION_CHIP_DB))" \
-	    INSERTION_SDC=constraints/mrc_chip/func.sdc INSERTION_LIBS="$(CHIP_SLOW_LIBS)" \
-	    INSERTION_CLOCKS="core_clk io_clk spi_sck" INSERTION_LIMIT=3.5 \
-	    INSERTION_BLOCKS="u_core.u_fill/core_clk $$(awk '$$1 == "core_clk" {print $$2 " " $$3}' $(FILL_LATENCY) 2>/dev/null)",INSERTION)
+	@$(call insertion_views,$(INSERTION_FILL_NETLIST),$(INSERTION_FILL_DB),$(FILL_SLOW_LIBS)) \
+	$(call insertion_views,$(INSERTION_CHIP_NETLIST),$(INSERTION_CHIP_DB),$(CHIP_SLOW_LIBS) $(OWN_FILL_RESULTS)/mrc_fill_slow.lib) \
+	$(call insertion_check,insertion_mrc_chip,\
+	    INSERTION_TOP=mrc_chip INSERTION_NETLIST=$(INSERTION_CHIP_NETLIST) INSERTION_SPEF=$(INSERTION_CHIP_SPEF) \
+	    INSERTION_PARTITION=u_core.u_fill INSERTION_PARTITION_NETLIST=$(INSERTION_FILL_NETLIST) \
+	    INSERTION_PARTITION_SPEF=$(INSERTION_FILL_SPEF) \
+	    INSERTION_SDC=constraints/mrc_chip/func.sdc INSERTION_LIBS="$(INSERTION_FLAT_LIBS)" \
+	    INSERTION_CLOCKS="core_clk io_clk spi_sck" INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6)
+
+# Bad input: the partition's netlist with one first-level buffer of its register tree cut down
+# to sg13g2_buf_1, on the same parasitics. This target passes only when the partition's check
+# then fails on its derated core_clk figures, the skew or the insertion delay.
+INSERTION_BAD = $(OWN_WORK)/insertion_bad
+INSERTION_BAD_BUFFER ?= clkbuf_1_0_0_core_clk_regs
+
+check-insertion-bad:
+	@$(call insertion_views,$(INSERTION_FILL_NETLIST),$(INSERTION_FILL_DB),$(FILL_SLOW_LIBS)) mkdir -p $(INSERTION_BAD)
+	@sed -E 's/sg13g2_buf_[0-9]+ ($(INSERTION_BAD_BUFFER) )/sg13g2_buf_1 \1/' $(INSERTION_FILL_NETLIST) >$(INSERTION_BAD)/mrc_fill.v
+	@grep -q 'sg13g2_buf_1 $(INSERTION_BAD_BUFFER) ' $(INSERTION_BAD)/mrc_fill.v \
+	    || { echo "no buffer $(INSERTION_BAD_BUFFER) in $(INSERTION_FILL_NETLIST)"; exit 1; }
+	@! $(MAKE) --no-print-directory check-insertion-fill OWN_WORK=$(INSERTION_BAD) \
+	    INSERTION_FILL_NETLIST=$(INSERTION_BAD)/mrc_fill.v INSERTION_FILL_SPEF=$(INSERTION_FILL_SPEF)
+	@grep -q '^core_clk rise: skew .*  FAIL$$' $(INSERTION_BAD)/insertion_mrc_fill.log
 
 # HOLD BUFFER AREA
 HOLD_DBS ?= $(call latest_db,$(OWN_FILL_RESULTS),$(TREE_STAGES)) $(call latest_db,$(OWN_CHIP_RESULTS),$(TREE_STAGES))

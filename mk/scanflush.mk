@@ -5,11 +5,12 @@ SCANFLUSH_CHIP_NETLIST ?= $(SCANFLUSH_WORK)/mrc_chip.v
 SCANFLUSH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCANFLUSH_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: check-scan-flush
+.PHONY: check-scan-flush scan-flush-bypass
 
 # Shifts a pattern through all four scan chains of the placed chip, with the
 # partition's stitched netlist inside it, and compares every scan_out with
-# its scan_in one traced chain length earlier.
+# its scan_in one traced chain length earlier. The chains must also be within
+# 10% of each other (longest less shortest, over the longest).
 check-scan-flush:
 	mkdir -p $(SCANFLUSH_WORK)
 	test -f $(SCANFLUSH_CHIP_ODB)
@@ -31,16 +32,18 @@ check-scan-flush:
 	    $(SCANFLUSH_WORK)/kit_cells.v $(SCANFLUSH_WORK)/kit_macros.v
 
 	# CHAIN TRACE AND NETLISTS
-	ODB=$(SCANFLUSH_CHIP_ODB) CHAINS="2 3" NETLIST=$(SCANFLUSH_WORK)/mrc_chip.v \
-	    LENGTHS=$(SCANFLUSH_WORK)/chip_lengths.txt \
-	    $(SCANFLUSH_OPENROAD) tests/scanflush/chains.tcl >$(SCANFLUSH_WORK)/chip_chains.log 2>&1 \
-	    || { cat $(SCANFLUSH_WORK)/chip_chains.log; exit 1; }
-	grep '^chain' $(SCANFLUSH_WORK)/chip_chains.log
-	ODB=$(SCANFLUSH_FILL_ODB) CHAINS="0 1" NETLIST=$(SCANFLUSH_WORK)/mrc_fill.v \
+	# The partition's chains are traced first, so that the chip's trace can
+	# count the flops of every chain that passes through the partition.
+	ODB=$(SCANFLUSH_FILL_ODB) CHAINS="0 1 2" NETLIST=$(SCANFLUSH_WORK)/mrc_fill.v \
 	    LENGTHS=$(SCANFLUSH_WORK)/fill_lengths.txt \
 	    $(SCANFLUSH_OPENROAD) tests/scanflush/chains.tcl >$(SCANFLUSH_WORK)/fill_chains.log 2>&1 \
 	    || { cat $(SCANFLUSH_WORK)/fill_chains.log; exit 1; }
 	grep '^chain' $(SCANFLUSH_WORK)/fill_chains.log
+	ODB=$(SCANFLUSH_CHIP_ODB) CHAINS="0 1 2 3" NETLIST=$(SCANFLUSH_WORK)/mrc_chip.v \
+	    LENGTHS=$(SCANFLUSH_WORK)/chip_lengths.txt BLOCK_LENGTHS=$(SCANFLUSH_WORK)/fill_lengths.txt \
+	    $(SCANFLUSH_OPENROAD) tests/scanflush/chains.tcl >$(SCANFLUSH_WORK)/chip_chains.log 2>&1 \
+	    || { cat $(SCANFLUSH_WORK)/chip_chains.log; exit 1; }
+	grep '^chain' $(SCANFLUSH_WORK)/chip_chains.log
 
 	# SIMULATION
 	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
@@ -49,6 +52,17 @@ check-scan-flush:
 	    $(SCANFLUSH_WORK)/kit_cells.v $(SCANFLUSH_WORK)/kit_macros.v \
 	    $(SCANFLUSH_CHIP_NETLIST) $(SCANFLUSH_WORK)/mrc_fill.v >$(SCANFLUSH_WORK)/build.log 2>&1 \
 	    || { tail -30 $(SCANFLUSH_WORK)/build.log; exit 1; }
-	$(SCANFLUSH_WORK)/obj/Vscan_flush_tb $$(cat $(SCANFLUSH_WORK)/chip_lengths.txt $(SCANFLUSH_WORK)/fill_lengths.txt) \
+	$(SCANFLUSH_WORK)/obj/Vscan_flush_tb $$(cat $(SCANFLUSH_WORK)/chip_lengths.txt) \
 	    | tee $(SCANFLUSH_WORK)/flush.log
 	grep -q '^SCAN FLUSH PASS' $(SCANFLUSH_WORK)/flush.log
+
+# BAD INPUT
+# A copy of the placed chip whose chain 2 leaves out the partition's segment,
+# so that the chains differ by about 17%. Both checks must fail on it:
+#   make scan-flush-bypass
+#   make check-scan-flush SCANFLUSH_CHIP_ODB=build/scanflush/bypass_segment.odb
+#   make chip-check-floorplan CHIP_PLACED=build/scanflush/bypass_segment.odb
+scan-flush-bypass:
+	mkdir -p $(SCANFLUSH_WORK)
+	ODB=$(SCANFLUSH_CHIP_ODB) OUT=$(SCANFLUSH_WORK)/bypass_segment.odb \
+	    $(SCANFLUSH_OPENROAD) tests/scanflush/bypass_segment.tcl

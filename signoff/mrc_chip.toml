@@ -56,11 +56,22 @@ input_ns = [5.0, 15.0]
 name = ["u_pad_host_in_ready/pad", "u_pad_host_out_clk/pad", "u_pad_host_out_data_*/pad", "u_pad_host_out_valid/pad", "u_pad_host_out_tag_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "every output carries the specification's 10 pF board load, above the pad's 2.6 pF limit but inside its delay tables, which reach 30 pF"
 
+# TESTER
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [5.0, 15.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [5.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop after the floorplan and stitches chains 2 and 3 after global placement, in place of the low ties on scan_out[3:2] in the RTL"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches chains 2 and 3 after global placement, in place of the low ties on scan_out[3:2] and on the partition's scan_in[2] in the RTL; chain 2 runs on through the partition's segment 2"
 
 [[allow]]
 what = "latch"

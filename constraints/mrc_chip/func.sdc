@@ -15,6 +15,12 @@ create_generated_clock -name io_clk_out -source [get_ports host_in_clk] -combina
 set_propagated_clock [get_clocks {io_clk io_clk_out}]
 set_clock_uncertainty -setup 0.6 [get_clocks {io_clk io_clk_out}]
 set_clock_uncertainty -hold 0.05 [get_clocks {io_clk io_clk_out}]
+# The duty stage behind the host_in_clk pad is an AND of the clock and its own
+# delayed copy. The timer does not know that both inputs carry one signal and
+# would pass an early rise through A, so A is timed for falling and B for
+# rising transitions only, which is how the gate switches.
+set_case_analysis falling [get_pins u_core.u_io_duty.u_and/A]
+set_case_analysis rising [get_pins u_core.u_io_duty.u_and/B]
 
 # SPI CLOCK
 create_clock -name spi_sck -period 50.0 [get_ports spi_sck]
@@ -108,8 +114,8 @@ set_false_path -hold -to [get_ports irq]
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # Scan outputs carry the last flop of each chain, which the tester reads only
-# in shift. They get the 20 ns bound of the shift mode's tester outputs,
-# because chains 0 and 1 end inside the partition, whose clock to output and
-# the output pad leave less than a core period.
+# in shift, where they are timed against its strobe. Here they get a 20 ns
+# bound, because chains 0 and 1 end inside the partition, whose clock to
+# output and the output pad leave less than a core period.
 set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -29,13 +29,25 @@ set_load 10.0 [all_outputs]
 set_input_delay -clock scan_clk -max 15.0 [get_ports scan_en]
 set_input_delay -clock scan_clk -min 5.0 [get_ports scan_en]
 
+# SCAN DATA
+# The tester drives scan_in and strobes scan_out against the scan clock at
+# the core_clk pin. Its inputs change between 5 and 15 ns after the rising
+# edge, as scan_en does, so hold at the first flop of each chain is timed
+# from the 5 ns.
+set_input_delay -clock scan_clk -max 15.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 5.0 [get_ports {scan_in[*]}]
+# The strobe is 5 ns before the next rising edge, which is a setup time of
+# 5 ns and a hold time of -5 ns at the tester, hence the equal -max and -min.
+set_output_delay -clock scan_clk -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 5.0 [get_ports {scan_out[*]}]
+
 # TESTER
-# The tester drives scan_in, holds the other pins steady through a shift and
-# strobes the outputs late in the cycle. No pin has a budget in this mode, so
+# The tester holds the functional pins steady through a shift and strobes the
+# outputs late in the cycle. No functional pin has a budget in this mode, so
 # each is bounded to 20 ns from or to its flops and has no hold relation.
-set tester_inputs [get_ports {host_in_data[*] host_in_valid host_in_tile_start host_out_ready spi_mosi spi_cs_n scan_in[*]}]
+set tester_inputs [get_ports {host_in_data[*] host_in_valid host_in_tile_start host_out_ready spi_mosi spi_cs_n}]
 set_max_delay 20.0 -ignore_clock_latency -from $tester_inputs
 set_false_path -hold -from $tester_inputs
-set tester_outputs [get_ports {host_in_ready host_out_clk host_out_data[*] host_out_valid host_out_tag[*] spi_miso irq scan_out[*]}]
+set tester_outputs [get_ports {host_in_ready host_out_clk host_out_data[*] host_out_valid host_out_tag[*] spi_miso irq}]
 set_max_delay 20.0 -ignore_clock_latency -to $tester_outputs
 set_false_path -hold -to $tester_outputs

@@ -32,12 +32,16 @@ set_load 0.05 [all_outputs]
 
 # PORT BUDGETS
 # The top and the partition share the scan clock as they share the core clock, so the budgets
-# split the shift period evenly from the mean register arrival, as in functional mode.
+# split the shift period evenly from the mean register arrival, as in functional mode. At the
+# chip, whose tester changes scan_in 15 ns after the rising edge at the core_clk pad and strobes
+# scan_out 5 ns before the next one, the split leaves the pads and routes of chains 0 and 1 at
+# least 10 ns in and 16 ns out for any latency to the partition's registers within the 3.5 ns
+# insertion limit.
 set period 50.0
 set outside [at_mean_arrival scan_clk]
 set port_inputs {}
 foreach port $data_inputs {
-  if {[get_full_name $port] ne "scan_en"} {
+  if {[get_full_name $port] ni {scan_en scan_in[2]}} {
     lappend port_inputs $port
   }
 }
@@ -55,3 +59,13 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$outside -max [expr {0.5 * $period}] $scan_enable
 set_input_delay {*}$outside -min 0.1 $scan_enable
+
+# SCAN SEGMENT
+# The chip enters segment 2 from a lockup latch beside scan_in[2], which opens on the falling edge
+# of its own scan clock. The bit therefore arrives half a period after the rising edge, plus the
+# latch's delay and the skew between the chip's tree and ours, for which 5 ns are kept. Hold is
+# still checked from 0.1 ns, as on the other inputs. scan_out[2] drives the chip's north pad
+# beside it and keeps the budget of the other outputs.
+set segment_input [get_ports {scan_in[2]}]
+set_input_delay {*}$outside -max [expr {0.5 * $period + 5.0}] $segment_input
+set_input_delay {*}$outside -min 0.1 $segment_input

@@ -33,7 +33,10 @@ set_propagated_clock [all_clocks]
 # WINDOW
 # Data must change between 1.05 and 4.9 ns after the forwarded edge that
 # launched it. The output delays of the SDC give exactly that window, so the
-# change times follow from the slacks of the worst paths to each pin.
+# change times follow from the slacks of the worst paths to each pin. Each
+# line is searched once for the half launched at the rising edge of io_clk
+# and once for the half launched at the falling edge, because the io_clk pad
+# shortens one phase and so moves the two halves apart.
 set early_limit 1.05
 set late_limit 4.9
 set lines {
@@ -41,38 +44,57 @@ set lines {
   host_out_data[4] host_out_data[5] host_out_data[6] host_out_data[7]
   host_out_valid host_out_tag[0] host_out_tag[1]
 }
+set io_clock [get_clocks io_clk]
 set failures 0
 set earliest {}
 set latest {}
 
-puts [format "%-18s %9s %9s %9s %9s" line setup_ns hold_ns early_ns late_ns]
+puts [format "%-18s %-5s %9s %9s %9s %9s  %s" line half setup_ns hold_ns early_ns late_ns start]
 foreach line $lines {
   set port [get_ports $line]
   if {$port eq ""} {
     puts "HOST_OUT FAIL no port $line"
     exit 1
   }
-  set slacks {}
-  foreach delay {max min} {
-    # Each search frees the paths of the one before, so the slack is read at once.
-    set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
-    if {![llength $paths]} {
-      puts "HOST_OUT FAIL $line has no timed $delay path to the forwarded clock"
-      exit 1
+  foreach edge {rise fall} half {high low} {
+    set slacks {}
+    set starts {}
+    foreach delay {max min} {
+      # A search filtered by clock edge leaves arrivals behind that cut paths
+      # out of the next one, so arrivals are cleared first. Each search frees
+      # the paths of the one before, so the slack is read at once.
+      sta::arrivals_invalid
+      set paths [find_timing_paths -${edge}_from $io_clock -to $port -path_delay $delay -group_path_count 1]
+      if {![llength $paths]} {
+        puts "HOST_OUT FAIL $line has no timed $delay path from the $edge edge of io_clk"
+        exit 1
+      }
+      lappend slacks [get_property [lindex $paths 0] slack]
+      lappend starts [get_full_name [get_property [lindex $paths 0] startpoint]]
     }
-    lappend slacks [get_property [lindex $paths 0] slack]
+    lassign $slacks setup hold
+    set early [expr {$early_limit + $hold}]
+    set late [expr {$late_limit - $setup}]
+    lappend earliest $early
+    lappend latest $late
+    set verdict ok
+    if {$setup < 0 || $hold < 0} {
+      set verdict MISS
+    }
+    # The pin must change at a launch flop output, where the timer credits
+    # the clock path shared with the forwarded clock. A path that starts at
+    # the clock itself earns no such credit.
+    foreach start $starts {
+      if {![regexp {\.u_(rise|fall)_flop/Q_N$} $start]} {
+        set verdict "MISS, not launched by a flop"
+      }
+    }
+    if {$verdict ne "ok"} {
+      incr failures
+    }
+    puts [format "%-18s %-5s %9.3f %9.3f %9.3f %9.3f  %s  %s" $line $half $setup $hold $early $late \
+      [lindex $starts 0] $verdict]
   }
-  lassign $slacks setup hold
-  set early [expr {$early_limit + $hold}]
-  set late [expr {$late_limit - $setup}]
-  lappend earliest $early
-  lappend latest $late
-  set verdict ok
-  if {$setup < 0 || $hold < 0} {
-    set verdict MISS
-    incr failures
-  }
-  puts [format "%-18s %9.3f %9.3f %9.3f %9.3f  %s" $line $setup $hold $early $late $verdict]
 }
 puts [format "change after the forwarded edge: %.3f to %.3f ns, window %.2f to %.2f ns" \
   [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest] $early_limit $late_limit]
@@ -127,7 +149,7 @@ puts [format "pad distance: %.1f to %.1f um" [tcl::mathfunc::min {*}$distances] 
 
 # VERDICT
 if {$failures} {
-  puts "HOST_OUT FAIL $corner: $failures lines miss the window"
+  puts "HOST_OUT FAIL $corner: $failures of [expr {2 * [llength $lines]}] line halves miss the window"
   exit 1
 }
 puts "HOST_OUT PASS $corner"

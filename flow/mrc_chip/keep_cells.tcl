@@ -14,7 +14,7 @@ global_connect
 # stop the reset and clock nets from being buffered.
 set kept 0
 foreach inst [get_cells -hierarchical *u_host_out*] {
-  if {[regexp {\.(u_mux|u_cell|u_fall_delay|u_fall_or)$} [get_full_name $inst]]} {
+  if {[regexp {\.(u_mux|u_xor|u_cell|u_fall_delay|u_fall_or)$} [get_full_name $inst]]} {
     set_dont_touch $inst
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
     incr kept
@@ -24,3 +24,13 @@ if {$kept == 0} {
   utl::error FLW 20 "no DDR launch cells found under u_host_out"
 }
 utl::info FLW 21 "$kept DDR launch cells kept"
+
+# IO CLOCK DUTY STAGE
+# Buffer removal would take the delay cells of the duty stage for plain
+# buffers.
+set duty [get_cells -hierarchical *u_io_duty.*]
+if {[llength $duty] != 3} {
+  utl::error FLW 22 "expected the 3 cells of the io_clk duty stage, found [llength $duty]"
+}
+set_dont_touch $duty
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $duty -filter "direction == output"]]

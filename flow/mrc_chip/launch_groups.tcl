@@ -2,11 +2,11 @@ set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # HOST OUT LAUNCH GROUPS
-# Each DDR line (flops, multiplexer, delay chain and fall stretch) is placed
+# Each DDR line (flops, output XOR, delay chain and fall stretch) is placed
 # in one row of the east band, level with the pin of its own pad and ending
 # at the core edge, so the twelve routes to the pads match. The forwarded
-# clock line is placed the same way, and every group is fixed before global
-# placement.
+# clock line, with its multiplexer in place of the XOR, is placed the same
+# way, and every group is fixed before global placement.
 set groups {host_out_clk u_clock_line}
 foreach bit {0 1 2 3 4 5 6 7} {
   lappend groups host_out_data\[$bit\] "data_line\\\[$bit\\\].u_line"
@@ -49,8 +49,13 @@ proc nearest_row {block y width used} {
 set placed 0
 set used_rows {}
 foreach {port group} $groups {
+  if {$port eq "host_out_clk"} {
+    set kinds {u_clock_inverter u_rise_flop u_fall_flop select.u_mux}
+  } else {
+    set kinds {u_clock_inverter launch.u_hold_flop launch.u_rise_next launch.u_fall_next u_rise_flop u_fall_flop launch.u_xor}
+  }
   set cells {}
-  foreach kind {u_clock_inverter u_rise_flop u_fall_flop u_mux} {
+  foreach kind $kinds {
     set inst [$block findInst "u_core.u_host_out.$group.$kind"]
     if {$inst eq "NULL"} {
       utl::error FLW 31 "launch group $group has no $kind"

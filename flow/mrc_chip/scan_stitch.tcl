@@ -70,6 +70,44 @@ proc is_first_stage {inst} {
   return [string match *.stage1* [$inst getName]]
 }
 
+# Lockup latch, transparent while its gate is low, with its reset tied off.
+proc lockup_latch {block name data gate x y} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] "${name}_tie"]
+  set tie_net [odb::dbNet_create $block "${name}_reset_n"]
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect $gate
+  [$latch findITerm Q] connect $output
+  foreach cell [list $latch $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  return $output
+}
+
+# Removes a net that drives nothing any more, with its tie cell.
+proc drop_unloaded {net} {
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [$net getBTermCount] > 0} {
+    return
+  }
+  if {$driver ne "" && [[$driver getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
 # SCAN FLOPS BY CLOCK DOMAIN
 # The clock gates have SCE but no SCD, so they are not chain members.
 set domains [dict create]
@@ -124,11 +162,35 @@ foreach entry $order {
   }
 }
 
+# PARTITION SEGMENT
+# Chain 2 runs on through the partition's segment 2, which the partition's
+# own scan stitch fills with 190 flops. The chip's floorplan check counts the
+# segment in the partition's database and holds chains 2 and 3 equal, so a
+# segment of another length fails there.
+set segment_length 190
+set partition ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master findMTerm "scan_in\[2\]"] ne "NULL" && [$master findMTerm "scan_out\[2\]"] ne "NULL"} {
+    set partition $inst
+  }
+}
+if {$partition eq ""} {
+  utl::error FLW 70 "no hardened block has the scan ports scan_in\[2\] and scan_out\[2\]"
+}
+set segment_in [$partition findITerm "scan_in\[2\]"]
+set segment_out [$partition findITerm "scan_out\[2\]"]
+set partition_clock [[$partition findITerm core_clk] getNet]
+
 # CHAIN SPLIT
-set half [expr {($flop_count + 1) / 2}]
+# The chip's part of chain 2 and the segment together match chain 3.
+set chip_part [expr {($flop_count - $segment_length) / 2}]
+if {$chip_part < 1} {
+  utl::error FLW 71 "$flop_count scan flops leave chain 2 no flop of the chip beside a segment of $segment_length"
+}
 set chains [dict create \
-  2 [lrange $sequence 0 [expr {$half - 1}]] \
-  3 [lrange $sequence $half end]]
+  2 [lrange $sequence 0 [expr {$chip_part - 1}]] \
+  3 [lrange $sequence $chip_part end]]
 
 # SYNCHRONIZER FIRST STAGES
 # A first stage may not drive a chain output or a lockup latch, because the
@@ -159,8 +221,6 @@ dict for {chain members} $chains {
 }
 
 # STITCH
-set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
-set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set scan_enable [lindex [pad_core_net $block scan_en] 1]
 set lengths {}
 set latches 0
@@ -185,21 +245,8 @@ dict for {chain members} $chains {
       }
       set gate [expr {$launch_inverted && !$capture_inverted ? $clock : $previous_clock}]
       set name "scan_lockup_${chain}_$latches"
-      set latch [odb::dbInst_create $block $latch_master $name]
-      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-      set tie_net [odb::dbNet_create $block "${name}_reset_n"]
-      set latch_net [odb::dbNet_create $block "${name}_q"]
-      [$tie findITerm L_HI] connect $tie_net
-      [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm D] connect $previous
-      [$latch findITerm GATE_N] connect $gate
-      [$latch findITerm Q] connect $latch_net
       lassign [$inst getLocation] x y
-      foreach cell [list $latch $tie] {
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-      }
-      set previous $latch_net
+      set previous [lockup_latch $block $name $previous $gate $x $y]
       incr latches
       utl::info FLW 68 "chain $chain: lockup latch $name from [lindex $previous_domain 0] to [lindex $domain 0]"
     }
@@ -214,31 +261,44 @@ dict for {chain members} $chains {
     set previous_domain $domain
     set previous_clock $clock
   }
+  set length [llength $members]
+
+  # SEGMENT ENTRY
+  # The partition's flops sit behind its own clock tree, so the segment is
+  # always entered through a lockup latch, gated as above. The latch stands
+  # beside the chain's last flop of the chip and not at the segment's
+  # scan_in[2] pin on the partition's north edge: a clock sink there was the
+  # core tree's latest by 0.8 ns, and every other leaf was lifted to it. The
+  # pin loses the low tie of the RTL.
+  if {$chain == 2} {
+    set gate [expr {[lindex $previous_domain 1] ? $partition_clock : $previous_clock}]
+    set name "scan_lockup_2_segment"
+    set previous [lockup_latch $block $name $previous $gate {*}[$inst getLocation]]
+    incr latches
+    utl::info FLW 72 "chain 2: lockup latch $name from [lindex $previous_domain 0] into [$partition getName]"
+    set tie_net [$segment_in getNet]
+    if {$tie_net ne "NULL"} {
+      $segment_in disconnect
+      drop_unloaded $tie_net
+    }
+    $segment_in connect $previous
+    if {[$segment_out getNet] eq "NULL"} {
+      $segment_out connect [odb::dbNet_create $block "scan_chain2_segment_out"]
+    }
+    set previous [$segment_out getNet]
+    set length "$length + $segment_length"
+  }
 
   # CHAIN OUTPUT
-  # The RTL ties scan_out[3:2] low. The pad takes the last flop instead, and
-  # the tie cell goes once it drives nothing else.
+  # The RTL ties scan_out[3:2] low. The pad takes the chain's end instead,
+  # and the tie cell goes once it drives nothing else.
   set pad_pin [lindex [pad_core_net $block "scan_out\[$chain\]"] 0]
   set tie_net [$pad_pin getNet]
   $pad_pin disconnect
   $pad_pin connect $previous
-  set loads 0
-  set tie ""
-  foreach iterm [$tie_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0 && [$tie_net getBTermCount] == 0} {
-    if {$tie ne "" && [[$tie getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $tie_net
-  }
-  lappend lengths [llength $members]
+  drop_unloaded $tie_net
+  lappend lengths "$chain of $length"
 }
 
 global_connect
-utl::info FLW 69 "stitched $flop_count scan flops into chains 2 and 3 of [join $lengths { and }], with $latches lockup latches"
+utl::info FLW 69 "stitched $flop_count scan flops into chains [join $lengths { and }], with $latches lockup latches"

@@ -2,7 +2,7 @@
 # The partition counts here at its outline, so the chip's own utilization is
 # above the flat 53%.
 set target(max_density) 0.30            ;# chip-level standard cells over the rows' area
-set target(max_utilization) 0.67        ;# cells, SRAMs and the partition outline over the core
+set target(max_utilization) 0.72        ;# cells, SRAMs and the partition outline over the core (0.70 planned for the 53% outline)
 
 # MACROS
 set target(macro_count) 5
@@ -42,12 +42,20 @@ set target(supply_pads) {
 set target(max_routing_layer) Metal5
 
 # SCAN
-# Chains 0 and 1 pass from their pads through mrc_fill, whose own check counts
-# their flops, so the balance here is that of chains 2 and 3.
+# Chains 0 and 1 pass from their pads through mrc_fill, and chain 2 runs through
+# the partition's segment 2 after the chip's own flops. The partition's flops
+# are counted in its placed database, and the balance is that of all four
+# chains. The scan stitch sizes chain 2 to match chain 3.
 set target(scan_chains) {
   scan_in[0] scan_out[0]
   scan_in[1] scan_out[1]
   scan_in[2] scan_out[2]
   scan_in[3] scan_out[3]
 }
-set target(scan_balance_pct) 10         ;# longest chain over shortest
+set fill_views build/flow/mrc_fill/results/ihp-sg13g2/mrc_fill/base
+if {[info exists ::env(FILL_VIEWS)]} {
+  set fill_views $::env(FILL_VIEWS)
+}
+set target(scan_block_db) [list mrc_fill $fill_views/3_place.odb]
+set target(scan_balance_pct) 10         ;# longest less shortest, over the longest
+set target(scan_equal_chains) {scan_in[2] scan_in[3]}

@@ -30,8 +30,12 @@ set target(pin_sides) {
 set target(max_routing_layer) Metal5
 
 # SCAN
+# Chains 0 and 1 are balanced here. Segment 2 is short, because the chip adds
+# it to its own chain 2, so it need only be complete.
 set target(scan_chains) {
   scan_in[0] scan_out[0]
   scan_in[1] scan_out[1]
+  scan_in[2] scan_out[2]
 }
-set target(scan_balance_pct) 10         ;# longest chain over shortest
+set target(scan_balanced_chains) {scan_in[0] scan_in[1]}
+set target(scan_balance_pct) 10         ;# longest less shortest, over the longest

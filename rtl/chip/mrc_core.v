@@ -34,9 +34,15 @@ module mrc_core (
     // In test mode the scan clock on the core_clk pad drives every domain.
     wire io_clk;
     wire spi_clk;
+    wire host_in_clk_corrected;
+
+    mrc_clock_duty u_io_duty (
+        .clk_in  (host_in_clk),
+        .clk_out (host_in_clk_corrected)
+    );
 
     mrc_clock_mux u_io_clock_mux (
-        .func_clk  (host_in_clk),
+        .func_clk  (host_in_clk_corrected),
         .scan_clk  (core_clk),
         .test_mode (test_mode),
         .clk       (io_clk)

@@ -1,6 +1,7 @@
-// One DDR output line from kit cells, shared in form by data and clock lines.
+// One DDR output line from kit cells, for a data line or the forwarded clock.
 module mrc_ddr_out #(
-    parameter DELAY_CELLS = 6
+    parameter DELAY_CELLS = 6,
+    parameter CLOCK_LINE  = 0          // 1: the line follows the select of a multiplexer
 ) (
     input  wire io_clk,
     input  wire rst_n,
@@ -10,40 +11,90 @@ module mrc_ddr_out #(
 );
 
     // LAUNCH FLOPS
-    // Each flop changes only while the multiplexer shows the other one, so
-    // the line does not glitch between the halves.
     wire inverted_clk;
+    wire rise_next;
+    wire fall_next;
     wire rise_q;
     wire fall_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire rise_q_n;                     // open on the clock line
+    wire fall_q_n;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     sg13g2_inv_2 u_clock_inverter (
         .A (io_clk),
         .Y (inverted_clk)
     );
 
-    sg13g2_dfrbpq_1 u_rise_flop (
-        .CLK     (inverted_clk),
-        .D       (rise_bit),
-        .RESET_B (rst_n),
-        .Q       (rise_q)
-    );
-
-    sg13g2_dfrbpq_1 u_fall_flop (
+    sg13g2_dfrbp_1 u_rise_flop (
         .CLK     (io_clk),
-        .D       (fall_bit),
+        .D       (rise_next),
         .RESET_B (rst_n),
-        .Q       (fall_q)
+        .Q       (rise_q),
+        .Q_N     (rise_q_n)
     );
 
-    // DDR MULTIPLEXER
+    sg13g2_dfrbp_1 u_fall_flop (
+        .CLK     (inverted_clk),
+        .D       (fall_next),
+        .RESET_B (rst_n),
+        .Q       (fall_q),
+        .Q_N     (fall_q_n)
+    );
+
     wire [DELAY_CELLS:0] chain;
 
-    sg13g2_mux2_2 u_mux (
-        .A0 (fall_q),
-        .A1 (rise_q),
-        .S  (io_clk),
-        .X  (chain[0])
-    );
+    generate
+        if (CLOCK_LINE) begin : select
+            // The line follows io_clk through the multiplexer select, and the
+            // flops only hold it low in reset. Each flop changes only while
+            // the multiplexer shows the other one, so the rising-edge flop
+            // holds the bit of the low phase.
+            assign rise_next = fall_bit;
+            assign fall_next = rise_bit;
+
+            sg13g2_mux2_2 u_mux (
+                .A0 (rise_q),
+                .A1 (fall_q),
+                .S  (io_clk),
+                .X  (chain[0])
+            );
+        end else begin : launch
+            // The line is the XOR of the two flops, and each edge changes one
+            // of them, so the pin changes at a flop output and the timer
+            // credits the clock path that it shares with the forwarded clock.
+            // The rising-edge flop takes the bit for the high phase at the
+            // rising edge, and the falling-edge flop takes the bit for the low
+            // phase, held from the same rising edge. Q_N drives the XOR alone,
+            // so that the scan chain on Q does not load the launch.
+            wire fall_held;
+
+            sg13g2_dfrbpq_1 u_hold_flop (
+                .CLK     (io_clk),
+                .D       (fall_bit),
+                .RESET_B (rst_n),
+                .Q       (fall_held)
+            );
+
+            sg13g2_xor2_1 u_rise_next (
+                .A (rise_bit),
+                .B (fall_q),
+                .X (rise_next)
+            );
+
+            sg13g2_xor2_1 u_fall_next (
+                .A (fall_held),
+                .B (rise_q),
+                .X (fall_next)
+            );
+
+            sg13g2_xor2_1 u_xor (
+                .A (rise_q_n),
+                .B (fall_q_n),
+                .X (chain[0])
+            );
+        end
+    endgenerate
 
     // DELAY CHAIN
     // The data lines are delayed against the forwarded clock line, which has

@@ -21,9 +21,8 @@ module mrc_host_out #(
 );
 
     // READY
-    // Ready seen at edge k - 1 lets a word go out in cycle k. Its low byte is
-    // loaded at the falling edge in between, and the word leaves the FIFO at
-    // edge k.
+    // Ready seen at edge k - 1 lets a word go out in cycle k. Both bytes are
+    // loaded at edge k, as the word leaves the FIFO.
     reg ready_q;
 
     always @(posedge io_clk or negedge io_rst_n) begin
@@ -39,7 +38,8 @@ module mrc_host_out #(
 
     // FORWARDED CLOCK
     mrc_ddr_out #(
-        .DELAY_CELLS (0)
+        .DELAY_CELLS (0),
+        .CLOCK_LINE  (1)
     ) u_clock_line (
         .io_clk   (io_clk),
         .rst_n    (io_reg_rst_n),

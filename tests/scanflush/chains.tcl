@@ -36,12 +36,30 @@ proc chain_loads {net end_net} {
             lappend queue [$output getNet]
           }
         }
-      } elseif {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* [[$inst getMaster] getName]])} {
+      } elseif {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* [[$inst getMaster] getName]])
+                || ([[$inst getMaster] isBlock] && [string match {scan_in\[*\]} $pin])} {
         lappend found $iterm
       }
     }
   }
   return $found
+}
+
+# BLOCK CHAINS
+# A chain that enters a hardened block at scan_in[k] takes the length of the
+# block's chain k, traced in the block's own database beforehand.
+set block_lengths [dict create]
+if {[info exists ::env(BLOCK_LENGTHS)]} {
+  set input [open $::env(BLOCK_LENGTHS)]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^\+length(\d+)=(\d+)$} $line -> chain length]} {
+      dict set block_lengths $chain $length
+    } elseif {[string trim $line] ne ""} {
+      puts "unreadable line in $::env(BLOCK_LENGTHS): $line"
+      exit 1
+    }
+  }
+  close $input
 }
 
 # CHAIN TRACE
@@ -53,6 +71,7 @@ foreach chain $::env(CHAINS) {
   set net $start
   set flops 0
   set latches 0
+  set inside {}
   while 1 {
     set loads [chain_loads $net $end_net]
     if {[llength $loads] != 1} {
@@ -64,19 +83,33 @@ foreach chain $::env(CHAINS) {
       break
     }
     set inst [$loads getInst]
-    if {[[$loads getMTerm] getName] eq "SCD"} {
-      incr flops
+    set pin [[$loads getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+      regexp {\[(\d+)\]} $pin -> bit
+      if {![dict exists $block_lengths $bit]} {
+        puts "chain $chain: no traced length of chain $bit in [$inst getName]"
+        set failed 1
+        break
+      }
+      incr flops [dict get $block_lengths $bit]
+      lappend inside "[dict get $block_lengths $bit] in [$inst getName]"
+      set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
     } else {
-      incr latches
+      if {$pin eq "SCD"} {
+        incr flops
+      } else {
+        incr latches
+      }
+      set net [[$inst findITerm Q] getNet]
     }
-    set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL" || $flops > 100000} {
       puts "chain $chain: open after [$inst getName]"
       set failed 1
       break
     }
   }
-  puts "chain $chain: $flops scan flops, $latches lockup latches"
+  set where [expr {[llength $inside] ? " ([join $inside {, }])" : ""}]
+  puts "chain $chain: $flops scan flops$where, $latches lockup latches"
   lappend lengths "+length$chain=$flops"
 }
 

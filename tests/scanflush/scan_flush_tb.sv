@@ -4,6 +4,7 @@ module scan_flush_tb;
 
     localparam int CHAINS = 4;
     localparam int MAX_LENGTH = 20000;
+    localparam real BALANCE_LIMIT_PCT = 10.0;
 
     // SHIFT CLOCK
     // A tester cycle of 50 ns starts low and rises at 25 ns. Data is driven
@@ -136,6 +137,22 @@ module scan_flush_tb;
         if (errors != 0) begin
             $display("SCAN FLUSH FAIL: %0d chains shift with another length", errors);
             $finish;
+        end else begin
+            // BALANCE
+            // Longest less shortest, over the longest.
+            int shortest;
+            real spread;
+            shortest = measured[0];
+            for (int chain = 1; chain < CHAINS; chain++)
+                if (measured[chain] < shortest)
+                    shortest = measured[chain];
+            spread = 100.0 * real'(longest - shortest) / real'(longest);
+            $display("balance: %0d to %0d flops, %.1f%%, limit %.1f%%", shortest, longest, spread,
+                     BALANCE_LIMIT_PCT);
+            if (spread > BALANCE_LIMIT_PCT) begin
+                $display("SCAN FLUSH FAIL: chains differ by %.1f%%", spread);
+                $finish;
+            end
         end
 
         // ONES

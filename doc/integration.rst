@@ -1,0 +1,411 @@
+Integration notes
+=================
+
+nederland-mrc sits on the board beside the printer's controller SoC. The SoC
+sends tiles of scanned pixels into the host input port on the west side of
+the package and takes the text mask, foreground and background back from the
+host output port on the east side. It sets the chip up over SPI and gets an
+interrupt back on the south side, where the core clock and the reset pin are
+too. The north side carries the scan test pins, which are tied off in
+operation. Word formats, protocols and registers are specified in the
+Interface note, which these notes cite by section.
+
+No silicon, package or board measurement exists. All figures below come
+from static timing and simulation of the routed databases, and figures that
+will change with the next run are marked as current, with their run.
+
+Package and pads
+----------------
+
+The chip comes in a 72-pad QFN with 18 pads on each side, 46 of them signal
+pads and 26 supply pads. The pads stand at a pitch of 90 um, each with a
+70 by 70 um bond pad, inside the kit's seal ring. Pad numbers, positions,
+cells and the pad order are given in the Pad map, which is generated from the
+pad ring script and stays the reference for the package drawing and the
+board footprint. The die is square, and its current size is given under
+Open items.
+
+=====  =======================================  ===================================
+side   signals                                  supply pads
+=====  =======================================  ===================================
+west   host input, ``host_in_ready`` (16)       1 VDD, 1 VSS
+east   host output, ``host_out_ready`` (13)     1 VDD, 1 VSS, 2 IOVDD, 1 IOVSS
+south  ``core_clk``, ``rst_n``, SPI, ``irq``    4 VDD, 4 VSS, 1 IOVDD, 2 IOVSS
+       (7)
+north  ``test_mode``, ``scan_en``, four scan    3 VDD, 3 VSS, 1 IOVDD, 1 IOVSS
+       chains (10)
+=====  =======================================  ===================================
+
+All inputs use ``sg13g2_IOPadIn``. The host_out lines, the forwarded clock
+and ``host_in_ready`` use ``sg13g2_IOPadOut30mA``, and ``spi_miso``, ``irq``
+and ``scan_out[3:0]`` use ``sg13g2_IOPadOut16mA``. No output can be
+tristated, so each output drives whenever both supplies are up. All timing
+assumes 10 pF on each output and inputs driven with the edges of the kit's
+``sg13g2_buf_8``.
+
+Supplies
+--------
+
+======  =======  ==================  =====  ==========================================
+net     nominal  timed range         pads   supplies
+======  =======  ==================  =====  ==========================================
+VDD     1.2 V    1.08 to 1.32 V      9      core logic, SRAM periphery and array, core
+                                            side of the pads
+VSS     0 V                          9      core ground
+IOVDD   3.3 V    3.0 to 3.6 V        4      pad drivers and receivers
+IOVSS   0 V                          4      pad ground
+======  =======  ==================  =====  ==========================================
+
+The timed ranges are the slow corner (1.08 V, 3.0 V, 125 C) and the fast
+corner (1.32 V, 3.6 V, -40 C) of the sign-off timing. Signal levels at the
+pins are those of IOVDD. VSS and IOVSS are separate nets in the pad ring, and
+the board joins them at its ground.
+
+Static IR drop was analysed by sign-off against 3% per rail, shared as 2.0%
+for the chip and 1.0% for the fill partition. It reads 1.82% on VDD and 0.84%
+on VSS at the chip (run chip_eco) and 0.12% inside the partition (run
+mrc_fill_signoff). Dynamic drop, simultaneous switching of the host_out
+drivers, the package and the board's supply network were not analysed.
+
+The only power figure is the sign-off estimate on the simulated workload,
+108.6 mW for ``mrc_chip`` (run chip_eco). Its split between VDD and IOVDD,
+and what it counts of the partition and the pads, were not read, so it does
+not size either regulator.
+
+Power-up order
+~~~~~~~~~~~~~~
+
+The kit's I/O library documents (its library notes, drive strength and
+input performance notes, and Liberty views) give no power sequence. The
+usual order for pads with level shifters between the two supplies is
+therefore recommended, and it has not been simulated or otherwise verified
+on this design:
+
+* VDD is raised first, or together with IOVDD, and IOVDD is removed first on
+  power-down. While IOVDD is up and VDD is not, the output pads have no
+  defined input and their levels are unknown.
+* No input is driven above IOVDD while IOVDD is off.
+* ``rst_n`` is held low until both supplies are inside their ranges and
+  ``core_clk`` and ``host_in_clk`` run.
+
+Clocks
+------
+
+=================  ===========  ============  ======================================
+pin                SDC clock    frequency     source
+=================  ===========  ============  ======================================
+``core_clk``       core_clk     118 MHz       board, free-running, asynchronous to
+                                              the other clocks
+``host_in_clk``    io_clk       50 MHz        SoC host port
+``host_out_clk``   io_clk_out   50 MHz        output, ``host_in_clk`` forwarded
+                                              with the host_out data
+``spi_sck``        spi_sck      up to 20 MHz  SoC SPI controller, low at rest, runs
+                                              only inside a frame
+=================  ===========  ============  ======================================
+
+The three input clocks need no phase or frequency relation to each other.
+The constraints assume a 50% duty cycle on each, and the setup uncertainty
+(0.25 ns on core_clk, 0.6 ns on the I/O clocks, 1.5 ns on spi_sck) is the only
+allowance for jitter at the pins. In test mode the ``core_clk`` pin carries
+the 20 MHz scan clock, which then clocks all domains (see Test mode).
+
+``host_out_clk`` runs whenever ``host_in_clk`` runs, through soft resets
+too, and is held low while ``rst_n`` is low. The release of the datapath
+resets and the entry of a soft reset pass through synchronizers on both
+``core_clk`` and ``host_in_clk``, so both clocks must run for the datapath
+to leave reset or enter a soft reset. SPI register access needs
+``core_clk``, because the register file is in its domain.
+
+Reset
+-----
+
+``rst_n`` is active low and resets everything, the register file included.
+Its assertion is asynchronous and needs no clock. Its release passes a
+two-stage synchronizer into ``core_clk`` for the register file and into
+``host_in_clk`` for the I/O side. The I/O datapath leaves reset first, and
+the core datapath follows once it has seen the I/O datapath running through
+another synchronizer. ``host_in_ready`` rises when both run. No minimum low
+time is specified, and holding ``rst_n`` low for a few cycles of both clocks
+is the usual practice.
+
+The SPI shift logic is reset straight from ``rst_n`` and from ``spi_cs_n``
+high, without a synchronizer, because ``spi_sck`` is not free-running.
+``rst_n`` must therefore rise while ``spi_cs_n`` is high and ``spi_sck`` is
+low. An SPI frame can start straight after the release.
+
+While ``rst_n`` is low, ``host_in_ready``, ``host_out_valid``,
+``host_out_clk`` and ``irq`` are low. ``rst_n`` can cut a word on host_out.
+
+Soft reset
+~~~~~~~~~~
+
+CTRL.core_reset and CTRL.io_reset are level bits with the same effect, and
+either one resets both datapaths while the register file, the SPI target and
+``irq`` keep working (Interface note, Resets). The SoC's driver uses them as
+follows:
+
+1. Write CTRL with either bit set. The host ports close at the closing edge,
+   the third or fourth rising edge of ``host_in_clk`` after the write takes
+   effect and at most the seventh after edge 23 of the write's frame. A
+   pixel offered in the cycle that starts at the closing edge is still
+   taken and is dropped with its tile, and the word started there is sent
+   whole. ``host_in_ready`` is low from then on and no further word is
+   sent.
+2. The datapaths enter reset after the first and before the third rising
+   edge of ``host_in_clk`` that follows the closing edge.
+3. Write CTRL with both bits clear. No wait is needed between the two
+   writes, because a second SPI frame takes longer than the steps above.
+   The datapaths leave reset in the order given above, and
+   ``host_in_ready`` rises after both.
+4. Read TILES_IN and send again, each from pixel 0 with
+   ``host_in_tile_start``, each tile whose last output word had not been
+   received.
+
+A reset of either kind drops all tiles whose last word has not left on
+host_out, complete tiles in the input banks included. After any reset no
+tile is open, so pixels before the first tile start are dropped and set
+IRQ_STATUS.frame_error, and the first word sent is a class-map word.
+
+Host input
+----------
+
+The SoC owns ``host_in_clk``. It launches pixel bits 11:0, ``host_in_valid``
+and ``host_in_tile_start`` with the rising edge and pixel bits 23:12 with the
+following falling edge. The chip captures the first half on that falling
+edge and the second half on the next rising edge. The budgets below are at
+the package pins, so any skew between the board traces of the clock and of
+its lines comes out of the SoC's share.
+
+===========================================  ==============  ====================================
+signal                                       edge            budget at the chip's pins
+===========================================  ==============  ====================================
+``host_in_data[11:0]``                       rising and      input delay 1.5 ns min, 5.0 ns
+                                             falling         max after each edge
+``host_in_valid``, ``host_in_tile_start``    rising          input delay 1.5 ns min, 5.0 ns max
+``host_in_ready``                            rising          at most 12 ns after the edge
+                                                             (output delay 8.0 ns), no change
+                                                             before it
+===========================================  ==============  ====================================
+
+The SoC samples ``host_in_ready`` at the next rising edge, so its trace and
+the SoC's input setup share the remaining 8 ns. The flow control and tile
+framing are given in the Interface note, Host input. The host_in window is
+met at both corners on the routed chip (run chip_eco).
+
+Host output
+-----------
+
+The chip launches word bits 7:0, ``host_out_valid`` and ``host_out_tag``
+with the rising edge of ``host_out_clk`` and word bits 15:8 with the falling
+edge. The receiver samples bits 7:0, valid and tag at the falling edge and
+bits 15:8 at the next rising edge.
+
+The receiver's budget is an output delay of 4.5 ns maximum and -1.0 ns
+minimum against each edge of ``host_out_clk``, so its setup and its hold,
+each with the board skew between ``host_out_clk`` and the line, must fit in
+4.5 ns and 1.0 ns. With the chip's 0.6 ns of setup and 0.05 ns of hold
+uncertainty, each line must change between 1.05 and 4.9 ns after the
+forwarded edge that launched it, at the chip's pins with 10 pF, at both
+corners.
+
+===========================================  ==============  ====================================
+signal                                       edge            budget at the chip's pins
+===========================================  ==============  ====================================
+``host_out_data[7:0]``                       rising and      change 1.05 to 4.9 ns after each
+                                             falling         edge (output delay -1.0 ns min,
+                                                             4.5 ns max)
+``host_out_valid``, ``host_out_tag[1:0]``    rising          as the data
+``host_out_ready``                           rising          input delay 0 ns min, 9.0 ns max
+===========================================  ==============  ====================================
+
+``host_out_ready`` is referred to ``host_out_clk`` at the chip's pin, so the
+clock trace to the receiver, the receiver's clock to output and the return
+trace must together fit in 9.0 ns. The chip sends a word in a cycle only if
+``host_out_ready`` was high at the previous rising edge (Interface note,
+Host output).
+
+.. The figures of this subsection are copied from the pending list of the
+   chip's sign-off configuration (keys host_out_window and the two
+   mrc_chip:slack entries). Refresh them, with the run name, after each
+   chip sign-off run.
+
+Current figures (run chip_eco)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window is **not met** on the routed chip. Sign-off reads these changes
+after the forwarded edge on the routed database of run chip_route_views,
+which the ECO of run chip_eco left unchanged on these lines:
+
+=============================  =========  ===========  ========================
+figure                         specified  routed chip  worst line
+=============================  =========  ===========  ========================
+earliest change, fast corner   1.05 ns    0.913 ns     ``host_out_data[5]``,
+                                                       hold slack -0.137 ns,
+                                                       11 of 13 endpoints miss
+latest change, slow corner     4.9 ns     5.694 ns     ``host_out_data[0]``,
+                                                       setup slack -0.795 ns,
+                                                       11 of 18 endpoints miss
+=============================  =========  ===========  ========================
+
+A board built to the specified budget therefore has 0.137 ns less hold and
+0.795 ns less setup at the receiver than the budget assumes, until the
+window is closed. The recorded causes are that the output pads rise slower
+than they fall at 10 pF, that the ``host_in_clk`` input pad shortens the low
+phase by about 0.66 ns at the slow corner, and that the delay cells in the
+data lines are 2.65 times slower at slow than at fast, where 2.26 would be
+needed.
+
+SPI and registers
+-----------------
+
+The chip is an SPI target with mode 0 framing (``spi_sck`` low at rest) and
+MSB first. A write is a command byte (bit 7 clear, bits 6:0 the address)
+and 16 data bits on MOSI, 24 rising edges in all. A read is a command byte
+with bit 7 set, a dummy byte and 16 data bits on MISO, 32 rising edges in
+all. Both sides launch and sample on the rising edge, so MISO is sampled by
+the controller at the rising edge after the one that launched it. The edge
+table is in the Interface note, SPI, and the register map in the Interface
+note, Registers.
+
+============================  ==============================================
+signal                        budget against the rising edge of ``spi_sck``
+============================  ==============================================
+``spi_mosi``, ``spi_cs_n``    input delay 0 ns min, 22 ns max
+``spi_miso``                  output delay 0 ns min, 25 ns max
+============================  ==============================================
+
+At 20 MHz the falling edge comes 25 ns after the rising one, so a controller
+that changes MOSI on the falling edge, as many mode 0 controllers do, is
+outside the 22 ns budget at that rate. ``spi_cs_n`` must stay high for at
+least one SCK period between frames. A write takes effect about 10 core
+cycles after its last data bit, even if ``spi_cs_n`` rises straight after
+it.
+
+Settings are copied once a tile, when the segmenter starts reading it, so
+the SoC's driver changes them between pages in this order (Interface note,
+Registers):
+
+1. Send the last tile of the page.
+2. Read TILES_IN until it equals the number of tiles sent since ``rst_n``,
+   modulo 2^16.
+3. Write the new settings.
+4. Send the first tile of the next page.
+
+Interrupt
+---------
+
+``irq`` is an active-high level from a core_clk flop, high while any bit of
+IRQ_STATUS is set whose bit in IRQ_ENABLE is set. The events are tile_done
+and frame_error (Interface note, Interrupt events), and a bit is cleared by
+writing 1 to it. The SoC samples ``irq`` on its own clock and must
+synchronize it. Its delay from the flop to the pin is bounded to one core
+period (8.474 ns). ``irq`` is low after ``rst_n`` and keeps working through
+soft resets, and frame errors are not reported while either CTRL bit is set.
+
+Test mode
+---------
+
+In operation ``test_mode`` and ``scan_en`` must be held low, and
+``scan_in[3:0]`` must be driven to a fixed level, because no input may
+float. ``scan_out[3:0]`` can be left open. ``test_mode`` switches all clock
+trees through a plain multiplexer, so it should change only while ``rst_n``
+is low.
+
+With ``test_mode`` high, the scan clock on the ``core_clk`` pin clocks all
+domains, all asynchronous resets come straight from the ``rst_n`` pin, and
+the soft resets and ``spi_cs_n`` are gated off. ``host_in_clk`` and
+``spi_sck`` are then unused. The design is full scan with four chains, chain
+``k`` running from ``scan_in[k]`` to ``scan_out[k]``. The tester works to the
+timing of the plan, section Test:
+
+===================================  ========================================================
+pin                                  tester timing
+===================================  ========================================================
+``core_clk``                         scan clock, 20 MHz (50 ns)
+``test_mode``                        high for the whole test
+``rst_n``                            high during shift, so that no flop is cleared in
+                                     mid-shift
+``scan_en``                          high for shift, low for capture
+``scan_in[3:0]``, ``scan_en``        change 5 to 15 ns after the rising scan clock edge
+``scan_out[3:0]``                    sampled 5 ns before the next rising edge
+other inputs                         held steady
+===================================  ========================================================
+
+The shift constraints time ``scan_en`` with input delays of 5 and 15 ns,
+and bound the other tester inputs and outputs to 20 ns from or to their
+flops, with no hold check at those pins. The shift mode meets setup and hold at
+both corners on the routed chip (run chip_eco). Only a flush through all
+four chains has been simulated on the routed databases (``make
+check-scan-flush``), and no test pattern set has been generated.
+
+.. Chain lengths are those of run chip_eco. Refresh them from the scan
+   flush check after each chip run.
+
+The chains of run chip_eco hold 1,232, 1,232, 1,043 and 1,043 flops (chains 0
+and 1 inside the fill partition, 2 and 3 in the chip), so a load takes 1,232
+shift cycles. The lengths change when the chain balance is fixed (see Open
+items), and the tester program takes them from the scan flush check of the
+released database.
+
+Open items
+----------
+
+The fill partition is signed off (run mrc_fill_signoff, SIGNOFF PASS). The
+chip is not. Its sign-off on run chip_eco ends in SIGNOFF OPEN, with slack
+open on the host_out lines only, and the project's own checks leave the items
+below open. The whole rebuild from a clean checkout (``make signoff``) was
+not run for these figures.
+
+.. The figures of this table are copied from the pending list of the chip's
+   sign-off configuration. Refresh them, with the run name, after each chip
+   run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - pending key
+     - current figure (run chip_eco unless named)
+     - effect at the board
+   * - ``host_out_window``
+     - Data change 0.913 to 5.694 ns after the forwarded edge on the routed
+       chip, against 1.05 to 4.9 ns. At placement (run
+       chip_place_fall_stretch) the flat timing read 0.891 to 2.040 ns at
+       fast and 2.169 to 5.086 ns at slow.
+     - The receiver's budget is short, as given under Host output.
+   * - ``mrc_chip:slack:output_setup/func/slow_1p08V_125C``
+     - -0.795 ns on ``host_out_data[0]``, 11 of 18 endpoints
+     - 0.795 ns less setup at the receiver
+   * - ``mrc_chip:slack:output_hold/func/fast_1p32V_m40C``
+     - -0.137 ns on ``host_out_data[5]``, 11 of 13 endpoints
+     - 0.137 ns less hold at the receiver
+   * - ``flat_timing``
+     - Flat timing across both levels reads the two host_out misses above.
+       All other paths meet in both modes at both corners, core_clk by
+       +0.081 ns inside the partition.
+     - None beyond host_out
+   * - ``chip_clock_skew``
+     - core_clk skew 0.895 ns and io_clk falling-edge skew 0.658 ns, against
+       0.6 ns. Insertion delay 2.864 ns (core_clk), 2.932 ns (io_clk) and
+       1.975 ns (spi_sck), against 3.5 ns.
+     - None at the pins. The timing figures above are taken with the trees
+       as built.
+   * - ``flat_utilization``
+     - 0.466 flat against 0.53 (``mrc_chip`` 0.626, ``mrc_fill`` 0.568). The
+       routed database has a die of 2,570 um square, while the plan's outline
+       at RTL freeze and the Pad map give 2,455 um.
+     - The Pad map already gives the new outline, which no routed database
+       has yet. The package drawing must follow the Pad map of the released
+       database.
+   * - ``scan_chain_balance``
+     - Chains of 1,232, 1,232, 1,043 and 1,043 flops, 15% apart against
+       10%
+     - Shift length and chain lengths of the tester program change with
+       the fix
+   * - ``liberty_revision``
+     - The design is closed on revision 0.1.3 of the standard cell Liberty,
+       which the flow and sign-off read. On the kit's revision 0.1.4 the
+       partition misses setup at slow on 2 endpoints (worst -0.170 ns) and
+       meets hold (+0.171 ns at slow, +0.063 ns at fast), and flat timing
+       read -0.143 ns there.
+     - 118 MHz at the slow corner is shown only on revision 0.1.3
