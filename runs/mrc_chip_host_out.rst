@@ -243,3 +243,169 @@ Open
   Either structure changes the plan's host output design.
 - Hold of the host_in capture is not repaired, and the tree, routing,
   extraction and the rest of sign-off were not run.
+
+Third attempt: the spread
+-------------------------
+
+The routed chip of run ``chip_eco`` was timed again, one corner per session,
+with the sign-off netlist and SPEF, the constraints of
+``constraints/mrc_chip/func.sdc`` and the libraries of
+``flow/mrc_chip/host_out_timing.tcl``. The sessions reproduce sign-off
+exactly (-0.795 ns setup at slow on ``host_out_data[0]``, -0.137 ns hold at
+fast on ``host_out_data[5]``). Each binding path was split into its segments
+twice, once with the 5% derates and once without, so that the nominal part
+and the derate part of every term are known. Fixes were then tried on copies
+of the routed database, edited by script. New cells and nets in a copy are
+unrouted and carry pin capacitance only, so those figures are estimates
+within about 0.03 ns.
+
+Terms of the data change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window is 1.05 to 4.9 ns after the forwarded edge. The table gives the
+contribution of each term to the data change of ``host_out_data[5]`` after
+its forwarded edge, on the pin paths that really switch the line (through
+the select of the DDR multiplexer). The earliest change at slow and the
+latest at fast are in the window by over 1 ns and are shown for the spread.
+
+======================================================  ========  ========  ========  ========
+term (ns)                                               slow      slow      fast      fast
+                                                        earliest  latest    earliest  latest
+======================================================  ========  ========  ========  ========
+delay chain, six ``dlygate4sd3``, nominal               3.361     3.566     1.492     1.462
+(a) io_clk input pad and clock multiplexer, nominal     -0.024    +0.660    -0.010    +0.266
+(b) output pad rise against fall, with the fall         -0.194    +0.193    -0.215    +0.014
+stretch, nominal
+(c) 5% derates, no reconvergence credit                 -0.909    +0.884    -0.352    +0.375
+(d) tree branches and DDR multiplexer, nominal          -0.100    +0.050    -0.002    +0.030
+change after the forwarded edge                         2.134     5.353     0.913     2.147
+======================================================  ========  ========  ========  ========
+
+- (a) The host_in_clk pad falls in 0.63 to 0.70 ns and rises in 0.10 to
+  0.11 ns at slow, and the clock multiplexer adds 0.09 ns, so the low phase
+  reaches the launch groups 0.66 ns short (0.27 ns at fast). Only the half
+  launched at the falling edge and checked against the next rising edge
+  loses it. The other half gains it (1.06 ns setup slack at slow against
+  -0.45 ns).
+- (b) At 10 pF the ``IOPadOut30mA`` rises slower than it falls by 0.225 ns
+  at slow and 0.373 ns at fast. The fall stretch holds falls back by
+  0.418 ns at slow and 0.158 ns at fast, so it over-corrects by 0.19 ns at
+  slow and leaves 0.215 ns at fast. Clock and data already use the same pad
+  and load. The kit's bidirectional pads have the same input tables as
+  ``IOPadIn``, so no pad change reduces (a).
+- (c) The derates are the largest term: 0.88 ns each way at slow and
+  0.35 ns at fast. At the slow latest change they fall on the output pads
+  (0.403 ns), the chain (0.178 ns), the io_clk path from the pad to the mux
+  selects (0.241 ns) and the rest (0.061 ns). Because the line changes at
+  the multiplexer select, io_clk is the data of these paths, and the timer
+  gives no reconvergence credit for the 2 ns of io_clk path that the
+  forwarded clock shares, wherever the branches part.
+- (d) The paths that sign-off reports at slow start at the launch flops,
+  whose output the multiplexer does not show until its select changes
+  (0.28 to 0.34 ns above the pin path, 5.695 ns on ``host_out_data[0]``).
+- (e) The eleven lines differ by 0.039 ns at slow and 0.015 ns at fast.
+  ``host_out_data[7]`` and both tag lines hang on the clock line's leaf,
+  which is loaded with 0.126 pF. The pad routes are 47.9 to 49.6 um.
+
+Within the slow corner the change spreads 3.22 ns: 1.79 ns of derate,
+0.68 ns of duty-cycle distortion, 0.39 ns of pad asymmetry and stretch and
+0.36 ns of chain and branch rise against fall. At fast it spreads 1.23 ns.
+On these terms the chain would have to be at most 3.29 ns at slow (late)
+and at least 1.56 ns at fast (early), a ratio of 2.12. The kit's cells are
+2.56 to 2.69 times slower at slow late than at fast early (``buf_1`` 2.56,
+``dlygate4sd3`` 2.64, ``dlygate4sd1`` 2.69), so no choice of chain cell
+closes the window while the spread stays.
+
+Fixes
+~~~~~
+
+Launch from the flops (``rtl/chip/mrc_ddr_out.v``). Each data, valid and tag
+line is now the XOR of a rising-edge and a falling-edge flop, and each edge
+changes one of them, so the pin changes at a flop output without glitches.
+The rising-edge flop takes the bit of the high phase at the rising edge, and
+a third flop holds the bit of the low phase from the same edge for the
+falling-edge flop. The timer now credits the clock path that the launch
+flops share with the forwarded clock (0.28 ns at slow, 0.12 ns at fast).
+The XOR takes ``Q_N`` of both flops, so the scan chain on ``Q`` does not load
+the launch. With ``Q`` the worst setup at slow was -0.723 ns, with ``Q_N``
+-0.549 ns, because ``Q`` also carries the scan chain to the next group. The forwarded clock line keeps its multiplexer and its
+``-combinational`` generated clock. The pins carry the same bits in the
+same halves, and the bench passes.
+
+Duty stage at the host_in_clk pad (``rtl/chip/mrc_clock_duty.v``). An AND of the
+pad's clock and its own copy through ``dlygate4sd3`` and ``dlygate4sd1``
+delays the rising edges by 0.74 ns at slow and 0.32 ns at fast, in front of
+the functional input of the io clock multiplexer. It serves every io_clk
+register, so the skew per edge is unchanged, and the latest io_clk clock
+pin moves from 2.98 to 3.31 ns at slow (3.5 ns limit). The case analysis
+that it needs is written like that of the fall stretch.
+
+=====================================================  =======  =======  =======  =======
+worst line, both halves (ns)                           slow     slow     fast     fast
+                                                       setup    hold     setup    hold
+=====================================================  =======  =======  =======  =======
+routed chip (sign-off)                                 -0.795   +1.086   +2.629   -0.137
+launch from ``Q_N`` of the flops                       -0.549   +1.617   +2.705   +0.027
+and the duty stage at the pad                          +0.257   +1.617   +2.788   +0.027
+=====================================================  =======  =======  =======  =======
+
+The data change then spans 2.667 to 4.643 ns at slow and 1.077 to 2.112 ns
+at fast, against 2.136 to 5.695 and 0.913 to 2.271 ns before.
+
+Tried and not taken, each on a copy of the routed database:
+
+====================================================================  ===========  ===========
+change                                                                slow setup   fast hold
+====================================================================  ===========  ===========
+false path through the multiplexer data inputs (old structure)        -0.490       -0.137
+old structure and the duty stage, with that false path                +0.144       -0.178
+duty stage in every launch group, launch from ``Q``                   -0.006       +0.006
+duty stage at the pad, launch from ``Q``                              +0.077       +0.049
+forwarded clock also as an XOR of flops (``-edges {1 2 3}``)          +0.417       -0.099
+multiplexer wired as the XOR, select from the falling-edge flop       -0.034       +0.056
+fall stretch removed (change against the adopted design)              +0.03        -0.12
+one ``buf_1`` more in every chain (against the adopted design)        -0.11        +0.04
+clock line select on the launch flops' leaf (against the adopted)     +0.03        +0.01
+====================================================================  ===========  ===========
+
+The duty stage inside the launch groups leaves the launch flops' rising
+edges about 0.8 ns behind every other io_clk register and pays derates on
+its cells without credit. A forwarded clock made by flops matches the data
+cells nominally, but adds uncredited derate on its own clock to Q and XOR.
+
+Checks
+~~~~~~
+
+``flow/mrc_chip/host_out_timing.tcl`` now reports each line twice, for the
+half launched at each io_clk edge, and fails a line whose worst path does
+not start at ``Q_N`` of its launch flops. On the routed chip of
+``chip_eco`` it fails as it should::
+
+    host_out_data[0]   low      -0.795     1.087     2.137     5.695  u_core.u_host_out.data_line[0].u_line.u_rise_flop/Q  MISS, not launched by a flop
+    HOST_OUT FAIL slow: 22 of 22 line halves miss the window
+
+On the copy with the new launch and the duty stage::
+
+    change after the forwarded edge: 2.667 to 4.643 ns, window 1.05 to 4.90 ns
+    HOST_OUT PASS slow
+    change after the forwarded edge: 1.077 to 2.112 ns, window 1.05 to 4.90 ns
+    HOST_OUT PASS fast
+
+- ``signoff run signoff/mrc_chip.toml --only lock,design,bench`` passed
+  (lock 2, design 14 and bench 17 of 17 items, ``bench_stall_cycles=0``).
+  With the duty stage applied as well, design and bench passed again.
+- ``tests/xprop/run.sh`` passed (336 samples of 11 control output bits).
+- ``signoff run --early`` on the synthesized netlist passed exceptions
+  (3 of 3), constrained (19 of 19) and sdc (22 of 22), with and without the
+  duty stage (26 and 28 exceptions counted).
+- Synthesis and floorplan of the new outline place 171 launch cells in the
+  east band. The ``tag[0]`` group lies 144.8 um from its pad and ``tag[1]``
+  58.5 um, because the rows beside the partition are 4.8 um wide, and the
+  other groups 47.7 to 48.7 um.
+
+Open after the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure above rests on the first pass's routed chip with the new cells
+unrouted. The rebuilt chip of run chip_outline is recorded in
+``runs/chip_outline.rst``.

@@ -27,3 +27,13 @@ chip_route_views,mrc_chip,sign-off,-0.794,,-0.137,,,310090,mrc_chip_route.rst,si
 chip_eco,mrc_chip,routed,0.00,0.00,0.094,0,0,310166,mrc_chip_eco.rst,flow figures without the host_out lines after the ECO on the routed database (25 nets routed again)
 chip_eco,mrc_chip,sign-off,-0.795,,-0.137,,1078,310166,mrc_chip_eco.rst,first whole run with drc: 28 checks pass; drc fails on the project's fill (AFil.c1 247; GFil.d 7; M2Fil.b to M5Fil.b 824); slack open on the host_out window
 chip_eco,mrc_chip,sign-off,-0.795,,-0.137,,0,310166,mrc_chip_eco.rst,second whole run after the fill fixes: SIGNOFF OPEN; 29 checks pass with drc and density; slack open on the host_out window only
+mrc_fill_outline,mrc_fill,placed,0.68,0,,,,,mrc_fill_outline.rst,1703.52 um wide with corridors 1:2:1; slow4 (Liberty 0.1.4) +0.51; ideal clocks
+mrc_fill_outline,mrc_fill,clock tree,0.20,0,0.10,,,,mrc_fill_outline.rst,358 leaves lifted; sinks 1.681 to 1.786 ns
+mrc_fill_outline,mrc_fill,global route,,,,53,,,mrc_fill_outline.rst,first global route: GRT-0116 at the corridor edges and mouths
+mrc_fill_outline,mrc_fill,global route,0.17,0,-0.02,0,,,mrc_fill_outline.rst,corridor adjustments 0.15 Metal2 0.3 Metal3 0.05 Metal4; estimated parasitics
+mrc_fill_outline,mrc_fill,routed,0.15,0,0.10,,0,695834,mrc_fill_outline.rst,flow extraction; slow4 -0.06 ns on 2 endpoints
+mrc_fill_outline,mrc_fill,sign-off,0.148,,0.102,,0,392900,mrc_fill_outline.rst,signoff run signoff/mrc_fill.toml --record: SIGNOFF PASS (29 checks)
+chip_outline,mrc_chip,clock tree,,,,,,,chip_outline.rst,segment lockup latch at the partition's north edge: 1131 core leaves lifted and 1240 buffers; flat utilization 0.541 at global route
+chip_outline,mrc_chip,global route,0.00,0.00,0.09,0,,,chip_outline.rst,latch beside the chain's last chip flop: 934 tree buffers; flow figures without the host_out lines
+chip_outline,mrc_chip,routed,0.00,0.00,0.10,,0,,chip_outline.rst,host_out window on extracted routes: slow setup -0.039 fast hold +0.138 before the ECO's clock line stage
+chip_outline,mrc_chip,sign-off,,,0.030,,,305970,chip_outline.rst,every check but drc and the function group (--only): slack passes at both corners with the host_out window

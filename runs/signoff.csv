@@ -15,15 +15,15 @@ mrc_chip,synth_cells,11953
 mrc_chip,timed_endpoints,13052
 mrc_chip,wire_length_um,796855
 mrc_fill,bench_pass_overhead_cycles,8
-mrc_fill,cell_area_um2,376911
-mrc_fill,core_area_um2,1.19738e+06
-mrc_fill,die_area_um2,1.225e+06
+mrc_fill,cell_area_um2,392899
+mrc_fill,core_area_um2,1.16535e+06
+mrc_fill,die_area_um2,1.19246e+06
 mrc_fill,excepted_endpoints,0
 mrc_fill,exceptions,3
-mrc_fill,hold_slack_ns,0.093082
+mrc_fill,hold_slack_ns,0.101904
 mrc_fill,period_ns,8.474
-mrc_fill,power_mw,49.8553
-mrc_fill,setup_slack_ns,0.064337
-mrc_fill,synth_cells,20514
-mrc_fill,timed_endpoints,16353
-mrc_fill,wire_length_um,1.55196e+06
+mrc_fill,power_mw,57.0191
+mrc_fill,setup_slack_ns,0.147913
+mrc_fill,synth_cells,20515
+mrc_fill,timed_endpoints,16355
+mrc_fill,wire_length_um,1.61076e+06

@@ -68,10 +68,10 @@ modes = ["shift"]
 output_ns = [5.0, 5.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_core.u_fill/scan_in[2]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop after the floorplan and stitches chains 2 and 3 after global placement, in place of the low ties on scan_out[3:2] and on the partition's scan_in[2] in the RTL; chain 2 runs on through the partition's segment 2"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches chains 2 and 3 after global placement, in place of the low ties on scan_out[3:2] and on the partition's scan_in[2] in the RTL; chain 2 runs on through the partition's segment 2, so the partition's scan_in[2] is held at the RTL's 0 for the comparison, which scan_en = 0 makes it in function anyway"
 
 [[allow]]
 what = "latch"
@@ -141,7 +141,7 @@ reason = "the partition's scan inputs feed only its scan multiplexers, which sca
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_host_out.u_clock_line.u_rise_flop"]
+from = ["u_core.u_host_out.tag_line[0].u_line.u_fall_flop"]
 to = ["scan_lockup_2_0"]
 modes = ["func"]
 reason = "a scan path: the lockup latch feeds only the next scan flop's scan input, which scan_en = 0 leaves unselected in this mode"

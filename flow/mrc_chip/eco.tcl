@@ -183,6 +183,64 @@ foreach entry $::chip_upsized {
 }
 utl::info FLW 988 "[llength $::chip_upsized] drivers upsized"
 
+# HOST_OUT WINDOW
+# The window is timed one corner a session on the extracted routes, as sign-off does, and
+# the forwarded clock line gets buf_1 stages in front of its pad while that moves the worse of
+# the slow setup and fast hold margins up. A buf_1 there, driving the pad's input, delays the
+# clock and so brings every data change nearer its edge, by 0.127 ns at slow and 0.070 ns at
+# fast (two stages tried on the global route of run chip_outline).
+set window_late 4.9
+set window_early 1.05
+set stage_slow 0.127
+set stage_fast 0.070
+foreach corner {slow fast} {
+  catch {exec env CORNER=$corner ODB=$routed SPEF=$::env(RESULTS_DIR)/6_eco_$corner.spef \
+    SDC=$::env(CHIP_FUNC_SDC) $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+    -threads $::env(NUM_CORES) [file join $chip_flow host_out_timing.tcl]} report
+  if {![regexp {change after the forwarded edge: ([-0-9.]+) to ([-0-9.]+) ns} $report -> early late]} {
+    utl::error FLW 989 "no host_out window at the $corner corner:\n$report"
+  }
+  set change($corner) [list $early $late]
+}
+set setup_margin [expr {$window_late - [lindex $change(slow) 1]}]
+set hold_margin [expr {[lindex $change(fast) 0] - $window_early}]
+set stages 0
+set best [expr {min($setup_margin, $hold_margin)}]
+for {set count 1} {$count <= 4} {incr count} {
+  set worst [expr {min($setup_margin + $count * $stage_slow, $hold_margin - $count * $stage_fast)}]
+  if {$worst > $best + 0.005} {
+    set best $worst
+    set stages $count
+  }
+}
+utl::info FLW 990 [format "host_out window: slow setup %.3f ns, fast hold %.3f ns, %d clock line stages" \
+  $setup_margin $hold_margin $stages]
+if {$stages} {
+  set clock_stage [$block findInst u_core.u_host_out.u_clock_line.u_fall_or]
+  set pad_pin [[$block findInst u_pad_host_out_clk] findITerm c2p]
+  set net [$pad_pin getNet]
+  set launch_net $net
+  lassign [$clock_stage getLocation] x y
+  # The launch nets are kept from repair in the database as well, so the
+  # line's last net is freed for the edit alone.
+  $launch_net setDoNotTouch 0
+  $pad_pin disconnect
+  for {set index 0} {$index < $stages} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] host_out_clk_stage_$index]
+    set output [odb::dbNet_create $block host_out_clk_stage_${index}_net]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend ::chip_touched_nets $net
+    set net $output
+  }
+  $pad_pin connect $net
+  $launch_net setDoNotTouch 1
+  lappend ::chip_touched_nets $net
+  global_connect
+}
+
 # PLACEMENT
 # Every other cell is locked, so that only new and resized cells move, and keeps its own status
 # afterwards.
