@@ -219,7 +219,7 @@ new outline.
    * - AR-2
      - With skew taken over every pair of sinks, the first pass's top sinks (from 2.07 ns at nominal delays) against the partition's latest (2.73 ns) fail for any common trunk, because the top balanced to the partition's clock pin and only insertion was shared between the levels.
      - serious
-     - Skew is shared like insertion. The partition lifts its early leaves until its sinks lie within 0.3 ns, and the top lifts its own early core leaves into the partition's window as seen from the pad. The skew check takes every pair with common path pessimism removed and prints the old figure beside it.
+     - Skew is shared like insertion. The partition lifts its early leaves until its sinks lie within 0.3 ns, and the top lifts its own early core leaves into the partition's window as seen from the pad. The skew check takes every pair with common path pessimism removed and prints the old figure beside it. On run chip_outline core_clk reads 0.653 ns (0.895 ns in the first pass, 0.699 ns by this definition), from one early chip leaf, and stays in the pending list.
      - ``make check-insertion`` on both levels, flat, at slow with derate, runs mrc_fill_outline and chip_outline
    * - OR-1
      - The input pad's falling edge is about 0.55 ns slower than its rising edge at slow, so io_clk's falling-edge sinks sit that much later than its rising-edge sinks.

@@ -22,8 +22,7 @@ pads and 26 supply pads. The pads stand at a pitch of 90 um, each with a
 70 by 70 um bond pad, inside the kit's seal ring. Pad numbers, positions,
 cells and the pad order are given in the Pad map, which is generated from the
 pad ring script and stays the reference for the package drawing and the
-board footprint. The die is square, and its current size is given under
-Open items.
+board footprint. The die is 2,455 um square (run chip_outline).
 
 =====  =======================================  ===================================
 side   signals                                  supply pads
@@ -61,16 +60,22 @@ corner (1.32 V, 3.6 V, -40 C) of the sign-off timing. Signal levels at the
 pins are those of IOVDD. VSS and IOVSS are separate nets in the pad ring, and
 the board joins them at its ground.
 
-Static IR drop was analysed by sign-off against 3% per rail, shared as 2.0%
-for the chip and 1.0% for the fill partition. It reads 1.82% on VDD and 0.84%
-on VSS at the chip (run chip_eco) and 0.12% inside the partition (run
-mrc_fill_signoff). Dynamic drop, simultaneous switching of the host_out
-drivers, the package and the board's supply network were not analysed.
+.. The chip's IR drop and power figures are those of the first pass. Refresh
+   them, with the run name, from the chip's sign-off run on the 2,455 um die.
 
-The only power figure is the sign-off estimate on the simulated workload,
-108.6 mW for ``mrc_chip`` (run chip_eco). Its split between VDD and IOVDD,
-and what it counts of the partition and the pads, were not read, so it does
-not size either regulator.
+Static IR drop is analysed by sign-off against 3% per rail, shared as 2.0%
+for the chip and 1.0% for the fill partition. Inside the partition it reads
+0.11% on VDD and on VSS (run mrc_fill_outline). The chip's figures of the
+new outline are not yet known. The first pass (run chip_eco, 2,570 um die)
+read 1.82% on VDD and 0.84% on VSS at the chip. Dynamic drop, simultaneous
+switching of the host_out drivers, the package and the board's supply
+network were not analysed.
+
+The only power figure of the chip is from the first pass (run chip_eco,
+2,570 um die), the sign-off estimate of 108.6 mW for ``mrc_chip`` on the
+simulated workload. No figure of the new outline is known yet. Its split
+between VDD and IOVDD, and what it counts of the partition and the pads,
+were not read, so it does not size either regulator.
 
 Power-up order
 ~~~~~~~~~~~~~~
@@ -190,7 +195,7 @@ signal                                       edge            budget at the chip'
 The SoC samples ``host_in_ready`` at the next rising edge, so its trace and
 the SoC's input setup share the remaining 8 ns. The flow control and tile
 framing are given in the Interface note, Host input. The host_in window is
-met at both corners on the routed chip (run chip_eco).
+met at both corners on the routed chip (run chip_outline).
 
 Host output
 -----------
@@ -224,36 +229,42 @@ trace must together fit in 9.0 ns. The chip sends a word in a cycle only if
 ``host_out_ready`` was high at the previous rising edge (Interface note,
 Host output).
 
-.. The figures of this subsection are copied from the pending list of the
-   chip's sign-off configuration (keys host_out_window and the two
-   mrc_chip:slack entries). Refresh them, with the run name, after each
-   chip sign-off run.
+.. The figures of this subsection are copied from the slack check of the
+   chip's sign-off (output_setup at slow and output_hold at fast, mode
+   func). Refresh them, with the run name, after each chip sign-off run.
 
-Current figures (run chip_eco)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Current figures (run chip_outline)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window is **not met** on the routed chip. Sign-off reads these changes
-after the forwarded edge on the routed database of run chip_route_views,
-which the ECO of run chip_eco left unchanged on these lines:
+The window is met at both corners on the routed chip. Sign-off's slack check
+reads these margins on the final database of run chip_outline, and the
+changes after the forwarded edge follow from them:
 
 =============================  =========  ===========  ========================
 figure                         specified  routed chip  worst line
 =============================  =========  ===========  ========================
-earliest change, fast corner   1.05 ns    0.913 ns     ``host_out_data[5]``,
-                                                       hold slack -0.137 ns,
-                                                       11 of 13 endpoints miss
-latest change, slow corner     4.9 ns     5.694 ns     ``host_out_data[0]``,
-                                                       setup slack -0.795 ns,
-                                                       11 of 18 endpoints miss
+earliest change, fast corner   1.05 ns    1.080 ns     ``host_out_data[4]``,
+                                                       hold slack +0.030 ns
+latest change, slow corner     4.9 ns     4.795 ns     ``host_out_tag[0]``,
+                                                       setup slack +0.105 ns
 =============================  =========  ===========  ========================
 
-A board built to the specified budget therefore has 0.137 ns less hold and
-0.795 ns less setup at the receiver than the budget assumes, until the
-window is closed. The recorded causes are that the output pads rise slower
-than they fall at 10 pF, that the ``host_in_clk`` input pad shortens the low
-phase by about 0.66 ns at the slow corner, and that the delay cells in the
-data lines are 2.65 times slower at slow than at fast, where 2.26 would be
-needed.
+Flat timing across both levels reads the same +0.105 ns of setup at slow.
+Three changes close the window, against 0.795 ns of setup and 0.137 ns of
+hold missed in the first pass (run chip_eco):
+
+* Each data, valid and tag line switches at the XOR of its two launch
+  flops, so the timer credits the clock path that the launch shares with
+  the forwarded clock.
+* A duty stage behind the ``host_in_clk`` pad delays the rising io_clk
+  edges by about 0.74 ns at slow and 0.32 ns at fast, which restores the low
+  phase that the input pad shortens.
+* The chip's final-stage ECO placed one ``buf_1`` stage on the forwarded
+  clock line, timed on the extracted routes.
+
+The margins are small. A board built to the budget above meets the
+receiver's setup and hold, but has no more than these margins to spare at
+the chip's pins.
 
 SPI and registers
 -----------------
@@ -331,30 +342,38 @@ pin                                  tester timing
 other inputs                         held steady
 ===================================  ========================================================
 
-The shift constraints time ``scan_en`` with input delays of 5 and 15 ns,
-and bound the other tester inputs and outputs to 20 ns from or to their
-flops, with no hold check at those pins. The shift mode meets setup and hold at
-both corners on the routed chip (run chip_eco). Only a flush through all
-four chains has been simulated on the routed databases (``make
-check-scan-flush``), and no test pattern set has been generated.
+The shift constraints time ``scan_en`` and ``scan_in[3:0]`` with input
+delays of 5 and 15 ns, and ``scan_out[3:0]`` with an output delay of 5 ns
+for setup and for hold, so hold at the first flop of each chain and at the
+tester's strobe is checked at both corners. The functional pins are bounded
+to 20 ns from or to their flops, with no hold check, because the tester
+holds them steady. The shift mode meets setup and hold at both corners on
+the routed chip (run chip_outline). Only a flush through all four chains has
+been simulated on the routed databases (``make check-scan-flush``, which
+passes), and no test pattern set has been generated.
 
-.. Chain lengths are those of run chip_eco. Refresh them from the scan
+.. Chain lengths are those of run chip_outline. Refresh them from the scan
    flush check after each chip run.
 
-The chains of run chip_eco hold 1,232, 1,232, 1,043 and 1,043 flops (chains 0
-and 1 inside the fill partition, 2 and 3 in the chip), so a load takes 1,232
-shift cycles. The lengths change when the chain balance is fixed (see Open
-items), and the tester program takes them from the scan flush check of the
-released database.
+The chains of run chip_outline hold 1,137, 1,137, 1,143 and 1,144 flops, so
+a load takes 1,144 shift cycles. Chains 0 and 1 lie inside the fill
+partition, and chain 3 in the chip. Chain 2 runs through the chip's flops
+and then through the partition's 190-flop segment, which has its own scan
+ports on the partition's north edge. The tester program takes the lengths
+from the scan flush check of the released database.
 
 Open items
 ----------
 
-The fill partition is signed off (run mrc_fill_signoff, SIGNOFF PASS). The
-chip is not. Its sign-off on run chip_eco ends in SIGNOFF OPEN, with slack
-open on the host_out lines only, and the project's own checks leave the items
-below open. The whole rebuild from a clean checkout (``make signoff``) was
-not run for these figures.
+The fill partition is signed off (run mrc_fill_outline, SIGNOFF PASS). The
+chip's sign-off on run chip_outline was run on every check but drc and the
+function checks (bench, coverage, mutants, gate simulation, equivalence and
+RTL). Those passed, slack included, except the lvs item on the partition and
+the bench goal, which failed only because the partition's own run had not
+ended and the bench was left out. The chip's DRC, IR drop and power on the
+new outline are therefore not yet known, and the project's own checks leave
+the items below open. The whole rebuild from a clean checkout (``make
+signoff``) was not run for these figures.
 
 .. The figures of this table are copied from the pending list of the chip's
    sign-off configuration. Refresh them, with the run name, after each chip
@@ -365,47 +384,32 @@ not run for these figures.
    :widths: 22 48 30
 
    * - pending key
-     - current figure (run chip_eco unless named)
+     - current figure (run chip_outline unless named)
      - effect at the board
-   * - ``host_out_window``
-     - Data change 0.913 to 5.694 ns after the forwarded edge on the routed
-       chip, against 1.05 to 4.9 ns. At placement (run
-       chip_place_fall_stretch) the flat timing read 0.891 to 2.040 ns at
-       fast and 2.169 to 5.086 ns at slow.
-     - The receiver's budget is short, as given under Host output.
-   * - ``mrc_chip:slack:output_setup/func/slow_1p08V_125C``
-     - -0.795 ns on ``host_out_data[0]``, 11 of 18 endpoints
-     - 0.795 ns less setup at the receiver
-   * - ``mrc_chip:slack:output_hold/func/fast_1p32V_m40C``
-     - -0.137 ns on ``host_out_data[5]``, 11 of 13 endpoints
-     - 0.137 ns less hold at the receiver
-   * - ``flat_timing``
-     - Flat timing across both levels reads the two host_out misses above.
-       All other paths meet in both modes at both corners, core_clk by
-       +0.081 ns inside the partition.
-     - None beyond host_out
    * - ``chip_clock_skew``
-     - core_clk skew 0.895 ns and io_clk falling-edge skew 0.658 ns, against
-       0.6 ns. Insertion delay 2.864 ns (core_clk), 2.932 ns (io_clk) and
-       1.975 ns (spi_sck), against 3.5 ns.
+     - core_clk skew 0.653 ns against 0.6 ns, from the partition's
+       ``u_bank2.read_data[33]`` (2.778 ns) to one early chip flop
+       (2.067 ns). io_clk skew is 0.321 ns on the rising and 0.449 ns on the
+       falling edge, and spi_sck skew 0.209 ns. Insertion delay is 2.778 ns
+       (core_clk), 3.139 ns rise and 3.021 ns fall (io_clk) and 1.594 ns
+       (spi_sck), against 3.5 ns.
      - None at the pins. The timing figures above are taken with the trees
        as built.
-   * - ``flat_utilization``
-     - 0.466 flat against 0.53 (``mrc_chip`` 0.626, ``mrc_fill`` 0.568). The
-       routed database has a die of 2,570 um square, while the plan's outline
-       at RTL freeze and the Pad map give 2,455 um.
-     - The Pad map already gives the new outline, which no routed database
-       has yet. The package drawing must follow the Pad map of the released
-       database.
-   * - ``scan_chain_balance``
-     - Chains of 1,232, 1,232, 1,043 and 1,043 flops, 15% apart against
-       10%
-     - Shift length and chain lengths of the tester program change with
-       the fix
+   * - ``fill_insertion``
+     - The partition's latest register is 1.848 ns from its clock pin at
+       slow with derate, against its own budget of 1.8 ns (run
+       mrc_fill_outline). The chip's insertion from the pad is 2.778 ns.
+     - None at the pins
+   * - ``flat_timing``
+     - Flat timing across both levels reads -0.020 ns of setup at slow on
+       one core_clk path of the segmenter inside the chip, where sign-off's
+       run with the partition's views meets. The host_out window reads
+       +0.105 ns at slow, and func fast and both shift corners pass.
+     - None at the pins. 118 MHz at the slow corner is shown by sign-off
+       but not yet by the flat timing.
    * - ``liberty_revision``
      - The design is closed on revision 0.1.3 of the standard cell Liberty,
-       which the flow and sign-off read. On the kit's revision 0.1.4 the
-       partition misses setup at slow on 2 endpoints (worst -0.170 ns) and
-       meets hold (+0.171 ns at slow, +0.063 ns at fast), and flat timing
-       read -0.143 ns there.
+       which the flow and sign-off read. On the kit's revision 0.1.4 two
+       register paths of the partition miss setup at slow by 0.06 and
+       0.03 ns (run mrc_fill_outline), against 0.170 ns in the first pass.
      - 118 MHz at the slow corner is shown only on revision 0.1.3
