@@ -65,17 +65,16 @@ the board joins them at its ground.
 
 Static IR drop is analysed by sign-off against 3% per rail, shared as 2.0%
 for the chip and 1.0% for the fill partition. Inside the partition it reads
-0.11% on VDD and on VSS (run mrc_fill_outline). The chip's figures of the
-new outline are not yet known. The first pass (run chip_eco, 2,570 um die)
-read 1.82% on VDD and 0.84% on VSS at the chip. Dynamic drop, simultaneous
+0.11% on VDD and on VSS (run mrc_fill_outline). At the chip it reads 0.51% on VDD and 0.45% on VSS (run chip_outline,
+supplies at the pads).
+Dynamic drop, simultaneous
 switching of the host_out drivers, the package and the board's supply
 network were not analysed.
 
-The only power figure of the chip is from the first pass (run chip_eco,
-2,570 um die), the sign-off estimate of 108.6 mW for ``mrc_chip`` on the
-simulated workload. No figure of the new outline is known yet. Its split
-between VDD and IOVDD, and what it counts of the partition and the pads,
-were not read, so it does not size either regulator.
+Sign-off estimates 114.8 mW for ``mrc_chip`` on the simulated workload (run
+chip_outline), with the partition counted at the 57.0 mW of its own run. Its
+split between VDD and IOVDD, and what it counts of the pads, were not read,
+so it does not size either regulator.
 
 Power-up order
 ~~~~~~~~~~~~~~
@@ -366,13 +365,9 @@ Open items
 ----------
 
 The fill partition is signed off (run mrc_fill_outline, SIGNOFF PASS). The
-chip's sign-off on run chip_outline was run on every check but drc and the
-function checks (bench, coverage, mutants, gate simulation, equivalence and
-RTL). Those passed, slack included, except the lvs item on the partition and
-the bench goal, which failed only because the partition's own run had not
-ended and the bench was left out. The chip's DRC, IR drop and power on the
-new outline are therefore not yet known, and the project's own checks leave
-the items below open. The whole rebuild from a clean checkout (``make
+chip's whole sign-off run on run chip_outline ends in SIGNOFF FAIL on one
+item, the chip's global GatPoly density (GFil.g, under 15%), and the
+project's own checks leave the items below open. The whole rebuild from a clean checkout (``make
 signoff``) was not run for these figures.
 
 .. The figures of this table are copied from the pending list of the chip's

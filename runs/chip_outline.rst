@@ -84,7 +84,27 @@ included, once the pending rows of the host_out window were removed:
 
 Its lvs item on the partition and its goal on the bench figure failed only
 because the partition's own run had not yet ended and the bench was left
-out. The whole run is recorded in ``runs/signoff.csv`` and below.
+out.
+
+That run also showed equiv and rtl failing on the partition's
+``scan_in[2]``, which the RTL ties low and the flow drives from the lockup
+latch. The pin is now held at the RTL's 0 for the comparison, as scan_en is,
+and both pass. The whole run, ``signoff run signoff/mrc_chip.toml --record
+-j 12`` (about 42 minutes, drc 38 of them), then failed on one item:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2298 s
+           fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1227.50, 1227.50) in mrc_chip
+   figures: bench_stall_cycles=0 synth_cells=11481 die_area_um2=6.027e+06 core_area_um2=3.0016e+06
+     cell_area_um2=3.0597e+05 power_mw=114.8 setup_slack_ns=0 hold_slack_ns=0.030351
+   SIGNOFF FAIL mrc_chip (not signed off): 29 passed; failed: drc
+
+The first pass's 2,570 um die read 15.9% of GatPoly with the same fill
+scripts. The smaller die leaves less free area outside the cells for the
+kit's ActGatP fill, so the device fill needs denser GatPoly, and drc a new
+run. That was not run in this session. IR drop reads 0.51% on VDD and 0.45%
+on VSS.
 
 Own checks
 ----------

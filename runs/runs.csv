@@ -37,3 +37,4 @@ chip_outline,mrc_chip,clock tree,,,,,,,chip_outline.rst,segment lockup latch at 
 chip_outline,mrc_chip,global route,0.00,0.00,0.09,0,,,chip_outline.rst,latch beside the chain's last chip flop: 934 tree buffers; flow figures without the host_out lines
 chip_outline,mrc_chip,routed,0.00,0.00,0.10,,0,,chip_outline.rst,host_out window on extracted routes: slow setup -0.039 fast hold +0.138 before the ECO's clock line stage
 chip_outline,mrc_chip,sign-off,,,0.030,,,305970,chip_outline.rst,every check but drc and the function group (--only): slack passes at both corners with the host_out window
+chip_outline,mrc_chip,sign-off,0.000,,0.030,,1,305970,chip_outline.rst,signoff run --record: SIGNOFF FAIL on drc GFil.g (global GatPoly density under 15%); 29 checks pass with slack and the host_out window

@@ -10,85 +10,90 @@ hardened fill partition `mrc_fill` with four fill lanes.
 
 ![mrc_chip routed, with the partition in the north band](runs/mrc_chip_layout.png)
 
-The partition `mrc_fill` is signed off: `signoff run signoff/mrc_fill.toml`
-ends in SIGNOFF PASS (run mrc_fill_signoff). The chip `mrc_chip` is routed,
-with its seal ring and fill, and **not signed off**: `signoff run
-signoff/mrc_chip.toml` passes every check but slack, where the host_out DDR
-window misses at both corners (run chip_eco, SIGNOFF OPEN). Its open items
-are in `signoff/pending`. The RTL is frozen (see below).
+Both levels are rebuilt on the outline for 53% flat utilization (a die of
+2,455 um). The partition `mrc_fill` is signed off: `signoff run
+signoff/mrc_fill.toml` ends in SIGNOFF PASS (run mrc_fill_outline). The chip
+`mrc_chip` is routed with its seal ring and fill, and the host_out DDR
+window is met at both corners in sign-off's slack check (run chip_outline).
+The chip's whole sign-off run ends in **SIGNOFF FAIL** on one item: the
+chip's global GatPoly density is under the kit's 15% on the smaller die
+(GFil.g); every other check passes, slack included. The design is **not closed on every target**: the
+project's own checks still miss core_clk skew (0.653 ns against 0.6 ns) and
+the partition's own insertion budget (1.848 ns against 1.8 ns), listed in
+`signoff/pending`.
 
 ## Targets
 
 Figures come from the routed databases, with the sign-off command's
-extracted parasitics at the slow and fast corners and 5% derate, unless the
-run is marked "est.". The chip is timed with the partition's Liberty views,
-written from its signed-off database; flat timing across the hierarchy
-reads both netlists and SPEF (make check-flat-timing).
+extracted parasitics at the slow and fast corners and 5% derate. The chip is
+timed with the partition's Liberty views, written from its final database;
+flat timing and the skew check read both levels' netlists and SPEF.
+Commit of the runs: see the run records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.064 ns; mrc_chip core paths met, flat across the hierarchy -0.143 ns inside the partition, **missed** | mrc_fill_signoff, chip_eco, make check-flat-timing |
-| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met, but for the host_out window below | chip_eco |
-| hold | 50 ps uncertainty, both corners | mrc_fill +0.093 ns; mrc_chip met but for host_out (-0.137 ns at fast), **missed** | mrc_fill_signoff, chip_eco |
-| insertion delay | at most 3.5 ns pad to any sink, 1.8 ns inside mrc_fill | mrc_fill 1.725 ns; chip 2.864 (core), 2.932 (I/O), 1.975 (SPI) ns | make check-insertion on chip_eco |
-| clock skew | at most 0.6 ns per domain, macro pins included | mrc_fill 0.469 ns; chip core_clk 0.895 ns and io_clk falling edge 0.658 ns, **missed**; io_clk rising 0.446 ns, SPI 0.393 ns | make check-insertion on chip_eco |
-| hold buffers | under 8% of cell area | 3.11% (mrc_fill 3.43%, mrc_chip 2.73%) | make check-hold-share on chip_eco |
-| host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners | chip_eco |
-| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | setup -0.795 ns at slow, hold -0.137 ns at fast, **missed** (DR-8) | chip_eco |
+| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.148 ns; mrc_chip met | mrc_fill_outline, chip_outline |
+| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met | chip_outline |
+| hold | 50 ps uncertainty, both corners | mrc_fill +0.102 ns; mrc_chip +0.030 ns | mrc_fill_outline, chip_outline |
+| host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners | chip_outline |
+| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | met at both corners in sign-off (third attempt, DR-8) | chip_outline |
+| insertion delay | at most 3.5 ns pad to any sink, 1.8 ns inside mrc_fill | chip 2.778 (core), 3.139 (I/O rise), 3.021 (I/O fall), 1.594 (SPI) ns; mrc_fill 1.848 ns, **missed** | make check-insertion on chip_outline |
+| clock skew | at most 0.6 ns per domain, every pair of sinks, macro pins included | core_clk 0.653 ns, **missed**; io_clk rise 0.321, fall 0.449, SPI 0.209 ns; mrc_fill alone 0.356 ns (0.192 ns nominal, 0.3 allowed) | make check-insertion on chip_outline |
+| hold buffers | under 8% of cell area | 2.85% | make check-hold-share on chip_outline |
 | fill loop | at most 6 cycles | 6 | make check-fill-loop |
 | pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, passes30 |
 | input stalls | 0 with tiles back to back | 0 | mrc_chip bench, workload |
-| scan | full scan, four chains balanced within 10% | chains of 1,232, 1,232, 1,043 and 1,043 flops, **missed** by 15%; flush through all four on the routed databases passes | make chip-check-floorplan, make check-scan-flush |
-| utilization | square core, 53% flat | 46.6% flat, **missed** (mrc_chip 62.6%, mrc_fill 56.8%) | make check-utilization |
-| IR drop | 3% per rail (2.0% chip, 1.0% partition) | mrc_fill 0.12%, mrc_chip 1.82% on VDD and 0.84% on VSS (static) | mrc_fill_signoff, chip_eco |
-| DRC, LVS | clean, with seal ring and fill | both levels clean, the kit's density rules included | mrc_fill_signoff, chip_eco |
-| cells | about 32,000 | 32,467 synthesized (mrc_fill 20,514, mrc_chip 11,953 with 72 pads and 4 SRAMs); 40,252 placed and routed, fill cells, pads and SRAMs left out | mrc_fill_signoff, chip_eco |
+| scan | full scan, four chains balanced within 10% | 1,137, 1,137, 1,143 and 1,144 flops (0.6%), flush through all four on the routed databases passes | make check-scan-flush on chip_outline |
+| utilization | square core, 53% flat | 53.5% flat (mrc_chip 70.0% with the partition's outline, mrc_fill 59.7%) | make check-utilization on chip_outline |
+| die area | at most 6,030,000 um2 | 6,027,025 um2 (2,455 um square) | chip_outline |
+| IR drop | 3% per rail (2.0% chip, 1.0% partition) | mrc_fill 0.11%, mrc_chip 0.51% on VDD and 0.45% on VSS (static, supplies at the pads) | mrc_fill_outline, chip_outline |
+| DRC, LVS | clean, with seal ring and fill | mrc_fill clean; mrc_chip clean but for the global GatPoly density (GFil.g, under 15%), **missed**; LVS clean at both levels | mrc_fill_outline, chip_outline |
+| cells | about 32,000 | 31,996 synthesized (mrc_fill 20,515, mrc_chip 11,481 with 72 pads and 4 SRAMs) | mrc_fill_outline, chip_outline |
 
 ## RTL freeze
 
-The RTL is frozen as of the sequenced soft reset and the per-tile settings.
-From the routed areas (1,592,537 um2 of standard cells and SRAMs in both
-levels), 53% flat utilization gives a core of 1,733 um and a die of about
-2,455 um. The partition is 1,749 um wide, so the chip keeps its core of
-1,848.5 um and die of 2,570 um, at 46.6%. The derivation is in the plan,
-under Outline at RTL freeze. Later RTL changes need a reason from a report,
-a review or a failing test.
+The RTL was frozen with the sequenced soft reset and the per-tile settings,
+and the outline follows from the routed areas of that freeze (plan, Outline
+at RTL freeze). Three changes came after it, each for a reason from a run or
+a review: the partition's third scan segment (chain balance), the host_out
+launch from the flops' outputs, and the duty stage behind the `host_in_clk`
+pad (both for the host_out window, DR-8).
 
 ## Status
 
 Landed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`), with the five cases of the second review.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), the review table
+  (`doc/design_review.rst`) with the review of the outline change, the pad
+  map (`doc/pad_map.rst`, generated from the pad ring script and checked in
+  CI) and integration notes for the board (`doc/integration.rst`).
 - Bit-exact reference model (`model/`) with settings per tile, and the
   generated cases (`tests/cases/`).
 - Full-size RTL of both levels (`rtl/`), `LANES` = 4.
-- Benches of both levels from the specification: 11 runs in the partition
-  and 12 in the chip, all passing. Line coverage is 100% at both levels,
-  branch coverage 100% in the partition and 99.4% in the chip. Mutants pass
-  their bars, and the survivors are listed in `runs/function_checks.rst`.
-- Constraints by mode for both levels, shift mode with `scan_en` free so
-  that capture is timed. Flows of both levels to GDS with the project's own macro
-  placement, pin registers, clock tree, repair and ECO scripts. `make
-  signoff` rebuilds both levels and runs the command and the project's own checks.
-- The chip's final stage is an ECO on the routed database (clock leaf,
-  scan_en tree, test_mode pad, wider fill cells), and its GDS gets the kit's
-  seal ring and metal fill, a denser metal fill where windows stay thin, and
-  the kit's Activ and GatPoly fill outside the cells. Crossing schemes are
-  listed for every chip crossing.
+- Benches of both levels from the specification, all passing, with line
+  coverage of 100% at both levels; mutants pass their bars, and the
+  survivors are listed in `runs/function_checks.rst`.
+- Constraints by mode for both levels, with the tester timing of the scan
+  ports. Flows of both levels to GDS with the project's own macro placement,
+  pin registers, clock tree balancing, repair and ECO scripts. The chip's
+  final stage is an ECO on the routed database, which also trims the
+  host_out window, and its GDS gets the kit's seal ring and fill.
 
 Open (each with its figure in `signoff/pending`):
 
-- The host_out DDR window, setup at slow and hold at fast (DR-8): the only
-  sign-off miss of the chip.
-- Clock skew of the chip's core tree (its own spread is 0.714 ns with
-  derate) and of the io_clk falling edge, chain balance between the levels
-  and flat utilization, from the project's own checks.
-- The flow and sign-off time the standard cells with the flow platform's
-  Liberty (revision 0.1.3); on the kit's revision 0.1.4 the partition's worst
-  path misses by 0.170 ns (SP-6).
-- `make signoff` from a clean checkout was not run this time; the levels'
-  databases were built stage by stage with the same make targets.
+- The chip's global GatPoly density (GFil.g) on the 2,455 um die, the only
+  failing item of its sign-off run; the device fill needs denser GatPoly.
+
+- core_clk skew of 0.653 ns, from one early chip leaf against the
+  partition's latest register; the partition's insertion of 1.848 ns
+  against its own 1.8 ns.
+- Flat timing across both levels reads -0.020 ns of setup at slow on one segmenter path inside the chip, where sign-off's run with the partition's views meets.
+- On the kit's Liberty revision 0.1.4 two partition paths miss by up to
+  0.06 ns (SP-6); the design is closed on the platform's revision 0.1.3.
+- The segmenter and packer are placed by the placer alone; the south-east
+  quadrant is used only in part (see the layout picture).
+- `make signoff` from a clean checkout was not run on this outline; the
+  databases were built with the same make targets stage by stage.
 
 ## Repository
 
@@ -124,6 +129,9 @@ command, which is the project's sign-off.
 | `make fill-early`, `make chip-early` | early sign-off of the constraints |
 | `make check-xprop`, `make check-fill-loop`, `make fill-check-floorplan`, `make check-scan-flush`, `make check-insertion`, `make check-hold-share`, `make check-utilization`, `make check-flat-timing` | the project's own checks |
 | `make chip-host-out-timing` | flat timing of the host_out window at slow and fast |
+| `make check-pad-map` | check that `doc/pad_map.rst` matches the pad ring script (`make pad-map` writes it) |
+| `make views` | hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner and the SDC of each mode, from the final databases and their sign-off runs |
+| `make clock-report`, `make timing-report` | clock insertion, sinks and tree per domain, and worst setup and hold per level, mode and corner with the port budgets, from the sign-off outputs |
 
 ## Test command
 
