@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 
 export FLOW_HOME NUM_CORES
 

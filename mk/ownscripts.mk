@@ -25,6 +25,7 @@ endef
 # The chip is timed flat, both levels' netlists and parasitics in one session, so that the
 # partition's flops and SRAMs behind its clock pin are sinks of the chip's core_clk domain. The
 # partition is also held to its own budgets from its clock pin.
+INSERTION_SCRIPT ?= scripts/clock_insertion.tcl
 INSERTION_STA = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 SLOW_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # The views that the flow and sign-off read: the 64x64 SRAM from the platform, the 512x32 from the kit.
@@ -62,7 +63,7 @@ insertion_views = $(if $(filter $(INSERTION_ESTIMATE)/%,$(1)),mkdir -p $(INSERTI
 # Runs the check, shows its own lines and needs both its exit status and its PASS line
 # (arguments: log name, environment).
 insertion_check = mkdir -p $(OWN_WORK); \
-    $(2) $(INSERTION_STA) scripts/clock_insertion.tcl >$(OWN_WORK)/$(1).log 2>&1; status=$$?; \
+    $(2) $(INSERTION_STA) $(INSERTION_SCRIPT) >$(OWN_WORK)/$(1).log 2>&1; status=$$?; \
     grep -v -E '^Warning [0-9]+:' $(OWN_WORK)/$(1).log; \
     test $$status -eq 0 && grep -q '^INSERTION PASS' $(OWN_WORK)/$(1).log
 

@@ -5,6 +5,8 @@ SIGNOFF_FILL_DB = $(SIGNOFF_FILL_RESULTS)/6_final.odb
 SIGNOFF_CHIP_DB = $(SIGNOFF_CHIP_RESULTS)/6_final.odb
 SIGNOFF_FILL_OUT = build/signoff/mrc_fill
 SIGNOFF_CHIP_OUT = build/signoff/mrc_chip
+SIGNOFF_FILL_CORES ?= 6
+SIGNOFF_CHIP_CORES ?= 12
 SIGNOFF_STEPS = clean fill-final fill-abstract chip-final mrc_fill mrc_chip \
     scan-flush xprop fill-loop flat-timing utilization insertion hold-share
 
@@ -34,10 +36,12 @@ signoff:
 	@$(call signoff_step,clean,$(MAKE) --no-print-directory fill-clean chip-clean)
 	@$(call signoff_step,fill-final,$(MAKE) --no-print-directory fill-final && test -s $(SIGNOFF_FILL_RESULTS)/6_final.gds)
 	@$(call signoff_step,fill-abstract,$(MAKE) --no-print-directory fill-abstract)
-	@$(call signoff_step,chip-final,$(MAKE) --no-print-directory chip-final && test -s $(SIGNOFF_CHIP_RESULTS)/6_final.gds)
+# The partition's sign-off runs beside the chip's flow, which reads only its views and GDS.
+	@{ $(call signoff_step,mrc_fill,signoff run signoff/mrc_fill.toml -j $(SIGNOFF_FILL_CORES) --out $(SIGNOFF_FILL_OUT)); } & \
+	{ $(call signoff_step,chip-final,$(MAKE) --no-print-directory chip-final && test -s $(SIGNOFF_CHIP_RESULTS)/6_final.gds); }; \
+	wait
 # SIGN-OFF COMMAND
-	@$(call signoff_step,mrc_fill,signoff run signoff/mrc_fill.toml --out $(SIGNOFF_FILL_OUT))
-	@$(call signoff_step,mrc_chip,signoff run signoff/mrc_chip.toml --out $(SIGNOFF_CHIP_OUT))
+	@$(call signoff_step,mrc_chip,signoff run signoff/mrc_chip.toml -j $(SIGNOFF_CHIP_CORES) --out $(SIGNOFF_CHIP_OUT))
 # OWN CHECKS
 	@$(MAKE) --no-print-directory signoff-checks
 	@$(MAKE) --no-print-directory signoff-summary

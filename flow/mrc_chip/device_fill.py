@@ -6,7 +6,15 @@ afterwards with the kit's own fill macro: the macro runs on a scratch layout tha
 seal ring's EdgeSeal, the top cell's own device shapes, and every placed cell's outline grown by
 1.5 um (the largest of the Activ and GatPoly fill spacings) on the two no-fill layers, with the
 seal ring's device shapes. Its fill
-shapes are then copied flat into the chip's top cell, so no device layer lies over a cell.
+shapes are then copied flat into the chip's top cell, so no device layer lies over a core cell.
+
+The pad ring's cells (pads, corners and the ring's fillers) are mostly free of devices inside
+their outlines. They go into the scratch layout by their own device shapes instead of their
+outlines, so that the macro fills between them by its own spacings, as it would on the flat
+chip: every device shape of such a cell, merged, stands in as Cont (which both fills keep 1.1 um
+from), with its NWell and PWell blocks as they are, and its ThickGateOx and recognition layers
+grown by 1 um as no-fill areas. The bond pads keep their outlines. On the 2,455 um die the global
+GatPoly density was 14.82% against the kit's 15% with every outline kept out.
 
     PDK_ROOT=... $PYTHON_EXE flow/mrc_chip/device_fill.py IN.gds OUT.gds WORK_DIR
 """
@@ -23,6 +31,11 @@ DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 NO_FILL = [(1, 23), (5, 23)]
+RING_PREFIXES = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")
+RING_WELLS = [(31, 0), (46, 21)]
+RING_DEVICES = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (1, 23), (5, 23)]
+RING_NO_FILL = [(44, 0), (99, 30), (99, 31), (111, 0)]
+RING_NO_FILL_UM = 1.0
 
 
 def main():
@@ -42,10 +55,14 @@ def main():
         sys.exit("device_fill: no EdgeSeal (39/0) in %s: the seal ring must come first" % source)
     scratch_top.shapes(scratch.layer(39, 0)).insert(seal)
     outlines = db.Region()
+    ring_cells = []
     cells = 0
     for inst in top.each_inst():
         name = inst.cell.name
         if name == SEAL_CELL or name.endswith("_FILL_CELL"):
+            continue
+        if name.startswith(RING_PREFIXES):
+            ring_cells.append(inst)
             continue
         outlines.insert(inst.bbox())
         cells += 1
@@ -53,6 +70,28 @@ def main():
     keep_out = outlines.sized(int(round(KEEP_OUT_UM / dbu)))
     for layer in NO_FILL:
         scratch_top.shapes(scratch.layer(*layer)).insert(keep_out)
+
+    # PAD RING CELLS, by their own device shapes, each cell's merged once
+    ring_shapes = {}
+    for inst in ring_cells:
+        cell = inst.cell
+        if cell.cell_index() not in ring_shapes:
+            def merged(layers, grow=0):
+                region = db.Region()
+                for layer in layers:
+                    index = layout.find_layer(*layer)
+                    if index is not None:
+                        region.insert(cell.begin_shapes_rec(index))
+                region.merge()
+                return region.sized(int(round(grow / dbu))) if grow else region
+            ring_shapes[cell.cell_index()] = [
+                ((6, 0), merged(RING_DEVICES)),
+                ((31, 0), merged(RING_WELLS[:1])),
+                ((46, 21), merged(RING_WELLS[1:])),
+                ((1, 23), merged(RING_NO_FILL, RING_NO_FILL_UM)),
+                ((5, 23), merged(RING_NO_FILL, RING_NO_FILL_UM))]
+        for layer, region in ring_shapes[cell.cell_index()]:
+            scratch_top.shapes(scratch.layer(*layer)).insert(region.transformed(inst.cplx_trans))
     # The seal ring's own device shapes reach inside its EdgeSeal, so they go in as well, for the
     # macro to keep its spacings to them (without them, 247 Activ fill squares stood within
     # 0.42 um of the ring's Activ).
@@ -98,7 +137,8 @@ def main():
         report.append("%d/%d: %d shapes, %.0f um2" % (layer[0], layer[1], shapes.count(),
                                                      shapes.area() * dbu * dbu))
     layout.write(target)
-    print("device_fill: %d cell outlines kept out; %s" % (cells, "; ".join(report)))
+    print("device_fill: %d cell outlines kept out, %d pad ring cells by their device shapes; %s"
+          % (cells, len(ring_cells), "; ".join(report)))
 
 
 if __name__ == "__main__":

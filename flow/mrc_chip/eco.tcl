@@ -1,5 +1,5 @@
 # ECO ON THE ROUTED CHIP (PRE_FINAL_REPORT_TCL)
-# Three fixes that sign-off asked for after routing (run chip_route_views), on the routed
+# Fixes that sign-off asked for after routing (run chip_route_views), on the routed
 # database, with only the touched nets routed again:
 # - a synchronizer whose first stage sat on another clock leaf than its second stage, 830 um
 #   from that leaf's buffer (286 ps of clock slew at the typical corner, against 150 ps);
@@ -8,7 +8,9 @@
 #   and the long test_mode net from its pad, whose core pin drove it with 1.27 ns of slew;
 # - fill cells of all four widths in place of the two narrow ones, which raises the Activ and
 #   GatPoly density of the empty rows (the kit's fill_8 is 37% Activ and 36% GatPoly, its
-#   fill_2 29% and 23%).
+#   fill_2 29% and 23%);
+# - the host_out window, timed per corner, and the top's earliest core_clk leaves, lifted to
+#   within the skew limit of the partition's latest register.
 set ::chip_flow [file dirname [info script]]
 set chip_flow $::chip_flow
 source $chip_flow/modes.tcl
@@ -240,6 +242,89 @@ if {$stages} {
   lappend ::chip_touched_nets $net
   global_connect
 }
+
+# CORE TREE LEAVES AGAINST THE PARTITION
+# The skew over every pair of core_clk sinks takes 5% derate late at the partition's latest
+# register and early at the top's earliest one, less the derate on the path that the two share,
+# which is the clock pad. After the route stage's balance, the top's earliest leaves stayed out
+# of that window (run chip_outline: the segmenter's _18231_ at 2.067 ns early against the
+# partition's latest 2.778 ns late, 0.653 ns against the 0.6 ns limit). Each top leaf whose
+# earliest register is under the bound, on the extracted routes at the slow corner, gets as many
+# stages of its own driver's type next to its registers as the driver's own delay says it
+# needs, three at most. The latencies here are late ones (the constraints set the derate), and
+# the partition's comes from its Liberty view, which read 0.058 ns under its own netlist in
+# that run, so the bound keeps 0.08 ns of the limit.
+source $chip_flow/clock_balance.tcl
+chip_func_mode
+eval $::chip_eco_parasitics
+chip_map_clock_pins
+sta::find_timing -full_update
+set skew_limit 0.6
+set skew_margin 0.08
+set derate 0.05
+set fill_inside [chip_fill_inside]
+set fill_pin ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mrc_fill"} {
+    set fill_pin [$inst findITerm core_clk]
+  }
+}
+set fill_sta_pin [dict get $::chip_clock_pins "[[$fill_pin getInst] getId]/core_clk"]
+set fill_late [expr {[chip_latency $fill_sta_pin] + (1 + $derate) * [lindex $fill_inside 1]}]
+set pad_latency [chip_latency [get_pins u_pad_core_clk/p2c]]
+if {$pad_latency eq ""} {
+  utl::error FLW 992 "no slow clock latency at u_pad_core_clk/p2c"
+}
+# A register at late latency L is at L (1 - d) / (1 + d) early, and the pad's shared path is
+# worth 2 d / (1 + d) of its late latency.
+set credit [expr {2 * $derate / (1 + $derate) * $pad_latency}]
+set bound [expr {($fill_late - $credit - ($skew_limit - $skew_margin)) * (1 + $derate) / (1 - $derate)}]
+set core_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set lifted 0
+set added 0
+set lowest ""
+foreach leaf [chip_leaf_nets $core_net] {
+  set sinks [chip_leaf_sinks $leaf]
+  set early ""
+  foreach iterm $sinks {
+    set pin [dict get $::chip_clock_pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"]
+    if {$pin eq $fill_sta_pin} {
+      set sinks {}
+      break
+    }
+    set latency [chip_latency $pin]
+    if {$latency ne "" && ($early eq "" || $latency < $early)} {
+      set early $latency
+    }
+  }
+  if {![llength $sinks] || $early eq "" || $early >= $bound} {
+    continue
+  }
+  set driver [[$leaf getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+  }
+  set stage [chip_stage_delay $driver]
+  set count [expr {min(3, max(1, int(ceil(($bound - $early) / $stage))))}]
+  set net $leaf
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [chip_delay_stage $net $sinks "clkbuf_core_eco_$added" [$master getName] loads]
+    lappend ::chip_touched_nets $net
+    set net [[$buffer findITerm X] getNet]
+    lappend ::chip_touched_nets $net
+    incr added
+  }
+  incr lifted
+  utl::info FLW 993 [format "%s: earliest register %.3f ns, %d stage(s) of %s at %.3f ns" \
+    [$leaf getName] $early $count [$master getName] $stage]
+  if {$lowest eq "" || $early < $lowest} {
+    set lowest $early
+  }
+}
+global_connect
+utl::info FLW 994 [format "core tree, late latencies: partition latest %.3f ns, pad %.3f ns, bound %.3f ns; %d leaves lifted by %d stages, earliest before %s ns" \
+  $fill_late $pad_latency $bound $lifted $added [expr {$lowest eq "" ? "-" : [format %.3f $lowest]}]]
 
 # PLACEMENT
 # Every other cell is locked, so that only new and resized cells move, and keeps its own status
