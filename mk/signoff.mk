@@ -37,11 +37,12 @@ signoff:
 	@$(call signoff_step,fill-final,$(MAKE) --no-print-directory fill-final && test -s $(SIGNOFF_FILL_RESULTS)/6_final.gds)
 	@$(call signoff_step,fill-abstract,$(MAKE) --no-print-directory fill-abstract)
 # The partition's sign-off runs beside the chip's flow, which reads only its views and GDS.
-	@{ $(call signoff_step,mrc_fill,signoff run signoff/mrc_fill.toml -j $(SIGNOFF_FILL_CORES) --out $(SIGNOFF_FILL_OUT)); } & \
+	@{ $(call signoff_step,mrc_fill,signoff run signoff/mrc_fill.toml --record -j $(SIGNOFF_FILL_CORES) --out $(SIGNOFF_FILL_OUT)); } & \
 	{ $(call signoff_step,chip-final,$(MAKE) --no-print-directory chip-final && test -s $(SIGNOFF_CHIP_RESULTS)/6_final.gds); }; \
 	wait
 # SIGN-OFF COMMAND
-	@$(call signoff_step,mrc_chip,signoff run signoff/mrc_chip.toml -j $(SIGNOFF_CHIP_CORES) --out $(SIGNOFF_CHIP_OUT))
+# Each level's run writes its figures to runs/signoff.csv (--record).
+	@$(call signoff_step,mrc_chip,signoff run signoff/mrc_chip.toml --record -j $(SIGNOFF_CHIP_CORES) --out $(SIGNOFF_CHIP_OUT))
 # OWN CHECKS
 	@$(MAKE) --no-print-directory signoff-checks
 	@$(MAKE) --no-print-directory signoff-summary
