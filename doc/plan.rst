@@ -194,7 +194,10 @@ the partition keeps its own sinks within 0.3 ns of each other at the slow
 corner without derate, and the top places its own core sinks inside the window of the
 partition's sink latencies as seen from the pad, not at the partition's clock
 pin. The top's earliest core sinks therefore get delay in their branches,
-within the 3.5 ns insertion. With 5% derate on the part of the tree past the
+within the 3.5 ns insertion. The tree stage lifts them on the placement
+estimate, and the final ECO checks them again on the extracted routes: every
+top leaf whose earliest register would leave a pair with the partition's
+latest register over 0.56 ns gets buffers of its driver's type. With 5% derate on the part of the tree past the
 common trunk (about 2.5 ns), the pairs lose about 0.25 ns more, which is what
 the two 0.3 ns shares leave room for. Pairs are taken among sinks of one
 clock edge. On the I/O tree the falling-edge sinks (the host_in low-half flops
@@ -554,9 +557,14 @@ checked on it, so every layer that they count is filled in the top cell:
   fill spacing, because between the partition's routes the script's wider
   spacing leaves the windows across the partition's south edge under 25%;
 * Activ and GatPoly: the kit's own fill macro, on the free space outside
-  every cell's outline, with 1.5 um kept clear, so that no device layer lies
-  over a cell. The kit's script does not end in a session's time on the flat
-  chip.
+  every core cell's outline, with 1.5 um kept clear, so that no device layer
+  lies over a core cell. The kit's script does not end in a session's time on
+  the flat chip. The pad ring's cells (pads, corners and ring fillers) are
+  mostly empty inside, so the macro sees their own device shapes instead of
+  their outlines and fills between them by its rule spacings, with their
+  ThickGateOx and recognition layers kept 1 um clear. With every outline kept
+  out, the 2,455 um die reached 14.82% GatPoly against the kit's 15%; with
+  the ring filled, 15.71%.
 
 The partition's GDS has no fill layers. The chip's metal fill covers its
 outline too, and the partition's own filler cells carry its Activ and
