@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 
 export FLOW_HOME NUM_CORES
 
-.PHONY: all cases check-cases model-test bench mutants early ci signoff clean
+.PHONY: all cases check-cases model-test bench mutants ci signoff clean
 
 all: chip-place
 

@@ -68,7 +68,7 @@ Review of the plan
    * - DR-9
      - A west-to-east arrangement left the host_out launch flops 0.2 to 1.3 mm from their pads, a spread of about 0.35 ns against a slot of tenths of a nanosecond.
      - serious
-     - East band of about 100 um below the partition, host_out pads in the lower half of the east side, launch groups next to their pads.
+     - East band of about 100 um below the partition, host_out pads from the south end of the east side up to 1,550 um (pad map), launch groups next to their pads.
      - Placement picture and pin-to-flop distances from the placed chip
    * - DR-10
      - A clock gate whose test pin is on ``test_mode`` is forced on in capture, so no fault in an enable cone can be seen.

@@ -42,6 +42,16 @@ tristated, so each output drives whenever both supplies are up. All timing
 assumes 10 pF on each output and inputs driven with the edges of the kit's
 ``sg13g2_buf_8``.
 
+No package drawing, bond diagram or package model exists yet; the pad map
+fixes only the pad order and positions on the die. The kit's I/O library
+gives no input thresholds or hysteresis for ``sg13g2_IOPadIn``: its Liberty
+names only the rails (3.3 V at the pad, 1.2 V at the core). Inputs should
+therefore be driven rail to rail at IOVDD by CMOS outputs, and VIH, VIL, the
+output levels at load and the pads' leakage and ESD ratings stay open until
+the kit publishes them. The output pads' drive classes are those of their
+cell names (16 mA and 30 mA); their timing at 10 pF is that of the kit's
+Liberty tables, past the limits printed in them (see Open items).
+
 Supplies
 --------
 
@@ -59,9 +69,6 @@ The timed ranges are the slow corner (1.08 V, 3.0 V, 125 C) and the fast
 corner (1.32 V, 3.6 V, -40 C) of the sign-off timing. Signal levels at the
 pins are those of IOVDD. VSS and IOVSS are separate nets in the pad ring, and
 the board joins them at its ground.
-
-.. The chip's IR drop and power figures are those of the first pass. Refresh
-   them, with the run name, from the chip's sign-off run on the 2,455 um die.
 
 Static IR drop is analysed by sign-off against 3% per rail, shared as 2.0%
 for the chip and 1.0% for the fill partition. Inside the partition it reads
@@ -108,7 +115,15 @@ pin                SDC clock    frequency     source
 =================  ===========  ============  ======================================
 
 The three input clocks need no phase or frequency relation to each other.
-The constraints assume a 50% duty cycle on each, and the setup uncertainty
+The frequencies above are the highest that are timed, and the benches ran
+at these rates only. The soft reset sequence below relies on a whole SPI
+frame lasting longer than about ten ``host_in_clk`` cycles, which holds at
+50 MHz with ``spi_sck`` at any rate up to 20 MHz; a slower ``host_in_clk``
+needs a wait between the two writes of that sequence. The
+constraints assume a 50% duty cycle on each, so a pin's high and low times
+must each be at least half the period given above (4.24 ns on
+``core_clk``, 10 ns on ``host_in_clk``, 25 ns on ``spi_sck`` at 20 MHz); a
+clock with more duty-cycle distortion than that was not timed. The setup uncertainty
 (0.25 ns on core_clk, 0.6 ns on the I/O clocks, 1.5 ns on spi_sck) is the only
 allowance for jitter at the pins. In test mode the ``core_clk`` pin carries
 the 20 MHz scan clock, which then clocks all domains (see Test mode).
@@ -128,9 +143,18 @@ Its assertion is asynchronous and needs no clock. Its release passes a
 two-stage synchronizer into ``core_clk`` for the register file and into
 ``host_in_clk`` for the I/O side. The I/O datapath leaves reset first, and
 the core datapath follows once it has seen the I/O datapath running through
-another synchronizer. ``host_in_ready`` rises when both run. No minimum low
-time is specified, and holding ``rst_n`` low for a few cycles of both clocks
-is the usual practice.
+another synchronizer. ``host_in_ready`` rises when both run.
+
+The assertion needs no minimum low time from the design's side, since every
+flop is cleared asynchronously; the pad has no glitch filter, so a board
+glitch on ``rst_n`` resets the chip. The chip bench (case rst_n) holds
+``rst_n`` low for 385 ns, with ``core_clk`` stopped for part of that time,
+and a hold of at least two cycles of each running clock is the advised
+minimum. In that bench the first pixel after the release is taken 6
+``host_in_clk`` cycles after ``rst_n`` rises; after a soft reset, 8 or 9
+cycles after edge 23 of the clearing write. These are simulated counts at
+50 MHz and 118 MHz, not a bound: the synchronizers may add one cycle of
+either clock.
 
 The SPI shift logic is reset straight from ``rst_n`` and from ``spi_cs_n``
 high, without a synchronizer, because ``spi_sck`` is not free-running.
@@ -283,6 +307,13 @@ signal                        budget against the rising edge of ``spi_sck``
 ``spi_mosi``, ``spi_cs_n``    input delay 0 ns min, 22 ns max
 ``spi_miso``                  output delay 0 ns min, 25 ns max
 ============================  ==============================================
+
+The budgets above are the whole SPI timing. ``spi_cs_n`` is timed like
+MOSI, as if launched by a rising edge one period before the first rising
+edge of the frame, so its fall must lead that first edge by at least one
+period less 22 ns (28 ns at 20 MHz), and its rise may come at any time
+after the last rising edge of the frame. ``spi_sck`` high and low times are each half the period,
+25 ns at 20 MHz (see Clocks).
 
 At 20 MHz the falling edge comes 25 ns after the rising one, so a controller
 that changes MOSI on the falling edge, as many mode 0 controllers do, is

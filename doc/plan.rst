@@ -422,11 +422,13 @@ north  test_mode, scan_en, scan_in[3:0], scan_out[3:0]      3 VDD, 3 VSS, 1 IOVD
        (10)                                                 1 IOVSS
 =====  ===================================================  ==========================
 
-The host_in pads sit in the lower half of the west side, opposite the input
-bank channel, and the host_out pads in the lower half of the east side beside
-the east band. The south and north groups are centred. Supply pads sit
-between groups and next to the clock pads, and the I/O supply pads flank the
-host_out group.
+The host_in group fills the west side from 470 um (``host_in_clk``, at its
+south end) to 1,910 um, opposite the input bank channel, and the host_out
+group runs from 470 um (``host_out_clk``) to 1,550 um up the east side,
+beside the east band; both start 20 um past the south corner cells. The
+south and north groups are centred. Supply pads sit between groups and next
+to the clock pads, and the I/O supply pads flank the host_out group. The pad
+map gives every pad's centre.
 
 Floorplan
 ---------
