@@ -64,7 +64,7 @@ Review of the plan
      - DDR output window: data must change 1.05 to 4.9 ns after the forwarded edge at both corners; a delay of 3.2 ns at slow is about 1.4 ns at fast and misses hold by 0.25 ns.
      - serious
      - ``host_out_clk`` is launched from the same branch and pad as the data; the delay chain has per-corner bounds; launch groups sit in pad order with matched routes. Two attempts (chain length, then a fall stretch) missed by about 0.9 ns in all. The third aims at the spread: data lines switch at an XOR of their launch flops so that the shared clock path is credited, and a duty stage behind the ``host_in_clk`` pad restores the low phase.
-     - Flat STA of the host_out interface at slow and fast from the first placement; sign-off timing at both corners, runs chip_eco and chip_outline
+     - Flat STA of the host_out interface at slow and fast from the first placement; sign-off timing at both corners, runs chip_eco, chip_outline and make_signoff
    * - DR-9
      - A west-to-east arrangement left the host_out launch flops 0.2 to 1.3 mm from their pads, a spread of about 0.35 ns against a slot of tenths of a nanosecond.
      - serious
@@ -200,7 +200,9 @@ freeze), and the changed plan was reviewed once more, by a reviewer who took
 no part in the change and read only the requirements and the plan. The first
 two rows came with the outline change itself, the others from that review.
 Runs mrc_fill_outline and chip_outline are the rebuild of both levels on the
-new outline.
+new outline, and run make_signoff rebuilt both again from a clean checkout
+with the final ECO's leaf lift and ran both sign-off runs and the own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -219,28 +221,28 @@ new outline.
    * - AR-2
      - With skew taken over every pair of sinks, the first pass's top sinks (from 2.07 ns at nominal delays) against the partition's latest (2.73 ns) fail for any common trunk, because the top balanced to the partition's clock pin and only insertion was shared between the levels.
      - serious
-     - Skew is shared like insertion. The partition lifts its early leaves until its sinks lie within 0.3 ns, and the top lifts its own early core leaves into the partition's window as seen from the pad. The skew check takes every pair with common path pessimism removed and prints the old figure beside it. On run chip_outline core_clk reads 0.653 ns (0.895 ns in the first pass, 0.699 ns by this definition), from one early chip leaf, and stays in the pending list.
-     - ``make check-insertion`` on both levels, flat, at slow with derate, runs mrc_fill_outline and chip_outline
+     - Skew is shared like insertion. The partition lifts its early leaves until its sinks lie within 0.3 ns, and the top lifts its own early core leaves into the partition's window as seen from the pad. The skew check takes every pair with common path pessimism removed and prints the old figure beside it. On run chip_outline core_clk read 0.653 ns (0.895 ns in the first pass, 0.699 ns by this definition), from one early chip leaf. The final ECO now lifts the top's earliest leaves again on the extracted routes, and on run make_signoff core_clk reads 0.587 ns and passes; the partition's own insertion share (1.848 ns against 1.8 ns) stays in the pending list.
+     - ``make check-insertion`` on both levels, flat, at slow with derate, runs mrc_fill_outline, chip_outline and make_signoff
    * - OR-1
      - The input pad's falling edge is about 0.55 ns slower than its rising edge at slow, so io_clk's falling-edge sinks sit that much later than its rising-edge sinks.
      - serious
      - Skew pairs are taken among sinks of one clock edge, and the falling-edge group is balanced on its own. The half-cycle paths between the groups are timed with the difference in them.
-     - ``make check-insertion`` (io_clk rise and fall lines); sign-off timing of the half-cycle paths, run chip_outline
+     - ``make check-insertion`` (io_clk rise and fall lines); sign-off timing of the half-cycle paths, runs chip_outline and make_signoff
    * - OR-2
      - The split of 0.6 ns into 0.3 ns a level left the derate on the diverging tree unstated, about 0.25 ns, and "nominal" undefined.
      - serious
      - Nominal is the slow corner without derate. The plan states the derate allowance on the part past the common trunk.
-     - ``make check-insertion`` on both levels, run chip_outline
+     - ``make check-insertion`` on both levels, runs chip_outline and make_signoff
    * - OR-3
      - The timer's own skew report covers only pairs joined by a timing path, and the partition's sinks are visible only flat.
      - moderate
      - The skew check walks the clock tree of the flat netlist with both levels' parasitics and takes every pair, SRAM clock pins included. The top reads the partition's window from the latencies in its timing views.
-     - ``make check-insertion``, run chip_outline
+     - ``make check-insertion``, runs chip_outline and make_signoff
    * - OR-4
      - Shift-mode insertion and the capture cycle of all domains on one scan clock were not budgeted.
      - moderate
      - The shift mode is timed at both corners by sign-off with ``scan_en`` free (see DR-21), which covers capture across the domains.
-     - Sign-off timing of the shift mode, run chip_outline
+     - Sign-off timing of the shift mode, runs chip_outline and make_signoff
    * - OR-5
      - The corridor budget left out the nets that channel B needs besides the buses (clock, reset, scan enable) and the supply straps' vias.
      - moderate
@@ -260,12 +262,12 @@ new outline.
      - The 53% comes from routed areas, so a placed database reads lower, and the stage of the figure was not given.
      - moderate
      - Utilization is measured on the routed databases without filler cells, within half a point of 53%.
-     - ``make check-utilization``, run chip_outline
+     - ``make check-utilization``, runs chip_outline and make_signoff
    * - OR-9
      - The core clock trunk's path past the input block was not given.
      - moderate
      - No fixed path is drawn. The tree builder routes the core tree from the south pad as in the first pass, and its insertion to every sink, the partition's through its pin included, is measured against the 3.5 ns limit.
-     - ``make check-insertion``, run chip_outline
+     - ``make check-insertion``, runs chip_outline and make_signoff
    * - OR-10
      - The core is 2.52 um from square, and the partition's origin is off the routing grid.
      - minor
@@ -280,7 +282,7 @@ new outline.
      - The tester timing of ``scan_in`` and ``scan_out`` was not in the constraints, and the place of chain 2's lockup latch was open.
      - minor
      - The shift constraints time both with the tester timing of the plan, and chain 2 enters the partition's segment through a lockup latch beside its ``scan_in[2]`` pin.
-     - Sign-off timing of the shift mode; ``make check-scan-flush``, run chip_outline
+     - Sign-off timing of the shift mode; ``make check-scan-flush``, runs chip_outline and make_signoff
    * - OR-13
      - The Floorplan section still derived a core of 1,770 to 1,850 um.
      - minor

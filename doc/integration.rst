@@ -22,7 +22,7 @@ pads and 26 supply pads. The pads stand at a pitch of 90 um, each with a
 70 by 70 um bond pad, inside the kit's seal ring. Pad numbers, positions,
 cells and the pad order are given in the Pad map, which is generated from the
 pad ring script and stays the reference for the package drawing and the
-board footprint. The die is 2,455 um square (run chip_outline).
+board footprint. The die is 2,455 um square (run make_signoff).
 
 =====  =======================================  ===================================
 side   signals                                  supply pads
@@ -72,15 +72,20 @@ the board joins them at its ground.
 
 Static IR drop is analysed by sign-off against 3% per rail, shared as 2.0%
 for the chip and 1.0% for the fill partition. Inside the partition it reads
-0.11% on VDD and on VSS (run mrc_fill_outline). At the chip it reads 0.51% on VDD and 0.45% on VSS (run chip_outline,
-supplies at the pads).
-Dynamic drop, simultaneous
+0.11% on VDD and on VSS. At the chip, with the supplies at the pads, it
+reads 1.59% on VDD and 1.09% on VSS, worst inside the partition's outline;
+the pads' own current is left out (run make_signoff). The run before it
+read 0.51% and 0.45% at the chip on the same grid, and the difference was
+not analysed. Dynamic drop, simultaneous
 switching of the host_out drivers, the package and the board's supply
 network were not analysed.
 
-Sign-off estimates 114.8 mW for ``mrc_chip`` on the simulated workload (run
-chip_outline), with the partition counted at the 57.0 mW of its own run. Its
-split between VDD and IOVDD, and what it counts of the pads, were not read,
+Sign-off estimates 115.1 mW for ``mrc_chip`` on the simulated workload at
+the typical corner (typ_1p20V_25C, run make_signoff), with the partition
+counted at the 57.0 mW of its own run: 58.9 mW in the ten SRAMs, 29.1 mW in
+the pads, 19.6 mW in the clock trees. The activity comes from a simulation
+of the netlist without cell delays, so glitch power is left out, and no
+figure was taken at the slow or fast corner. Its split between VDD and IOVDD, and what it counts of the pads, were not read,
 so it does not size either regulator.
 
 Power-up order
@@ -218,7 +223,7 @@ signal                                       edge            budget at the chip'
 The SoC samples ``host_in_ready`` at the next rising edge, so its trace and
 the SoC's input setup share the remaining 8 ns. The flow control and tile
 framing are given in the Interface note, Host input. The host_in window is
-met at both corners on the routed chip (run chip_outline).
+met at both corners on the routed chip (run make_signoff).
 
 Host output
 -----------
@@ -256,11 +261,11 @@ Host output).
    chip's sign-off (output_setup at slow and output_hold at fast, mode
    func). Refresh them, with the run name, after each chip sign-off run.
 
-Current figures (run chip_outline)
+Current figures (run make_signoff)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window is met at both corners on the routed chip. Sign-off's slack check
-reads these margins on the final database of run chip_outline, and the
+reads these margins on the final database of run make_signoff, and the
 changes after the forwarded edge follow from them:
 
 =============================  =========  ===========  ========================
@@ -378,14 +383,14 @@ for setup and for hold, so hold at the first flop of each chain and at the
 tester's strobe is checked at both corners. The functional pins are bounded
 to 20 ns from or to their flops, with no hold check, because the tester
 holds them steady. The shift mode meets setup and hold at both corners on
-the routed chip (run chip_outline). Only a flush through all four chains has
+the routed chip (run make_signoff). Only a flush through all four chains has
 been simulated on the routed databases (``make check-scan-flush``, which
 passes), and no test pattern set has been generated.
 
-.. Chain lengths are those of run chip_outline. Refresh them from the scan
+.. Chain lengths are those of run make_signoff. Refresh them from the scan
    flush check after each chip run.
 
-The chains of run chip_outline hold 1,137, 1,137, 1,143 and 1,144 flops, so
+The chains of run make_signoff hold 1,137, 1,137, 1,143 and 1,144 flops, so
 a load takes 1,144 shift cycles. Chains 0 and 1 lie inside the fill
 partition, and chain 3 in the chip. Chain 2 runs through the chip's flops
 and then through the partition's 190-flop segment, which has its own scan
@@ -395,11 +400,9 @@ from the scan flush check of the released database.
 Open items
 ----------
 
-The fill partition is signed off (run mrc_fill_outline, SIGNOFF PASS). The
-chip's whole sign-off run on run chip_outline ends in SIGNOFF FAIL on one
-item, the chip's global GatPoly density (GFil.g, under 15%), and the
-project's own checks leave the items below open. The whole rebuild from a clean checkout (``make
-signoff``) was not run for these figures.
+Run make_signoff rebuilt both levels from a clean checkout with ``make
+signoff``, and both end in SIGNOFF PASS. The project's own checks leave the
+items below open.
 
 .. The figures of this table are copied from the pending list of the chip's
    sign-off configuration. Refresh them, with the run name, after each chip
@@ -410,26 +413,19 @@ signoff``) was not run for these figures.
    :widths: 22 48 30
 
    * - pending key
-     - current figure (run chip_outline unless named)
+     - current figure (run make_signoff)
      - effect at the board
-   * - ``chip_clock_skew``
-     - core_clk skew 0.653 ns against 0.6 ns, from the partition's
-       ``u_bank2.read_data[33]`` (2.778 ns) to one early chip flop
-       (2.067 ns). io_clk skew is 0.321 ns on the rising and 0.449 ns on the
-       falling edge, and spi_sck skew 0.209 ns. Insertion delay is 2.778 ns
-       (core_clk), 3.139 ns rise and 3.021 ns fall (io_clk) and 1.594 ns
-       (spi_sck), against 3.5 ns.
-     - None at the pins. The timing figures above are taken with the trees
-       as built.
    * - ``fill_insertion``
      - The partition's latest register is 1.848 ns from its clock pin at
-       slow with derate, against its own budget of 1.8 ns (run
-       mrc_fill_outline). The chip's insertion from the pad is 2.778 ns.
+       slow with derate, against the plan's 1.8 ns share for it. The chip's
+       insertion from the pad is 2.777 ns against 3.5 ns, and its core_clk
+       skew 0.587 ns against 0.6 ns; io_clk skew is 0.321 ns on the rising
+       and 0.449 ns on the falling edge, spi_sck skew 0.209 ns.
      - None at the pins
    * - ``flat_timing``
-     - Flat timing across both levels reads -0.020 ns of setup at slow on
-       one core_clk path of the segmenter inside the chip, where sign-off's
-       run with the partition's views meets. The host_out window reads
+     - Flat timing across both levels reads -0.019 ns of setup at slow on
+       one core_clk path from the partition to the segmenter, where
+       sign-off's run with the partition's views meets it by +0.086 ns. The host_out window reads
        +0.105 ns at slow, and func fast and both shift corners pass.
      - None at the pins. 118 MHz at the slow corner is shown by sign-off
        but not yet by the flat timing.
@@ -437,5 +433,6 @@ signoff``) was not run for these figures.
      - The design is closed on revision 0.1.3 of the standard cell Liberty,
        which the flow and sign-off read. On the kit's revision 0.1.4 two
        register paths of the partition miss setup at slow by 0.06 and
-       0.03 ns (run mrc_fill_outline), against 0.170 ns in the first pass.
+       0.03 ns (run mrc_fill_outline, whose sign-off figures run
+       make_signoff repeats), against 0.170 ns in the first pass.
      - 118 MHz at the slow corner is shown only on revision 0.1.3

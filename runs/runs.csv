@@ -38,3 +38,5 @@ chip_outline,mrc_chip,global route,0.00,0.00,0.09,0,,,chip_outline.rst,latch bes
 chip_outline,mrc_chip,routed,0.00,0.00,0.10,,0,,chip_outline.rst,host_out window on extracted routes: slow setup -0.039 fast hold +0.138 before the ECO's clock line stage
 chip_outline,mrc_chip,sign-off,,,0.030,,,305970,chip_outline.rst,every check but drc and the function group (--only): slack passes at both corners with the host_out window
 chip_outline,mrc_chip,sign-off,0.000,,0.030,,1,305970,chip_outline.rst,signoff run --record: SIGNOFF FAIL on drc GFil.g (global GatPoly density under 15%); 29 checks pass with slack and the host_out window
+make_signoff,mrc_fill,sign-off,0.148,,0.102,,0,392899,make_signoff.rst,make signoff on a clean clone of e17e122: SIGNOFF PASS; same figures as mrc_fill_outline
+make_signoff,mrc_chip,sign-off,0.000,,0.030,,0,306786,make_signoff.rst,make signoff on a clean clone of e17e122: SIGNOFF PASS (setup 0.000 at the borrowing scan lockup latch); own checks fail on flat timing -0.019 ns and the partition's 1.848 ns insertion

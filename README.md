@@ -10,45 +10,63 @@ hardened fill partition `mrc_fill` with four fill lanes.
 
 ![mrc_chip routed, with the partition in the north band](runs/mrc_chip_layout.png)
 
-Both levels are rebuilt on the outline for 53% flat utilization (a die of
-2,455 um). The partition `mrc_fill` is signed off: `signoff run
-signoff/mrc_fill.toml` ends in SIGNOFF PASS (run mrc_fill_outline). The chip
-`mrc_chip` is routed with its seal ring and fill, and the host_out DDR
-window is met at both corners in sign-off's slack check (run chip_outline).
-The chip's whole sign-off run ends in **SIGNOFF FAIL** on one item: the
-chip's global GatPoly density is under the kit's 15% on the smaller die
-(GFil.g); every other check passes, slack included. The design is **not closed on every target**: the
-project's own checks still miss core_clk skew (0.653 ns against 0.6 ns) and
-the partition's own insertion budget (1.848 ns against 1.8 ns), listed in
-`signoff/pending`.
+Version 1.0 is commit e17e122, the commit that run make_signoff built: one
+`make signoff` on a fresh clone of it, with an empty `build/`, rebuilt both
+levels from the RTL in 187 minutes and ran the sign-off command on each.
+**Both levels end in SIGNOFF PASS**, though the design is not closed on every own target: the fill partition `mrc_fill` and the
+chip `mrc_chip` with its seal ring and fill, the host_out DDR window
+included. The target itself ends in MAKE SIGNOFF FAIL, because two of the
+project's own checks still miss, each listed in `signoff/pending` with its
+cause:
+
+- flat timing across both levels reads -0.019 ns of setup at slow on one
+  path out of the partition, which sign-off's run with the partition's
+  views meets;
+- the partition's latest register is 1.848 ns from its clock pin against the
+  plan's 1.8 ns share for it (the chip's 3.5 ns insertion and 0.6 ns skew
+  are met).
+
+The record is `runs/make_signoff.rst`. Later commits change only the
+documents, the run records, the text of the pending list's rows for the
+own checks (the chip skew row is removed, since that check now passes) and
+the Makefile's list of phony targets.
 
 ## Targets
 
-Figures come from the routed databases, with the sign-off command's
-extracted parasitics at the slow and fast corners and 5% derate. The chip is
-timed with the partition's Liberty views, written from its final database;
-flat timing and the skew check read both levels' netlists and SPEF.
-Commit of the runs: see the run records in `runs/`.
+Figures come from run make_signoff (commit e17e122): the routed databases,
+with the sign-off command's extracted parasitics at the slow and fast
+corners and 5% derate. The chip is timed with the partition's Liberty views
+written from its final database; flat timing and the skew check read both
+levels' netlists and SPEF. "Specification" is the plan's target; where the
+plan splits a target between the levels, the row says so.
 
-| target | specification | measured | run |
+| target | specification | measured | check |
 |---|---|---|---|
-| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.148 ns; mrc_chip met | mrc_fill_outline, chip_outline |
-| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met | chip_outline |
-| hold | 50 ps uncertainty, both corners | mrc_fill +0.102 ns; mrc_chip +0.030 ns | mrc_fill_outline, chip_outline |
-| host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners | chip_outline |
-| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | met at both corners in sign-off (third attempt, DR-8) | chip_outline |
-| insertion delay | at most 3.5 ns pad to any sink, 1.8 ns inside mrc_fill | chip 2.778 (core), 3.139 (I/O rise), 3.021 (I/O fall), 1.594 (SPI) ns; mrc_fill 1.848 ns, **missed** | make check-insertion on chip_outline |
-| clock skew | at most 0.6 ns per domain, every pair of sinks, macro pins included | core_clk 0.653 ns, **missed**; io_clk rise 0.321, fall 0.449, SPI 0.209 ns; mrc_fill alone 0.356 ns (0.192 ns nominal, 0.3 allowed) | make check-insertion on chip_outline |
-| hold buffers | under 8% of cell area | 2.85% | make check-hold-share on chip_outline |
-| fill loop | at most 6 cycles | 6 | make check-fill-loop |
-| pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, passes30 |
-| input stalls | 0 with tiles back to back | 0 | mrc_chip bench, workload |
-| scan | full scan, four chains balanced within 10% | 1,137, 1,137, 1,143 and 1,144 flops (0.6%), flush through all four on the routed databases passes | make check-scan-flush on chip_outline |
-| utilization | square core, 53% flat | 53.5% flat (mrc_chip 70.0% with the partition's outline, mrc_fill 59.7%) | make check-utilization on chip_outline |
-| die area | at most 6,030,000 um2 | 6,027,025 um2 (2,455 um square) | chip_outline |
-| IR drop | 3% per rail (2.0% chip, 1.0% partition) | mrc_fill 0.11%, mrc_chip 0.51% on VDD and 0.45% on VSS (static, supplies at the pads) | mrc_fill_outline, chip_outline |
-| DRC, LVS | clean, with seal ring and fill | mrc_fill clean; mrc_chip clean but for the global GatPoly density (GFil.g, under 15%), **missed**; LVS clean at both levels | mrc_fill_outline, chip_outline |
-| cells | about 32,000 | 31,996 synthesized (mrc_fill 20,515, mrc_chip 11,481 with 72 pads and 4 SRAMs) | mrc_fill_outline, chip_outline |
+| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.148 ns; mrc_chip core_clk +0.086 ns (the chip's worst setup figure, 0.000 ns, is a scan lockup latch that borrows time) | `signoff run`, both levels |
+| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met in sign-off at every corner | `signoff run`, mrc_chip |
+| hold | 50 ps uncertainty, both corners | mrc_fill +0.102 ns; mrc_chip +0.030 ns (fast), +0.064 ns (slow) | `signoff run`, both levels |
+| host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners in sign-off | `signoff run`, mrc_chip |
+| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | met at both corners in sign-off; flat timing +0.105 ns at slow, +0.030 ns hold at fast (third attempt, review finding DR-8 of the Design review) | `signoff run`, `make check-flat-timing` |
+| flat timing | both levels' netlists and SPEF, slow and fast, both modes | func slow setup **-0.019 ns, missed**; func fast, shift slow and shift fast met | `make check-flat-timing` |
+| insertion delay | at most 3.5 ns pad to any sink | core_clk 2.777, io_clk rise 3.139, fall 3.021, spi_sck 1.594 ns | `make check-insertion` |
+| partition insertion | plan's share: 1.8 ns inside mrc_fill | 1.848 ns, **missed** | `make check-insertion-fill` |
+| clock skew | at most 0.6 ns per domain, every pair of sinks, macro pins included | core_clk 0.587 ns, io_clk rise 0.321, fall 0.449, spi_sck 0.209 ns; mrc_fill alone 0.192 ns nominal against the plan's 0.3 ns nominal share (0.356 ns with derate) | `make check-insertion` |
+| hold buffers | under 8% of cell area | 2.84% | `make check-hold-share` |
+| fill loop | at most 6 cycles | 6 | `make check-fill-loop` |
+| pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, case passes30 |
+| input stalls | 0 with tiles back to back | 0 | mrc_chip bench, case workload |
+| scan | full scan, four chains balanced within 10% | 1,137, 1,137, 1,143 and 1,144 flops (0.6%); flush through all four on the routed databases passes | `make check-scan-flush` |
+| utilization | square core, 53% flat | 53.5% flat, within the check's 0.5 points (mrc_chip 70.0% with the partition's outline, mrc_fill 59.7%); the plan's 53.1% was the placement estimate | `make check-utilization` |
+| die area | at most 6,030,000 um2 | 6,027,025 um2 (2,455 um square) | `signoff run`, mrc_chip |
+| IR drop | 3% per rail, the plan's split 2.0% chip and 1.0% partition | mrc_chip 1.59% on VDD and 1.09% on VSS (static, supplies at the pads, worst inside the partition's outline); mrc_fill 0.11% | `signoff run`, both levels |
+| DRC, LVS | clean, with seal ring and fill | clean at both levels | `signoff run`, both levels |
+| power | none set | 115.08 mW on the workload at typ_1p20V_25C, mrc_fill counted at its own 57.02 mW; activity from a simulation without cell delays, so glitch power is left out | `signoff run`, mrc_chip |
+| cells | about 32,000 | 31,996 synthesized (mrc_fill 20,515, mrc_chip 11,481 with 72 pads and 4 SRAMs) | `signoff run`, both levels |
+
+The standard cells are timed with the Liberty of the flow's ihp-sg13g2
+platform, revision 0.1.3. On the kit's revision 0.1.4 two partition
+register paths miss by up to 0.06 ns (review finding SP-6 of the Design
+review, listed in `signoff/pending`).
 
 ## RTL freeze
 
@@ -76,24 +94,28 @@ Landed:
 - Constraints by mode for both levels, with the tester timing of the scan
   ports. Flows of both levels to GDS with the project's own macro placement,
   pin registers, clock tree balancing, repair and ECO scripts. The chip's
-  final stage is an ECO on the routed database, which also trims the
-  host_out window, and its GDS gets the kit's seal ring and fill.
+  final stage is an ECO on the routed database, which trims the host_out
+  window and lifts the chip's earliest core_clk leaves against the
+  partition, and its GDS gets the kit's seal ring and fill.
+- Hand-off views of both levels (`make views`) and the clock and timing
+  reports (`make clock-report`, `make timing-report`), with excerpts in
+  `runs/`.
 
 Open (each with its figure in `signoff/pending`):
 
-- The chip's global GatPoly density (GFil.g) on the 2,455 um die, the only
-  failing item of its sign-off run; the device fill needs denser GatPoly.
-
-- core_clk skew of 0.653 ns, from one early chip leaf against the
-  partition's latest register; the partition's insertion of 1.848 ns
-  against its own 1.8 ns.
-- Flat timing across both levels reads -0.020 ns of setup at slow on one segmenter path inside the chip, where sign-off's run with the partition's views meets.
-- On the kit's Liberty revision 0.1.4 two partition paths miss by up to
-  0.06 ns (SP-6); the design is closed on the platform's revision 0.1.3.
+- Flat timing: -0.019 ns at slow from `u_core.u_fill/u_load.load_ready` to
+  the segmenter's reader. The partition's views read its latest register
+  about 0.06 ns earlier than its netlist in the chip; about half of that is
+  the ideal edge at the clock port with which the views are written, so the
+  final ECO's leaf lift left that endpoint's leaf early. Writing the views
+  at the chip's slew was not run.
+- The partition's insertion of 1.848 ns against the plan's 1.8 ns share.
+- Liberty revision 0.1.4 (SP-6), above.
 - The segmenter and packer are placed by the placer alone; the south-east
   quadrant is used only in part (see the layout picture).
-- `make signoff` from a clean checkout was not run on this outline; the
-  databases were built with the same make targets stage by stage.
+- The chip's IR drop reads 1.59% in this run against 0.51% in the run
+  before it (chip_outline) on the same grid; the difference was not
+  analysed.
 
 ## Repository
 
