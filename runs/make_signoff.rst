@@ -157,8 +157,8 @@ the views are written with an ideal edge at the clock port, while the chip
 drives that pin with a 0.050 ns slew (slow corner, sign-off's parasitics).
 Written at 0.05 ns, the view's ``min_clock_tree_path`` reads 1.407 ns,
 0.029 ns over the ideal edge's, about half of the difference; the rest was
-not traced. Writing the views at the chip's slew, so that the ECO lifts the
-endpoint's leaf too, was not run.
+not traced. Run views_slew (``runs/views_slew.rst``) rebuilt the chip with
+the views written at that slew.
 
 Report excerpts
 ---------------

@@ -40,3 +40,4 @@ chip_outline,mrc_chip,sign-off,,,0.030,,,305970,chip_outline.rst,every check but
 chip_outline,mrc_chip,sign-off,0.000,,0.030,,1,305970,chip_outline.rst,signoff run --record: SIGNOFF FAIL on drc GFil.g (global GatPoly density under 15%); 29 checks pass with slack and the host_out window
 make_signoff,mrc_fill,sign-off,0.148,,0.102,,0,392899,make_signoff.rst,make signoff on a clean clone of e17e122: SIGNOFF PASS; same figures as mrc_fill_outline
 make_signoff,mrc_chip,sign-off,0.000,,0.030,,0,306786,make_signoff.rst,make signoff on a clean clone of e17e122: SIGNOFF PASS (setup 0.000 at the borrowing scan lockup latch); own checks fail on flat timing -0.019 ns and the partition's 1.848 ns insertion
+views_slew,mrc_chip,sign-off,,,,,,,views_slew.rst,trial: partition views at 0.05 ns clock slew; flat timing passes (core_clk +0.163 ns) and skew 0.556 ns; sign-off fails electrical (place3611/X 302.5 fF over 300); stopped before drc; not landed

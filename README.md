@@ -107,8 +107,11 @@ Open (each with its figure in `signoff/pending`):
   the segmenter's reader. The partition's views read its latest register
   about 0.06 ns earlier than its netlist in the chip; about half of that is
   the ideal edge at the clock port with which the views are written, so the
-  final ECO's leaf lift left that endpoint's leaf early. Writing the views
-  at the chip's slew was not run.
+  final ECO's leaf lift left that endpoint's leaf early. A trial with the
+  views written at the chip's 0.05 ns slew (run views_slew,
+  `runs/views_slew.rst`) passed flat timing at every corner, but its chip
+  failed sign-off on one pin 2.5 fF over its capacitance limit, so that
+  change is not on main.
 - The partition's insertion of 1.848 ns against the plan's 1.8 ns share.
 - Liberty revision 0.1.4 (SP-6), above.
 - The segmenter and packer are placed by the placer alone; the south-east
