@@ -220,5 +220,24 @@ is the insertion check's figure above):
    io_clk_out  fall at host_out_clk, fall at pad      -     -      -     2.774     3.098         -       13      19
    spi_sck     rise at the pad                      65     0      0     0.513     0.661     0.147       48     6-8
 
+Mode shift, the scan clock on the ``core_clk`` pin, slow then fast:
+
+.. code-block:: text
+
+   domain      edge                              sinks srams   fill  early_ns   late_ns spread_ns  buffers  levels
+   scan_clk    rise at the pad                    4553    14   2470     1.506     2.777     1.271     2240    7-20
+   scan_clk    fall at the pad                      26     0      0     2.554     3.199     0.645     2240   11-15
+
+.. code-block:: text
+
+   domain      edge                              sinks srams   fill  early_ns   late_ns spread_ns  buffers  levels
+   scan_clk    rise at the pad                    4553    14   2470     0.612     1.261     0.650     2240    7-20
+   scan_clk    fall at the pad                      26     0      0     1.110     1.358     0.248     2240   11-15
+
+In mode shift the scan clock reaches the sinks of every functional domain,
+so its spread (1.271 ns at slow) is that of the joined trees; the 0.6 ns
+skew limit was applied per functional domain only, and shift-mode hold is
+met in sign-off (+0.063 ns at slow, +0.041 ns at fast).
+
 The full reports are written by ``make timing-report`` and ``make
 clock-report`` into ``build/views/reports``; they were not committed.

@@ -63,6 +63,35 @@ plan splits a target between the levels, the row says so.
 | power | none set | 115.08 mW on the workload at typ_1p20V_25C, mrc_fill counted at its own 57.02 mW; activity from a simulation without cell delays, so glitch power is left out | `signoff run`, mrc_chip |
 | cells | about 32,000 | 31,996 synthesized (mrc_fill 20,515, mrc_chip 11,481 with 72 pads and 4 SRAMs) | `signoff run`, both levels |
 
+### Timing by level, mode and corner
+
+Worst slack from each sign-off run's report (run make_signoff, commit
+e17e122), in ns; TNS is 0.000 and no endpoint fails in any row. The chip's
+worst setup is the lockup latch `scan_lockup_2_0`, met by time borrowing,
+so the core_clk register paths are given beside it (from `make
+timing-report`). Per-group paths and port budgets are in
+`runs/make_signoff.rst`.
+
+| level | mode | corner | setup | hold | chip core_clk setup |
+|---|---|---|---|---|---|
+| mrc_fill | func | slow | +0.148 | +0.202 | |
+| mrc_fill | func | typ | +2.083 | +0.141 | |
+| mrc_fill | func | fast | +2.811 | +0.102 | |
+| mrc_fill | shift | slow | +18.515 | +0.202 | |
+| mrc_fill | shift | typ | +19.043 | +0.141 | |
+| mrc_fill | shift | fast | +19.344 | +0.102 | |
+| mrc_chip | func | slow | 0.000 (latch) | +0.064 | +0.086 |
+| mrc_chip | func | typ | 0.000 (latch) | +0.059 | not read |
+| mrc_chip | func | fast | 0.000 (latch) | +0.030 | +2.827 |
+| mrc_chip | shift | slow | 0.000 (latch) | +0.063 | |
+| mrc_chip | shift | typ | 0.000 (latch) | +0.059 | |
+| mrc_chip | shift | fast | 0.000 (latch) | +0.041 | |
+
+The power figure uses the activity of the chip bench's workload case (tiles
+back to back through both levels) at sign-off's typical corner,
+typ_1p20V_25C; the plan states no power corner. The SRAMs' own power is in
+it (58.9 mW of the 115.1 mW).
+
 The standard cells are timed with the Liberty of the flow's ihp-sg13g2
 platform, revision 0.1.3. On the kit's revision 0.1.4 two partition
 register paths miss by up to 0.06 ns (review finding SP-6 of the Design
@@ -116,6 +145,11 @@ Open (each with its figure in `signoff/pending`):
 - Liberty revision 0.1.4 (SP-6), above.
 - The segmenter and packer are placed by the placer alone; the south-east
   quadrant is used only in part (see the layout picture).
+- `make clock-report` gives each domain's insertion, spread, sinks,
+  buffers and levels, but no skew as the plan defines it (it has a hook for
+  a skew script, and none is written); the plan's pairwise skew with common
+  path pessimism removed comes from `make check-insertion`, at the slow
+  corner only.
 - The chip's IR drop reads 1.59% in this run against 0.51% in the run
   before it (chip_outline) on the same grid; the difference was not
   analysed.
