@@ -75,14 +75,17 @@ check-insertion:
 	$(MAKE) --no-print-directory check-insertion-chip || status=1; \
 	exit $$status
 
-# The partition alone: 1.8 ns from its clock pin, and its own sinks within 0.3 ns of each other
-# at nominal delays.
+# The partition alone: its share of the insertion is 1.8 ns from its clock pin before derate
+# (the plan's 1.4 ns at the top and 1.8 ns inside make 3.2 ns before derate and 3.36 ns after),
+# so 1.89 ns with the 5% derate, and its own sinks lie within 0.3 ns of each other at nominal
+# delays.
 check-insertion-fill:
 	@$(call insertion_views,$(INSERTION_FILL_NETLIST),$(INSERTION_FILL_DB),$(FILL_SLOW_LIBS)) \
 	$(call insertion_check,insertion_mrc_fill,\
 	    INSERTION_TOP=mrc_fill INSERTION_NETLIST=$(INSERTION_FILL_NETLIST) INSERTION_SPEF=$(INSERTION_FILL_SPEF) \
 	    INSERTION_SDC=constraints/mrc_fill/func.sdc INSERTION_LIBS="$(FILL_SLOW_LIBS)" \
-	    INSERTION_CLOCKS=core_clk INSERTION_LIMIT=1.8 SKEW_LIMIT=0.6 NOMINAL_SKEW_LIMIT=0.3)
+	    INSERTION_CLOCKS=core_clk INSERTION_LIMIT=1.89 SKEW_LIMIT=0.6 NOMINAL_SKEW_LIMIT=0.3 \
+	    NOMINAL_INSERTION_LIMIT=1.8)
 
 # The chip: 3.5 ns from the pads. The forwarded clock io_clk_out starts at the host_out_clk port
 # and clocks no register, so it is no domain here.

@@ -162,7 +162,7 @@ views-bad:
 CLOCK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 CLOCK_DOMAINS_func = core_clk io_clk io_clk_out spi_sck
 CLOCK_DOMAINS_shift = scan_clk
-CLOCK_SKEW_SCRIPT ?=
+CLOCK_SKEW_SCRIPT ?= scripts/clock_skew.tcl
 CLOCK_REPORT = $(VIEWS_WORK)/reports/clock_report.txt
 
 clock-report:

@@ -83,11 +83,22 @@ utl::info FLW 983 "$moved synchronizer first stages moved to their second stage'
 # capacitance limit, and each driver of a pin over its slew limit, takes the smallest drive of
 # its cell family whose limit is at least twice its load (the kit's buffer limits grow with
 # the drive: 0.3 pF a unit). Clock tree cells are left to the tree's own scripts.
+# Both modes are read: the timer checks no limit on a net that a mode holds by case analysis,
+# such as the core reset in the shift mode, whose buffer then stood at 302.5 fF of 300 in
+# sign-off (run views_slew) while the shift mode's report left it out.
+set cap_report ""
+set slew_report ""
+foreach mode {chip_shift_mode chip_func_mode} {
+  $mode
+  eval $::chip_eco_parasitics
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  with_output_to_variable report {report_check_types -max_capacitance -max_count 2000 -digits 4}
+  append cap_report $report "\n"
+  with_output_to_variable report {report_check_types -max_slew -violators -max_count 2000 -digits 4}
+  append slew_report $report "\n"
+}
 chip_shift_mode
 eval $::chip_eco_parasitics
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-with_output_to_variable cap_report {report_check_types -max_capacitance -max_count 2000 -digits 4}
-with_output_to_variable slew_report {report_check_types -max_slew -violators -max_count 2000 -digits 4}
 # The cells are swapped after the resizer's last repair below: swapped before it, the resizer
 # crashed on the changed cells (ORD-2018 after a database swap, signal 11 after replace_cell).
 set upsize [dict create]

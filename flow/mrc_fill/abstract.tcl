@@ -27,7 +27,17 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 
 # VIEWS
 # The top sees the partition's own insertion delay in every arc, so the source latency is zero.
+# The views' arcs do not vary with the clock port's slew, so it is fixed here, at what the chip
+# drives the partition's core_clk with on its sign-off parasitics of run make_signoff: 0.050 ns
+# at slow, 0.033 at typ and 0.023 at fast. An ideal edge read the slow clock tree path
+# 0.029 ns short, and the chip's leaves were balanced against too early a partition (run
+# views_slew). Only a slew is set, no driving cell, whose delay would be counted into every arc.
 set_clock_latency -source 0 [all_clocks]
+set clock_slew [dict create slow 0.050 typ 0.033 fast 0.023]
+if {![dict exists $clock_slew $corner]} {
+  utl::error FLW 933 "no clock port slew for the $corner corner"
+}
+set_input_transition [dict get $clock_slew $corner] [get_ports core_clk]
 write_timing_model -library_name mrc_fill_$corner $::env(RESULTS_DIR)/mrc_fill_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/mrc_fill.lef
 utl::info FLW 932 "views of $stage at the $corner corner"
