@@ -41,3 +41,5 @@ chip_outline,mrc_chip,sign-off,0.000,,0.030,,1,305970,chip_outline.rst,signoff r
 make_signoff,mrc_fill,sign-off,0.148,,0.102,,0,392899,make_signoff.rst,make signoff on a clean clone of e17e122: SIGNOFF PASS; same figures as mrc_fill_outline
 make_signoff,mrc_chip,sign-off,0.000,,0.030,,0,306786,make_signoff.rst,make signoff on a clean clone of e17e122: SIGNOFF PASS (setup 0.000 at the borrowing scan lockup latch); own checks fail on flat timing -0.019 ns and the partition's 1.848 ns insertion
 views_slew,mrc_chip,sign-off,,,,,,,views_slew.rst,trial: partition views at 0.05 ns clock slew; flat timing passes (core_clk +0.163 ns) and skew 0.556 ns; sign-off fails electrical (place3611/X 302.5 fF over 300); stopped before drc; not landed
+eco_modes,mrc_chip,sign-off,0.000,,0.029,,,,eco_modes.rst,trial: final ECO alone again on run views_slew's routed chip with capacitance read in both modes; place3611 sized to buf_4; timing group only (--only timing): electrical 19 of 19
+fill_setup4,mrc_fill,sign-off,0.214,,0.102,,,,fill_setup4.rst,trial: route and final stages again from run make_signoff's global route with setup repaired at every corner on the extracted routes; timing group only; register paths meet on Liberty revision 0.1.4 (+0.004 ns); scan_out[0] port -0.158 ns on 0.1.4
