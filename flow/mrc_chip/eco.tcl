@@ -103,6 +103,7 @@ eval $::chip_eco_parasitics
 # crashed on the changed cells (ORD-2018 after a database swap, signal 11 after replace_cell).
 set upsize [dict create]
 set ::chip_upsized {}
+set ::chip_buffered {}
 foreach line [split $cap_report "\n"] {
   if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit cap] && $cap >= 0.9 * $limit} {
     dict set upsize [get_cells -of_objects [get_pins $name]] [list $limit $cap]
@@ -141,7 +142,8 @@ dict for {cell figures} $upsize {
     }
   }
   if {$chosen eq ""} {
-    utl::warn FLW 986 "$name: no stronger cell than $master"
+    lappend ::chip_buffered [sta::sta_to_db_inst $cell]
+    utl::info FLW 986 "$name: no stronger cell than $master, so a buffer is to drive its net"
     continue
   }
   lappend ::chip_upsized [list [sta::sta_to_db_inst $cell] $chosen]
@@ -187,6 +189,31 @@ foreach line [split $slews "\n"] {
     -buffer_name ${pad}_core_buf -net_name ${pad}_core
   utl::info FLW 985 [format "%s: buf_8 at (%.1f, %.1f) in front of the pad's core pin on %s" $pad \
     [expr {$x / $dbu}] [expr {$y / $dbu}] $net]
+}
+
+# DRIVERS WITHOUT A STRONGER CELL
+# A driver at its limit whose cell family has no stronger drive gets a buf_4 beside it, which
+# takes every load of its net. In run make_signoff_2, _13878_ (sg13g2_a21oi_2, the largest
+# a21oi) drove a 0.38 pF route to one o21ai_1 pin, which stayed 1 ps over its 2.507 ns slew
+# limit in sign-off.
+foreach inst $::chip_buffered {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  set name [$inst getName]
+  if {$output eq ""} {
+    utl::warn FLW 979 "$name: no output net to buffer"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  regsub -all {[^A-Za-z0-9_]+} $name _ stem
+  insert_buffer -net [$output getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${stem}_eco_buf -net_name ${stem}_eco
+  utl::info FLW 978 "$name: buf_4 beside it drives [$output getName]"
 }
 eval $::chip_eco_parasitics
 report_check_types -max_slew -max_capacitance -max_fanout -violators
