@@ -22,7 +22,7 @@ pads and 26 supply pads. The pads stand at a pitch of 90 um, each with a
 70 by 70 um bond pad, inside the kit's seal ring. Pad numbers, positions,
 cells and the pad order are given in the Pad map, which is generated from the
 pad ring script and stays the reference for the package drawing and the
-board footprint. The die is 2,455 um square (run make_signoff).
+board footprint. The die is 2,455 um square (run make_signoff_2).
 
 =====  =======================================  ===================================
 side   signals                                  supply pads
@@ -73,17 +73,18 @@ the board joins them at its ground.
 Static IR drop is analysed by sign-off against 3% per rail, shared as 2.0%
 for the chip and 1.0% for the fill partition. Inside the partition it reads
 0.11% on VDD and on VSS. At the chip, with the supplies at the pads, it
-reads 1.59% on VDD and 1.09% on VSS, worst inside the partition's outline;
-the pads' own current is left out (run make_signoff). The run before it
-read 0.51% and 0.45% at the chip on the same grid, and the difference was
-not analysed. Dynamic drop, simultaneous
+reads 1.59% on VDD and 1.09% on VSS, at the one node where the solver draws
+the partition's whole current at a point of its supply pins; the chip's own
+cells read at most 0.67% and 0.59%. The pads' own current is left out (run
+make_signoff_2). Run chip_outline read 0.51% and 0.45% at the chip on the
+same grid, and that difference was not traced. Dynamic drop, simultaneous
 switching of the host_out drivers, the package and the board's supply
 network were not analysed.
 
-Sign-off estimates 115.1 mW for ``mrc_chip`` on the simulated workload at
-the typical corner (typ_1p20V_25C, run make_signoff), with the partition
+Sign-off estimates 115.0 mW for ``mrc_chip`` on the simulated workload at
+the typical corner (typ_1p20V_25C, run make_signoff_2), with the partition
 counted at the 57.0 mW of its own run: 58.9 mW in the ten SRAMs, 29.1 mW in
-the pads, 19.6 mW in the clock trees. The activity comes from a simulation
+the pads, 19.5 mW in the clock trees. The activity comes from a simulation
 of the netlist without cell delays, so glitch power is left out, and no
 figure was taken at the slow or fast corner. Its split between VDD and IOVDD, and what it counts of the pads, were not read,
 so it does not size either regulator.
@@ -223,7 +224,7 @@ signal                                       edge            budget at the chip'
 The SoC samples ``host_in_ready`` at the next rising edge, so its trace and
 the SoC's input setup share the remaining 8 ns. The flow control and tile
 framing are given in the Interface note, Host input. The host_in window is
-met at both corners on the routed chip (run make_signoff).
+met at both corners on the routed chip (run make_signoff_2).
 
 Host output
 -----------
@@ -261,23 +262,23 @@ Host output).
    chip's sign-off (output_setup at slow and output_hold at fast, mode
    func). Refresh them, with the run name, after each chip sign-off run.
 
-Current figures (run make_signoff)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Current figures (run make_signoff_2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window is met at both corners on the routed chip. Sign-off's slack check
-reads these margins on the final database of run make_signoff, and the
+reads these margins on the final database of run make_signoff_2, and the
 changes after the forwarded edge follow from them:
 
 =============================  =========  ===========  ========================
 figure                         specified  routed chip  worst line
 =============================  =========  ===========  ========================
-earliest change, fast corner   1.05 ns    1.080 ns     ``host_out_data[4]``,
-                                                       hold slack +0.030 ns
-latest change, slow corner     4.9 ns     4.795 ns     ``host_out_tag[0]``,
-                                                       setup slack +0.105 ns
+earliest change, fast corner   1.05 ns    1.079 ns     ``host_out_data[4]``,
+                                                       hold slack +0.029 ns
+latest change, slow corner     4.9 ns     4.809 ns     ``host_out_tag[0]``,
+                                                       setup slack +0.091 ns
 =============================  =========  ===========  ========================
 
-Flat timing across both levels reads the same +0.105 ns of setup at slow.
+Flat timing across both levels reads the same +0.091 ns of setup at slow.
 Three changes close the window, against 0.795 ns of setup and 0.137 ns of
 hold missed in the first pass (run chip_eco):
 
@@ -383,14 +384,14 @@ for setup and for hold, so hold at the first flop of each chain and at the
 tester's strobe is checked at both corners. The functional pins are bounded
 to 20 ns from or to their flops, with no hold check, because the tester
 holds them steady. The shift mode meets setup and hold at both corners on
-the routed chip (run make_signoff). Only a flush through all four chains has
+the routed chip (run make_signoff_2). Only a flush through all four chains has
 been simulated on the routed databases (``make check-scan-flush``, which
 passes), and no test pattern set has been generated.
 
-.. Chain lengths are those of run make_signoff. Refresh them from the scan
+.. Chain lengths are those of run make_signoff_2. Refresh them from the scan
    flush check after each chip run.
 
-The chains of run make_signoff hold 1,137, 1,137, 1,143 and 1,144 flops, so
+The chains of run make_signoff_2 hold 1,137, 1,137, 1,143 and 1,144 flops, so
 a load takes 1,144 shift cycles. Chains 0 and 1 lie inside the fill
 partition, and chain 3 in the chip. Chain 2 runs through the chip's flops
 and then through the partition's 190-flop segment, which has its own scan
@@ -400,9 +401,10 @@ from the scan flush check of the released database.
 Open items
 ----------
 
-Run make_signoff rebuilt both levels from a clean checkout with ``make
-signoff``, and both end in SIGNOFF PASS. The project's own checks leave the
-items below open.
+Run make_signoff_2 rebuilt both levels from a clean checkout of commit
+8997db8 with ``make signoff``; the partition ends in SIGNOFF PASS, and the
+chip does once its final stage has run again with the ECO of commit
+6f81b57. Every own check passes on that chip. The item below stays open.
 
 .. The figures of this table are copied from the pending list of the chip's
    sign-off configuration. Refresh them, with the run name, after each chip
@@ -413,26 +415,13 @@ items below open.
    :widths: 22 48 30
 
    * - pending key
-     - current figure (run make_signoff)
+     - current figure (run make_signoff_2)
      - effect at the board
-   * - ``fill_insertion``
-     - The partition's latest register is 1.848 ns from its clock pin at
-       slow with derate, against the plan's 1.8 ns share for it. The chip's
-       insertion from the pad is 2.777 ns against 3.5 ns, and its core_clk
-       skew 0.587 ns against 0.6 ns; io_clk skew is 0.321 ns on the rising
-       and 0.449 ns on the falling edge, spi_sck skew 0.209 ns.
-     - None at the pins
-   * - ``flat_timing``
-     - Flat timing across both levels reads -0.019 ns of setup at slow on
-       one core_clk path from the partition to the segmenter, where
-       sign-off's run with the partition's views meets it by +0.086 ns. The host_out window reads
-       +0.105 ns at slow, and func fast and both shift corners pass.
-     - None at the pins. 118 MHz at the slow corner is shown by sign-off
-       but not yet by the flat timing.
    * - ``liberty_revision``
      - The design is closed on revision 0.1.3 of the standard cell Liberty,
-       which the flow and sign-off read. On the kit's revision 0.1.4 two
-       register paths of the partition miss setup at slow by 0.06 and
-       0.03 ns (run mrc_fill_outline, whose sign-off figures run
-       make_signoff repeats), against 0.170 ns in the first pass.
+       which the flow and sign-off read. On the kit's revision 0.1.4 every
+       register path of the partition meets setup at slow (worst
+       +0.004 ns), but its port path to ``scan_out[0]`` misses the
+       functional output budget by 0.158 ns. The chip was not timed on
+       revision 0.1.4.
      - 118 MHz at the slow corner is shown only on revision 0.1.3

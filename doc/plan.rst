@@ -179,8 +179,12 @@ Clock trees
 Insertion delay is at most 3.5 ns at the slow corner with 5% derate, from the
 pad to any flop or SRAM clock pin, on both the core and the I/O tree. The
 budget is 1.4 ns at the top to the partition's clock pin and 1.8 ns inside it,
-3.2 ns in all, or 3.36 ns after derate. The partition is built to its stated
-latency, and the top balances to it. Skew is at most 0.6 ns in each domain,
+3.2 ns in all, or 3.36 ns after derate, so the partition's share is
+checked on its latest register without derate against 1.8 ns (1.89 ns with
+it). The partition is built to its stated latency, and the top balances to
+it. The partition's timing views give that latency at the clock slew that
+the chip drives into its clock pin, 0.050 ns at slow, 0.033 ns at typical
+and 0.023 ns at fast, as measured on the chip's sign-off parasitics. Skew is at most 0.6 ns in each domain,
 SRAM clock pins included, and hold buffers take under 8% of the cell area.
 
 Skew is the figure that the timer gives for a pair of sinks of one domain at

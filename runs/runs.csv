@@ -43,3 +43,6 @@ make_signoff,mrc_chip,sign-off,0.000,,0.030,,0,306786,make_signoff.rst,make sign
 views_slew,mrc_chip,sign-off,,,,,,,views_slew.rst,trial: partition views at 0.05 ns clock slew; flat timing passes (core_clk +0.163 ns) and skew 0.556 ns; sign-off fails electrical (place3611/X 302.5 fF over 300); stopped before drc; not landed
 eco_modes,mrc_chip,sign-off,0.000,,0.029,,,,eco_modes.rst,trial: final ECO alone again on run views_slew's routed chip with capacitance read in both modes; place3611 sized to buf_4; timing group only (--only timing): electrical 19 of 19
 fill_setup4,mrc_fill,sign-off,0.214,,0.102,,,,fill_setup4.rst,trial: route and final stages again from run make_signoff's global route with setup repaired at every corner on the extracted routes; timing group only; register paths meet on Liberty revision 0.1.4 (+0.004 ns); scan_out[0] port -0.158 ns on 0.1.4
+make_signoff_2,mrc_fill,sign-off,0.214,,0.102,,0,392887,make_signoff_2.rst,make signoff on a clean clone of 8997db8: SIGNOFF PASS; register paths meet on Liberty 0.1.4 (scan_out[0] port -0.158 ns there)
+make_signoff_2,mrc_chip,sign-off,,,,,,,make_signoff_2.rst,make signoff on a clean clone of 8997db8: chip timing group (--only timing) fails electrical on _13879_/B1 2.508 ns slew of 2.507; the target's chip sign-off was stopped
+make_signoff_2,mrc_chip,sign-off,0.000,,0.028,,0,307274,make_signoff_2.rst,final stage alone again on that run's routed chip with the ECO of 6f81b57 (buf_4 beside the a21oi_2): SIGNOFF PASS; every own check passes (flat core_clk +0.229 ns; skew 0.553 ns)

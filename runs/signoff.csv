@@ -1,29 +1,29 @@
 name,figure,value
 mrc_chip,bench_fill_cycles,2160
 mrc_chip,bench_stall_cycles,0
-mrc_chip,cell_area_um2,306786
+mrc_chip,cell_area_um2,307274
 mrc_chip,core_area_um2,3.00155e+06
 mrc_chip,die_area_um2,6.02702e+06
 mrc_chip,excepted_endpoints,472
 mrc_chip,exceptions,28
-mrc_chip,hold_slack_ns,0.030351
+mrc_chip,hold_slack_ns,0.027817
 mrc_chip,max_delays_ns,28.474
 mrc_chip,period_ns,8.474
-mrc_chip,power_mw,115.079
+mrc_chip,power_mw,114.975
 mrc_chip,setup_slack_ns,0
 mrc_chip,synth_cells,11481
 mrc_chip,timed_endpoints,13112
-mrc_chip,wire_length_um,801025
+mrc_chip,wire_length_um,802051
 mrc_fill,bench_pass_overhead_cycles,8
-mrc_fill,cell_area_um2,392899
+mrc_fill,cell_area_um2,392887
 mrc_fill,core_area_um2,1.16535e+06
 mrc_fill,die_area_um2,1.19246e+06
 mrc_fill,excepted_endpoints,0
 mrc_fill,exceptions,3
-mrc_fill,hold_slack_ns,0.101904
+mrc_fill,hold_slack_ns,0.101602
 mrc_fill,period_ns,8.474
-mrc_fill,power_mw,57.0191
-mrc_fill,setup_slack_ns,0.147913
+mrc_fill,power_mw,57.0216
+mrc_fill,setup_slack_ns,0.213658
 mrc_fill,synth_cells,20515
 mrc_fill,timed_endpoints,16355
-mrc_fill,wire_length_um,1.61076e+06
+mrc_fill,wire_length_um,1.61082e+06

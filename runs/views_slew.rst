@@ -77,3 +77,10 @@ Landing the view change needs the capacitance miss mended in the flow,
 then the chip rebuilt and signed off, and ``make signoff`` from a clean
 checkout again; none of that was run. Until then flat timing stays open
 in the pending list with the figure of run make_signoff.
+
+Later
+-----
+
+The view change went on main with commit 833341a, at the slew measured
+for each corner, together with the capacitance fix of run eco_modes; run
+make_signoff_2 built and signed off both levels with it.

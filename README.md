@@ -10,92 +10,95 @@ hardened fill partition `mrc_fill` with four fill lanes.
 
 ![mrc_chip routed, with the partition in the north band](runs/mrc_chip_layout.png)
 
-Version 1.0 is commit e17e122, the commit that run make_signoff built: one
-`make signoff` on a fresh clone of it, with an empty `build/`, rebuilt both
-levels from the RTL in 187 minutes and ran the sign-off command on each.
-**Both levels end in SIGNOFF PASS**, though the design is not closed on every own target: the fill partition `mrc_fill` and the
-chip `mrc_chip` with its seal ring and fill, the host_out DDR window
-included. The target itself ends in MAKE SIGNOFF FAIL, because two of the
-project's own checks still miss, each listed in `signoff/pending` with its
-cause:
+Version 1.1 is commit 6f81b57. Its partition and its chip up to routing
+come from run make_signoff_2, one `make signoff` on a fresh clone of commit
+8997db8 with an empty `build/`; 6f81b57 changes only the chip's final ECO
+script after it. In that run the partition ended in **SIGNOFF PASS**, and
+the chip failed sign-off's electrical check on one pin 0.9 ps over its slew
+limit, an `sg13g2_a21oi_2` that the final ECO could not size up. The ECO
+now puts a buffer beside such a driver. The chip's final stage alone ran
+again on that run's routed chip with the fixed ECO, and that chip ends in
+**SIGNOFF PASS** (29 checks, DRC and LVS clean), with every one of the
+project's own checks passing on both levels: flat timing, insertion and
+skew, the partition's insertion share, scan flush, utilization, hold
+buffers, the four-state reset and the fill loop.
 
-- flat timing across both levels reads -0.019 ns of setup at slow on one
-  path out of the partition, which sign-off's run with the partition's
-  views meets;
-- the partition's latest register is 1.848 ns from its clock pin against the
-  plan's 1.8 ns share for it (the chip's 3.5 ns insertion and 0.6 ns skew
-  are met).
-
-The record is `runs/make_signoff.rst`. Later commits change only the
-documents, the run records, the text of the pending list's rows for the
-own checks (the chip skew row is removed, since that check now passes) and
-the Makefile's list of phony targets.
+`make signoff` from a clean checkout of 6f81b57 itself has not been run;
+it is the next step. Version 1.0 (commit e17e122, run make_signoff) signed
+off both levels with two own checks failing. The records are
+`runs/make_signoff_2.rst` and, for the trials before it,
+`runs/views_slew.rst`, `runs/eco_modes.rst` and `runs/fill_setup4.rst`.
+Commits after 6f81b57 change only the documents, the run records, the
+pending list and the layout picture.
 
 ## Targets
 
-Figures come from run make_signoff (commit e17e122): the routed databases,
-with the sign-off command's extracted parasitics at the slow and fast
-corners and 5% derate. The chip is timed with the partition's Liberty views
-written from its final database; flat timing and the skew check read both
-levels' netlists and SPEF. "Specification" is the plan's target; where the
-plan splits a target between the levels, the row says so.
+Figures come from run make_signoff_2: the partition of that clean run of
+commit 8997db8, and the chip of its final stage run again with the ECO of
+commit 6f81b57, each with the sign-off command's extracted parasitics at
+the slow and fast corners and 5% derate. The chip is timed with the
+partition's Liberty views written from its final database; flat timing and
+the skew check read both levels' netlists and SPEF. "Specification" is the
+plan's target; where the plan splits a target between the levels, the row
+says so.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.148 ns; mrc_chip core_clk +0.086 ns (the chip's worst setup figure, 0.000 ns, is a scan lockup latch that borrows time) | `signoff run`, both levels |
+| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.214 ns; mrc_chip core_clk +0.696 ns (the chip's worst setup figure, 0.000 ns, is a scan lockup latch that borrows time) | `signoff run`, both levels |
 | I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met in sign-off at every corner | `signoff run`, mrc_chip |
-| hold | 50 ps uncertainty, both corners | mrc_fill +0.102 ns; mrc_chip +0.030 ns (fast), +0.064 ns (slow) | `signoff run`, both levels |
+| hold | 50 ps uncertainty, both corners | mrc_fill +0.102 ns; mrc_chip +0.029 ns (fast), +0.332 ns (slow) | `signoff run`, both levels |
 | host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners in sign-off | `signoff run`, mrc_chip |
-| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | met at both corners in sign-off; flat timing +0.105 ns at slow, +0.030 ns hold at fast (third attempt, review finding DR-8 of the Design review) | `signoff run`, `make check-flat-timing` |
-| flat timing | both levels' netlists and SPEF, slow and fast, both modes | func slow setup **-0.019 ns, missed**; func fast, shift slow and shift fast met | `make check-flat-timing` |
-| insertion delay | at most 3.5 ns pad to any sink | core_clk 2.777, io_clk rise 3.139, fall 3.021, spi_sck 1.594 ns | `make check-insertion` |
-| partition insertion | plan's share: 1.8 ns inside mrc_fill | 1.848 ns, **missed** | `make check-insertion-fill` |
-| clock skew | at most 0.6 ns per domain, every pair of sinks, macro pins included | core_clk 0.587 ns, io_clk rise 0.321, fall 0.449, spi_sck 0.209 ns; mrc_fill alone 0.192 ns nominal against the plan's 0.3 ns nominal share (0.356 ns with derate) | `make check-insertion` |
-| hold buffers | under 8% of cell area | 2.84% | `make check-hold-share` |
+| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | met at both corners in sign-off; flat timing +0.091 ns at slow, +0.029 ns hold at fast (third attempt, review finding DR-8 of the Design review) | `signoff run`, `make check-flat-timing` |
+| flat timing | both levels' netlists and SPEF, slow and fast, both modes | met in every mode and corner: func slow core_clk +0.229 ns setup, hold +0.214 (slow) and +0.029 ns (fast) | `make check-flat-timing` |
+| insertion delay | at most 3.5 ns pad to any sink | core_clk 2.760, io_clk rise 3.355, fall 3.126, spi_sck 1.750 ns | `make check-insertion` |
+| partition insertion | plan's share: 1.8 ns inside mrc_fill before derate (3.2 ns in all, 3.36 ns after derate) | 1.760 ns nominal, 1.848 ns with derate | `make check-insertion-fill` |
+| clock skew | at most 0.6 ns per domain, every pair of sinks, macro pins included | core_clk 0.553 ns, io_clk rise 0.375, fall 0.442, spi_sck 0.217 ns; mrc_fill alone 0.192 ns nominal against the plan's 0.3 ns nominal share (0.356 ns with derate) | `make check-insertion`, `make clock-report` |
+| hold buffers | under 8% of cell area | 2.82% | `make check-hold-share` |
 | fill loop | at most 6 cycles | 6 | `make check-fill-loop` |
 | pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, case passes30 |
 | input stalls | 0 with tiles back to back | 0 | mrc_chip bench, case workload |
 | scan | full scan, four chains balanced within 10% | 1,137, 1,137, 1,143 and 1,144 flops (0.6%); flush through all four on the routed databases passes | `make check-scan-flush` |
 | utilization | square core, 53% flat | 53.5% flat, within the check's 0.5 points (mrc_chip 70.0% with the partition's outline, mrc_fill 59.7%); the plan's 53.1% was the placement estimate | `make check-utilization` |
 | die area | at most 6,030,000 um2 | 6,027,025 um2 (2,455 um square) | `signoff run`, mrc_chip |
-| IR drop | 3% per rail, the plan's split 2.0% chip and 1.0% partition | mrc_chip 1.59% on VDD and 1.09% on VSS (static, supplies at the pads, worst inside the partition's outline); mrc_fill 0.11% | `signoff run`, both levels |
+| IR drop | 3% per rail, the plan's split 2.0% chip and 1.0% partition | mrc_chip 1.59% on VDD and 1.09% on VSS (static, supplies at the pads), at the one node where the solver draws the partition's whole current; 0.67% and 0.59% at the chip's own cells; mrc_fill 0.11% | `signoff run`, both levels |
 | DRC, LVS | clean, with seal ring and fill | clean at both levels | `signoff run`, both levels |
-| power | none set | 115.08 mW on the workload at typ_1p20V_25C, mrc_fill counted at its own 57.02 mW; activity from a simulation without cell delays, so glitch power is left out | `signoff run`, mrc_chip |
+| power | none set | 114.98 mW on the workload at typ_1p20V_25C, mrc_fill counted at its own 57.02 mW; activity from a simulation without cell delays, so glitch power is left out | `signoff run`, mrc_chip |
 | cells | about 32,000 | 31,996 synthesized (mrc_fill 20,515, mrc_chip 11,481 with 72 pads and 4 SRAMs) | `signoff run`, both levels |
 
 ### Timing by level, mode and corner
 
-Worst slack from each sign-off run's report (run make_signoff, commit
-e17e122), in ns; TNS is 0.000 and no endpoint fails in any row. The chip's
-worst setup is the lockup latch `scan_lockup_2_0`, met by time borrowing,
-so the core_clk register paths are given beside it (from `make
-timing-report`). Per-group paths and port budgets are in
-`runs/make_signoff.rst`.
+Worst slack from each sign-off run's report (run make_signoff_2), in ns;
+TNS is 0.000 and no endpoint fails in any row. The chip's worst setup is
+the lockup latch `scan_lockup_2_0`, met by time borrowing, so the core_clk
+register paths are given beside it (from `make timing-report`). Per-group
+paths and port budgets are in `runs/make_signoff_2.rst`.
 
 | level | mode | corner | setup | hold | chip core_clk setup |
 |---|---|---|---|---|---|
-| mrc_fill | func | slow | +0.148 | +0.202 | |
-| mrc_fill | func | typ | +2.083 | +0.141 | |
+| mrc_fill | func | slow | +0.214 | +0.202 | |
+| mrc_fill | func | typ | +2.082 | +0.141 | |
 | mrc_fill | func | fast | +2.811 | +0.102 | |
-| mrc_fill | shift | slow | +18.515 | +0.202 | |
-| mrc_fill | shift | typ | +19.043 | +0.141 | |
-| mrc_fill | shift | fast | +19.344 | +0.102 | |
-| mrc_chip | func | slow | 0.000 (latch) | +0.064 | +0.086 |
-| mrc_chip | func | typ | 0.000 (latch) | +0.059 | not read |
-| mrc_chip | func | fast | 0.000 (latch) | +0.030 | +2.827 |
-| mrc_chip | shift | slow | 0.000 (latch) | +0.063 | |
-| mrc_chip | shift | typ | 0.000 (latch) | +0.059 | |
-| mrc_chip | shift | fast | 0.000 (latch) | +0.041 | |
+| mrc_fill | shift | slow | +18.519 | +0.202 | |
+| mrc_fill | shift | typ | +19.046 | +0.141 | |
+| mrc_fill | shift | fast | +19.346 | +0.102 | |
+| mrc_chip | func | slow | 0.000 (latch) | +0.332 | +0.696 |
+| mrc_chip | func | typ | 0.000 (latch) | +0.176 | not read |
+| mrc_chip | func | fast | 0.000 (latch) | +0.029 | +2.806 |
+| mrc_chip | shift | slow | 0.000 (latch) | +0.332 | |
+| mrc_chip | shift | typ | 0.000 (latch) | +0.176 | |
+| mrc_chip | shift | fast | 0.000 (latch) | +0.028 | |
 
 The power figure uses the activity of the chip bench's workload case (tiles
 back to back through both levels) at sign-off's typical corner,
 typ_1p20V_25C; the plan states no power corner. The SRAMs' own power is in
-it (58.9 mW of the 115.1 mW).
+it (58.9 mW of the 115.0 mW).
 
 The standard cells are timed with the Liberty of the flow's ihp-sg13g2
-platform, revision 0.1.3. On the kit's revision 0.1.4 two partition
-register paths miss by up to 0.06 ns (review finding SP-6 of the Design
-review, listed in `signoff/pending`).
+platform, revision 0.1.3. On the kit's revision 0.1.4 every partition
+register path now meets at slow (worst +0.004 ns), but the partition's
+port path to `scan_out[0]` misses its functional output budget by
+0.158 ns (review finding SP-6 of the Design review, listed in
+`signoff/pending`). The chip was not timed on revision 0.1.4.
 
 ## RTL freeze
 
@@ -130,29 +133,23 @@ Landed:
   reports (`make clock-report`, `make timing-report`), with excerpts in
   `runs/`.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-- Flat timing: -0.019 ns at slow from `u_core.u_fill/u_load.load_ready` to
-  the segmenter's reader. The partition's views read its latest register
-  about 0.06 ns earlier than its netlist in the chip; about half of that is
-  the ideal edge at the clock port with which the views are written, so the
-  final ECO's leaf lift left that endpoint's leaf early. A trial with the
-  views written at the chip's 0.05 ns slew (run views_slew,
-  `runs/views_slew.rst`) passed flat timing at every corner, but its chip
-  failed sign-off on one pin 2.5 fF over its capacitance limit, so that
-  change is not on main.
-- The partition's insertion of 1.848 ns against the plan's 1.8 ns share.
-- Liberty revision 0.1.4 (SP-6), above.
+- `make signoff` from a clean checkout of commit 6f81b57. The partition
+  and the chip's flow up to routing of run make_signoff_2 are those of
+  8997db8, which 6f81b57 leaves unchanged; the chip's final stage was run
+  again on its own (`runs/make_signoff_2.rst`).
+- Liberty revision 0.1.4 (SP-6), above, in `signoff/pending`.
 - The segmenter and packer are placed by the placer alone; the south-east
   quadrant is used only in part (see the layout picture).
-- `make clock-report` gives each domain's insertion, spread, sinks,
-  buffers and levels, but no skew as the plan defines it (it has a hook for
-  a skew script, and none is written); the plan's pairwise skew with common
-  path pessimism removed comes from `make check-insertion`, at the slow
-  corner only.
-- The chip's IR drop reads 1.59% in this run against 0.51% in the run
-  before it (chip_outline) on the same grid; the difference was not
-  analysed.
+- The chip's IR drop of 1.59% is read at one node, where the solver draws
+  the partition's whole current at one point of its pins; the chip's own
+  cells read 0.67% at worst. Run chip_outline read 0.51% on the same grid,
+  and that difference was not traced, since its database was not kept.
+- In the shift mode the one scan clock reaches every domain through the
+  clock multiplexers, and `make clock-report` reads its skew over all of
+  them at 1.045 ns (slow); the plan's 0.6 ns binds each functional domain,
+  and shift hold is met at both corners.
 
 ## Repository
 
@@ -210,7 +207,7 @@ target by name.
 | `make check-flat-timing` | flat timing of both levels' netlists and parasitics at slow and fast | both sign-off runs (netlists and SPEF) |
 | `make chip-host-out-timing` | flat timing of the host_out window at slow and fast | the chip's final database |
 | `make views` | hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner and the SDC of each mode | final databases and both sign-off runs |
-| `make clock-report`, `make timing-report` | clock insertion, sinks and tree per domain, and worst setup and hold per level, mode and corner with the port budgets | both sign-off runs |
+| `make clock-report`, `make timing-report` | clock insertion, skew as the plan defines it, sinks and tree per domain, and worst setup and hold per level, mode and corner with the port budgets | both sign-off runs |
 | `make chip-picture` | layout picture of the routed chip | the chip's final database |
 
 ## Test command
