@@ -25,6 +25,13 @@ SIGNOFF_FLAT = FLAT_CLOCKS=propagated \
     FLAT_FILL_SPEF_slow=$(SIGNOFF_FILL_OUT)/parasitics/slow_1p08V_125C.spef \
     FLAT_FILL_SPEF_fast=$(SIGNOFF_FILL_OUT)/parasitics/fast_1p32V_m40C.spef
 
+# The skew check reads each level's sign-off netlist and slow parasitics by name, as flat timing
+# does, not by the files' dates: in a build folder copied by hand the dates chose the flow's.
+SIGNOFF_INSERTION = \
+    INSERTION_CHIP_NETLIST=$(SIGNOFF_CHIP_OUT)/layout/final.v INSERTION_FILL_NETLIST=$(SIGNOFF_FILL_OUT)/layout/final.v \
+    INSERTION_CHIP_SPEF=$(SIGNOFF_CHIP_OUT)/parasitics/slow_1p08V_125C.spef \
+    INSERTION_FILL_SPEF=$(SIGNOFF_FILL_OUT)/parasitics/slow_1p08V_125C.spef
+
 .PHONY: signoff signoff-checks signoff-summary
 
 # Every level is rebuilt from this checkout, the partition first because the chip reads its
@@ -58,7 +65,7 @@ signoff-checks:
 	@$(call signoff_step,utilization,$(MAKE) --no-print-directory check-utilization $(SIGNOFF_OWN) \
 	    UTIL_CHIP_DB=$(SIGNOFF_CHIP_DB) UTIL_FILL_DB=$(SIGNOFF_FILL_DB))
 	@$(call signoff_step,insertion,$(MAKE) --no-print-directory check-insertion $(SIGNOFF_OWN) \
-	    INSERTION_CHIP_DB=$(SIGNOFF_CHIP_DB) INSERTION_FILL_DB=$(SIGNOFF_FILL_DB))
+	    INSERTION_CHIP_DB=$(SIGNOFF_CHIP_DB) INSERTION_FILL_DB=$(SIGNOFF_FILL_DB) $(SIGNOFF_INSERTION))
 	@$(call signoff_step,hold-share,$(MAKE) --no-print-directory check-hold-share $(SIGNOFF_OWN) \
 	    HOLD_DBS="$(SIGNOFF_FILL_DB) $(SIGNOFF_CHIP_DB)")
 
