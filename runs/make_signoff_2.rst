@@ -20,8 +20,8 @@ group failed on one pin 0.9 ps over its slew limit, so the target was
 stopped during the chip's sign-off. The chip's final ECO got a fix for that
 pin's cause (commit 6f81b57), and the chip's final stage alone ran again on
 this run's routed chip. That chip ends in SIGNOFF PASS, and every own check
-passes on it. ``make signoff`` from a clean checkout of 6f81b57 has not
-been run.
+passes on it. ``make signoff`` from a clean checkout of 6f81b57 (or of the
+later 3e3e564) has not been run.
 
 Steps
 -----
@@ -157,7 +157,9 @@ threads, 4 minutes). The insertion step's first run read the partition's
 flow netlist and parasitics instead of its sign-off files, because the
 copied flow results were newer than the copied sign-off folder; it was run
 again with the sign-off netlist and slow parasitics named, and its figures
-below are from that second run.
+below are from that second run. Commit 3e3e564 then made ``make signoff``
+name those files itself; ``make signoff-checks`` with it ran all seven
+steps again on the same folder, each passing with the same figures.
 
 =======================  ====================================================  ======
 check                    figure                                                result

@@ -10,10 +10,11 @@ hardened fill partition `mrc_fill` with four fill lanes.
 
 ![mrc_chip routed, with the partition in the north band](runs/mrc_chip_layout.png)
 
-Version 1.1 is commit 6f81b57. Its partition and its chip up to routing
+Version 1.1 is commit 3e3e564. Its partition and its chip up to routing
 come from run make_signoff_2, one `make signoff` on a fresh clone of commit
-8997db8 with an empty `build/`; 6f81b57 changes only the chip's final ECO
-script after it. In that run the partition ended in **SIGNOFF PASS**, and
+8997db8 with an empty `build/`. After it, 6f81b57 changes only the chip's
+final ECO script, and 3e3e564 only the files that `make signoff`'s skew
+check names. In that run the partition ended in **SIGNOFF PASS**, and
 the chip failed sign-off's electrical check on one pin 0.9 ps over its slew
 limit, an `sg13g2_a21oi_2` that the final ECO could not size up. The ECO
 now puts a buffer beside such a driver. The chip's final stage alone ran
@@ -23,12 +24,12 @@ project's own checks passing on both levels: flat timing, insertion and
 skew, the partition's insertion share, scan flush, utilization, hold
 buffers, the four-state reset and the fill loop.
 
-`make signoff` from a clean checkout of 6f81b57 itself has not been run;
+`make signoff` from a clean checkout of 3e3e564 itself has not been run;
 it is the next step. Version 1.0 (commit e17e122, run make_signoff) signed
 off both levels with two own checks failing. The records are
 `runs/make_signoff_2.rst` and, for the trials before it,
 `runs/views_slew.rst`, `runs/eco_modes.rst` and `runs/fill_setup4.rst`.
-Commits after 6f81b57 change only the documents, the run records, the
+Commits after 3e3e564 change only the documents, the run records, the
 pending list and the layout picture.
 
 ## Targets
@@ -135,10 +136,10 @@ Landed:
 
 Open:
 
-- `make signoff` from a clean checkout of commit 6f81b57. The partition
+- `make signoff` from a clean checkout of commit 3e3e564. The partition
   and the chip's flow up to routing of run make_signoff_2 are those of
-  8997db8, which 6f81b57 leaves unchanged; the chip's final stage was run
-  again on its own (`runs/make_signoff_2.rst`).
+  8997db8, which the later commits leave unchanged; the chip's final stage
+  was run again on its own (`runs/make_signoff_2.rst`).
 - Liberty revision 0.1.4 (SP-6), above, in `signoff/pending`.
 - The segmenter and packer are placed by the placer alone; the south-east
   quadrant is used only in part (see the layout picture).
