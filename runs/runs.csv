@@ -46,3 +46,6 @@ fill_setup4,mrc_fill,sign-off,0.214,,0.102,,,,fill_setup4.rst,trial: route and f
 make_signoff_2,mrc_fill,sign-off,0.214,,0.102,,0,392887,make_signoff_2.rst,make signoff on a clean clone of 8997db8: SIGNOFF PASS; register paths meet on Liberty 0.1.4 (scan_out[0] port -0.158 ns there)
 make_signoff_2,mrc_chip,sign-off,,,,,,,make_signoff_2.rst,make signoff on a clean clone of 8997db8: chip timing group (--only timing) fails electrical on _13879_/B1 2.508 ns slew of 2.507; the target's chip sign-off was stopped
 make_signoff_2,mrc_chip,sign-off,0.000,,0.028,,0,307274,make_signoff_2.rst,final stage alone again on that run's routed chip with the ECO of 6f81b57 (buf_4 beside the a21oi_2): SIGNOFF PASS; every own check passes (flat core_clk +0.229 ns; skew 0.553 ns)
+chip_unit_regions,mrc_chip,global route,-0.052,-0.128,,0,,,chip_unit_regions.rst,"reference: placer alone (run make_signoff_2's chip at global route, same sta script); routed wire 1,087,192 um"
+chip_unit_regions,mrc_chip,global route,-0.322,-1.720,,0,,,chip_unit_regions.rst,"trial: segmenter and packer in regions under the partition's ports at density 0.45; routed wire 1,541,059 um; not adopted"
+chip_unit_regions,mrc_chip,global route,-0.067,-0.556,,0,,,chip_unit_regions.rst,"trial: regions at density 0.35; routed wire 1,436,623 um; not adopted"
