@@ -89,7 +89,7 @@ Review of the plan
      - An insertion budget of 2.0 + 1.5 ns equals the 3.5 ns cap before the 5% derate, and the partition's tree needs about 1.65 ns.
      - minor
      - 1.4 ns at the top and 1.8 ns in the partition, 3.36 ns after derate; the partition is built to its stated latency.
-     - Own insertion delay and skew script on both trees, flat, at slow with derate, and on the partition's share without derate (1.760 ns against 1.8 ns, run make_signoff_2)
+     - Own insertion delay and skew script on both trees, flat, at slow with derate, and on the partition's share without derate (1.760 ns against 1.8 ns, runs make_signoff_2 and make_signoff_3)
    * - DR-14
      - A fill loop counted from a word's own read is 9 cycles, not 6, because of the window's one-column look-ahead.
      - minor
@@ -151,8 +151,8 @@ Findings of the specification and sign-off work
    * - SP-6
      - The flow and sign-off time the standard cells with the flow platform's Liberty (revision 0.1.3), while the kit's ``libs.ref`` holds revision 0.1.4. The project's flat timing read the kit's copy and reported a 0.143 ns setup miss inside the partition that sign-off does not see; on revision 0.1.4 the partition's worst path reads -0.170 ns at slow against +0.064 ns on 0.1.3.
      - serious
-     - Flat timing reads the views that sign-off reads. The partition's repairs see revision 0.1.4 as a third corner, after routing too, so every partition register path meets on both revisions (worst +0.004 ns on 0.1.4 in run make_signoff_2, against -0.170 ns in the first pass). The port path to ``scan_out[0]`` still misses on 0.1.4 by 0.158 ns and stays in the pending list (``liberty_revision``); the chip was not timed on 0.1.4.
-     - ``make check-flat-timing`` on run chip_eco; the partition's paths timed in ``sta`` on revision 0.1.4 on sign-off's netlist and parasitics, runs fill_setup4 and make_signoff_2
+     - Flat timing reads the views that sign-off reads. The partition's repairs see revision 0.1.4 as a third corner, after routing too, so every partition register path meets on both revisions (worst +0.004 ns on 0.1.4 in run make_signoff_2, against -0.170 ns in the first pass). Flat timing of both levels on revision 0.1.4 (``make signoff-flat-timing-kit``, run make_signoff_3) meets setup everywhere (core_clk +0.030 ns at slow) and hold in the functional mode (+0.016 ns at fast), but misses hold by 0.005 ns at fast in the shift mode on one capture path from the SPI tree to the core tree (``u_spi.write_addr[2]`` to ``u_regfile.write_addr_held[2]``). The partition's port path to ``scan_out[0]`` misses its own functional output budget on 0.1.4 by 0.158 ns; at the chip that port drives only the ``scan_out[0]`` pad, which meets by 35 ns in the shift mode. Both stay in the pending list (``liberty_revision``).
+     - ``make check-flat-timing`` on run chip_eco; the partition's paths timed in ``sta`` on revision 0.1.4 on sign-off's netlist and parasitics, runs fill_setup4 and make_signoff_2; ``make signoff-flat-timing-kit`` on run make_signoff_3
 
 Second review of the plan
 -------------------------
@@ -222,7 +222,7 @@ checks.
      - With skew taken over every pair of sinks, the first pass's top sinks (from 2.07 ns at nominal delays) against the partition's latest (2.73 ns) fail for any common trunk, because the top balanced to the partition's clock pin and only insertion was shared between the levels.
      - serious
      - Skew is shared like insertion. The partition lifts its early leaves until its sinks lie within 0.3 ns, and the top lifts its own early core leaves into the partition's window as seen from the pad. The skew check takes every pair with common path pessimism removed and prints the old figure beside it. On run chip_outline core_clk read 0.653 ns (0.895 ns in the first pass, 0.699 ns by this definition), from one early chip leaf. The final ECO now lifts the top's earliest leaves again on the extracted routes, and on run make_signoff core_clk reads 0.587 ns and passes. The partition's views now carry the clock slew that the chip drives into its pin, and on run make_signoff_2 core_clk reads 0.553 ns, and the partition's share 1.760 ns before derate against the plan's 1.8 ns.
-     - ``make check-insertion`` on both levels, flat, at slow with derate, runs mrc_fill_outline, chip_outline, make_signoff and make_signoff_2; ``make clock-report`` gives the same skew
+     - ``make check-insertion`` on both levels, flat, at slow with derate, runs mrc_fill_outline, chip_outline, make_signoff, make_signoff_2 and make_signoff_3; ``make clock-report`` gives the same skew
    * - OR-1
      - The input pad's falling edge is about 0.55 ns slower than its rising edge at slow, so io_clk's falling-edge sinks sit that much later than its rising-edge sinks.
      - serious
@@ -237,12 +237,12 @@ checks.
      - The timer's own skew report covers only pairs joined by a timing path, and the partition's sinks are visible only flat.
      - moderate
      - The skew check walks the clock tree of the flat netlist with both levels' parasitics and takes every pair, SRAM clock pins included. The top reads the partition's window from the latencies in its timing views, which are written at the clock slew that the chip drives into the partition's pin (an ideal edge there read the partition 0.029 ns early, run views_slew).
-     - ``make check-insertion``, runs chip_outline, make_signoff and make_signoff_2
+     - ``make check-insertion``, runs chip_outline, make_signoff, make_signoff_2 and make_signoff_3
    * - OR-4
      - Shift-mode insertion and the capture cycle of all domains on one scan clock were not budgeted.
      - moderate
      - The shift mode is timed at both corners by sign-off with ``scan_en`` free (see DR-21), which covers capture across the domains.
-     - Sign-off timing of the shift mode, runs chip_outline, make_signoff and make_signoff_2; ``make clock-report`` gives the scan clock's skew over every domain (1.045 ns at slow, run make_signoff_2)
+     - Sign-off timing of the shift mode, runs chip_outline, make_signoff, make_signoff_2 and make_signoff_3; ``make clock-report`` gives the scan clock's skew over every domain (1.045 ns at slow, runs make_signoff_2 and make_signoff_3)
    * - OR-5
      - The corridor budget left out the nets that channel B needs besides the buses (clock, reset, scan enable) and the supply straps' vias.
      - moderate

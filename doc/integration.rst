@@ -22,7 +22,7 @@ pads and 26 supply pads. The pads stand at a pitch of 90 um, each with a
 70 by 70 um bond pad, inside the kit's seal ring. Pad numbers, positions,
 cells and the pad order are given in the Pad map, which is generated from the
 pad ring script and stays the reference for the package drawing and the
-board footprint. The die is 2,455 um square (run make_signoff_2).
+board footprint. The die is 2,455 um square (run make_signoff_3).
 
 =====  =======================================  ===================================
 side   signals                                  supply pads
@@ -76,13 +76,13 @@ for the chip and 1.0% for the fill partition. Inside the partition it reads
 reads 1.59% on VDD and 1.09% on VSS, at the one node where the solver draws
 the partition's whole current at a point of its supply pins; the chip's own
 cells read at most 0.67% and 0.59%. The pads' own current is left out (run
-make_signoff_2). Run chip_outline read 0.51% and 0.45% at the chip on the
+make_signoff_3). Run chip_outline read 0.51% and 0.45% at the chip on the
 same grid, and that difference was not traced. Dynamic drop, simultaneous
 switching of the host_out drivers, the package and the board's supply
 network were not analysed.
 
 Sign-off estimates 115.0 mW for ``mrc_chip`` on the simulated workload at
-the typical corner (typ_1p20V_25C, run make_signoff_2), with the partition
+the typical corner (typ_1p20V_25C, run make_signoff_3), with the partition
 counted at the 57.0 mW of its own run: 58.9 mW in the ten SRAMs, 29.1 mW in
 the pads, 19.5 mW in the clock trees. The activity comes from a simulation
 of the netlist without cell delays, so glitch power is left out, and no
@@ -224,7 +224,7 @@ signal                                       edge            budget at the chip'
 The SoC samples ``host_in_ready`` at the next rising edge, so its trace and
 the SoC's input setup share the remaining 8 ns. The flow control and tile
 framing are given in the Interface note, Host input. The host_in window is
-met at both corners on the routed chip (run make_signoff_2).
+met at both corners on the routed chip (run make_signoff_3).
 
 Host output
 -----------
@@ -262,11 +262,11 @@ Host output).
    chip's sign-off (output_setup at slow and output_hold at fast, mode
    func). Refresh them, with the run name, after each chip sign-off run.
 
-Current figures (run make_signoff_2)
+Current figures (run make_signoff_3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window is met at both corners on the routed chip. Sign-off's slack check
-reads these margins on the final database of run make_signoff_2, and the
+reads these margins on the final database of run make_signoff_3, and the
 changes after the forwarded edge follow from them:
 
 =============================  =========  ===========  ========================
@@ -384,14 +384,14 @@ for setup and for hold, so hold at the first flop of each chain and at the
 tester's strobe is checked at both corners. The functional pins are bounded
 to 20 ns from or to their flops, with no hold check, because the tester
 holds them steady. The shift mode meets setup and hold at both corners on
-the routed chip (run make_signoff_2). Only a flush through all four chains has
+the routed chip (run make_signoff_3). Only a flush through all four chains has
 been simulated on the routed databases (``make check-scan-flush``, which
 passes), and no test pattern set has been generated.
 
-.. Chain lengths are those of run make_signoff_2. Refresh them from the scan
+.. Chain lengths are those of run make_signoff_3. Refresh them from the scan
    flush check after each chip run.
 
-The chains of run make_signoff_2 hold 1,137, 1,137, 1,143 and 1,144 flops, so
+The chains of run make_signoff_3 hold 1,137, 1,137, 1,143 and 1,144 flops, so
 a load takes 1,144 shift cycles. Chains 0 and 1 lie inside the fill
 partition, and chain 3 in the chip. Chain 2 runs through the chip's flops
 and then through the partition's 190-flop segment, which has its own scan
@@ -401,10 +401,9 @@ from the scan flush check of the released database.
 Open items
 ----------
 
-Run make_signoff_2 rebuilt both levels from a clean checkout of commit
-8997db8 with ``make signoff``; the partition ends in SIGNOFF PASS, and the
-chip does once its final stage has run again with the ECO of commit
-6f81b57. Every own check passes on that chip. The item below stays open.
+Run make_signoff_3 rebuilt both levels from a clean checkout of commit
+4fc4efd with ``make signoff``: both end in SIGNOFF PASS, and every own
+check passes. The item below stays open.
 
 .. The figures of this table are copied from the pending list of the chip's
    sign-off configuration. Refresh them, with the run name, after each chip
@@ -415,13 +414,17 @@ chip does once its final stage has run again with the ECO of commit
    :widths: 22 48 30
 
    * - pending key
-     - current figure (run make_signoff_2)
+     - current figure (run make_signoff_3)
      - effect at the board
    * - ``liberty_revision``
      - The design is closed on revision 0.1.3 of the standard cell Liberty,
-       which the flow and sign-off read. On the kit's revision 0.1.4 every
-       register path of the partition meets setup at slow (worst
-       +0.004 ns), but its port path to ``scan_out[0]`` misses the
-       functional output budget by 0.158 ns. The chip was not timed on
-       revision 0.1.4.
-     - 118 MHz at the slow corner is shown only on revision 0.1.3
+       which the flow and sign-off read. Timed flat on the kit's revision
+       0.1.4, both levels meet setup at slow (core_clk +0.030 ns) and hold
+       in the functional mode at fast (+0.016 ns), but one shift-mode
+       capture path from the SPI tree to the core tree misses hold at fast
+       by 0.005 ns (``u_regfile.write_addr_held[2]``). The partition alone
+       misses its own functional output budget on ``scan_out[0]`` by
+       0.158 ns; at the chip that port drives only its pad, which meets by
+       35 ns in the shift mode.
+     - 118 MHz at the slow corner is shown on both revisions; hold of the
+       scan capture at the fast corner only on revision 0.1.3

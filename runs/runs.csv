@@ -49,3 +49,6 @@ make_signoff_2,mrc_chip,sign-off,0.000,,0.028,,0,307274,make_signoff_2.rst,final
 chip_unit_regions,mrc_chip,global route,-0.052,-0.128,,0,,,chip_unit_regions.rst,"reference: placer alone (run make_signoff_2's chip at global route, same sta script); routed wire 1,087,192 um"
 chip_unit_regions,mrc_chip,global route,-0.322,-1.720,,0,,,chip_unit_regions.rst,"trial: segmenter and packer in regions under the partition's ports at density 0.45; routed wire 1,541,059 um; not adopted"
 chip_unit_regions,mrc_chip,global route,-0.067,-0.556,,0,,,chip_unit_regions.rst,"trial: regions at density 0.35; routed wire 1,436,623 um; not adopted"
+make_signoff_3,mrc_fill,sign-off,0.214,,0.102,,0,392887,make_signoff_3.rst,make signoff on a clean clone of 4fc4efd: SIGNOFF PASS; same figures as run make_signoff_2
+make_signoff_3,mrc_chip,sign-off,0.000,,0.028,,0,307274,make_signoff_3.rst,make signoff on a clean clone of 4fc4efd: SIGNOFF PASS (29 checks); every own check passes; MAKE SIGNOFF PASS in 188 minutes
+make_signoff_3,both,flat timing on Liberty 0.1.4,0.000,,-0.005,,,,make_signoff_3.rst,make signoff-flat-timing-kit on the sign-off files: setup met (core_clk +0.030 ns); shift-mode hold at fast -0.005 ns at u_regfile.write_addr_held[2]; func hold +0.016 ns

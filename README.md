@@ -10,33 +10,28 @@ hardened fill partition `mrc_fill` with four fill lanes.
 
 ![mrc_chip routed, with the partition in the north band](runs/mrc_chip_layout.png)
 
-Version 1.1 is commit 3e3e564. Its partition and its chip up to routing
-come from run make_signoff_2, one `make signoff` on a fresh clone of commit
-8997db8 with an empty `build/`. After it, 6f81b57 changes only the chip's
-final ECO script, and 3e3e564 only the files that `make signoff`'s skew
-check names. In that run the partition ended in **SIGNOFF PASS**, and
-the chip failed sign-off's electrical check on one pin 0.9 ps over its slew
-limit, an `sg13g2_a21oi_2` that the final ECO could not size up. The ECO
-now puts a buffer beside such a driver. The chip's final stage alone ran
-again on that run's routed chip with the fixed ECO, and that chip ends in
-**SIGNOFF PASS** (29 checks, DRC and LVS clean), with every one of the
-project's own checks passing on both levels: flat timing, insertion and
+Version 1.2 is the design and flow of commit 4fc4efd. Run make_signoff_3,
+one `make signoff` on a fresh clone of that commit with an empty `build/`,
+rebuilt both levels from the RTL and ended in **SIGNOFF PASS** at both
+levels (mrc_fill 28 checks, mrc_chip 29, DRC and LVS clean at each), with
+every one of the project's own checks passing: flat timing, insertion and
 skew, the partition's insertion share, scan flush, utilization, hold
-buffers, the four-state reset and the fill loop.
+buffers, the four-state reset and the fill loop. The target ended in
+`MAKE SIGNOFF PASS` after 188 minutes. The record is
+`runs/make_signoff_3.rst`; `runs/make_signoff_2.rst`, `runs/views_slew.rst`,
+`runs/eco_modes.rst` and `runs/fill_setup4.rst` hold the runs before it.
 
-`make signoff` from a clean checkout of 3e3e564 itself has not been run;
-it is the next step. Version 1.0 (commit e17e122, run make_signoff) signed
-off both levels with two own checks failing. The records are
-`runs/make_signoff_2.rst` and, for the trials before it,
-`runs/views_slew.rst`, `runs/eco_modes.rst` and `runs/fill_setup4.rst`.
-Commits after 3e3e564 change only the documents, the run records, the
-pending list and the layout picture.
+Commits after 4fc4efd leave the RTL, the constraints, the flow's stages and
+the steps of `make signoff` as they were. They add the run records and
+documents, the trial scripts of run chip_unit_regions (not used by the
+flow), and a choice of standard cell Liberty for the flat timing check
+(`FLAT_STDCELL_SOURCE`, default unchanged) with the target
+`make signoff-flat-timing-kit`, which is not a step of `make signoff`.
 
 ## Targets
 
-Figures come from run make_signoff_2: the partition of that clean run of
-commit 8997db8, and the chip of its final stage run again with the ECO of
-commit 6f81b57, each with the sign-off command's extracted parasitics at
+Figures come from run make_signoff_3, the clean `make signoff` of commit
+4fc4efd, each level with the sign-off command's extracted parasitics at
 the slow and fast corners and 5% derate. The chip is timed with the
 partition's Liberty views written from its final database; flat timing and
 the skew check read both levels' netlists and SPEF. "Specification" is the
@@ -68,11 +63,12 @@ says so.
 
 ### Timing by level, mode and corner
 
-Worst slack from each sign-off run's report (run make_signoff_2), in ns;
+Worst slack from each sign-off run's report (run make_signoff_3), in ns;
 TNS is 0.000 and no endpoint fails in any row. The chip's worst setup is
 the lockup latch `scan_lockup_2_0`, met by time borrowing, so the core_clk
 register paths are given beside it (from `make timing-report`). Per-group
-paths and port budgets are in `runs/make_signoff_2.rst`.
+paths and port budgets are in `runs/make_signoff_2.rst`, whose chip and
+partition run make_signoff_3 reproduced file for file.
 
 | level | mode | corner | setup | hold | chip core_clk setup |
 |---|---|---|---|---|---|
@@ -95,11 +91,16 @@ typ_1p20V_25C; the plan states no power corner. The SRAMs' own power is in
 it (58.9 mW of the 115.0 mW).
 
 The standard cells are timed with the Liberty of the flow's ihp-sg13g2
-platform, revision 0.1.3. On the kit's revision 0.1.4 every partition
-register path now meets at slow (worst +0.004 ns), but the partition's
-port path to `scan_out[0]` misses its functional output budget by
-0.158 ns (review finding SP-6 of the Design review, listed in
-`signoff/pending`). The chip was not timed on revision 0.1.4.
+platform, revision 0.1.3. `make signoff-flat-timing-kit` times both
+levels flat with the kit's revision 0.1.4 instead (run make_signoff_3):
+setup meets at slow in both modes (core_clk +0.030 ns) and hold in the
+functional mode at fast (+0.016 ns), but one shift-mode capture path from
+the SPI tree to the core tree misses hold at fast by 0.005 ns
+(`u_regfile.write_addr_held[2]`), so that target fails. The partition alone
+misses its own functional output budget on `scan_out[0]` by 0.158 ns on
+0.1.4; at the chip that port drives only its pad, which meets by 35 ns in
+the shift mode. Both are review finding SP-6 of the Design review, listed
+in `signoff/pending`.
 
 ## RTL freeze
 
@@ -136,13 +137,14 @@ Landed:
 
 Open:
 
-- `make signoff` from a clean checkout of commit 3e3e564. The partition
-  and the chip's flow up to routing of run make_signoff_2 are those of
-  8997db8, which the later commits leave unchanged; the chip's final stage
-  was run again on its own (`runs/make_signoff_2.rst`).
-- Liberty revision 0.1.4 (SP-6), above, in `signoff/pending`.
-- The segmenter and packer are placed by the placer alone; the south-east
-  quadrant is used only in part (see the layout picture).
+- Liberty revision 0.1.4 (SP-6), above, in `signoff/pending`: the chip's
+  repairs read only revision 0.1.3, so the 5 ps shift-mode hold miss on
+  0.1.4 has no guard; the partition's repairs read 0.1.4 as a third corner.
+- The segmenter and packer are placed by the placer alone. Placing them by
+  query in regions under the partition's ports was tried at global route
+  (run chip_unit_regions): it cost 0.66 to 0.92 ns of core_clk setup and
+  32 to 42% more routed wire, so it was not adopted, and the south-east
+  quadrant stays used only in part (see the layout picture).
 - The chip's IR drop of 1.59% is read at one node, where the solver draws
   the partition's whole current at one point of its pins; the chip's own
   cells read 0.67% at worst. Run chip_outline read 0.51% on the same grid,
@@ -150,7 +152,7 @@ Open:
 - In the shift mode the one scan clock reaches every domain through the
   clock multiplexers, and `make clock-report` reads its skew over all of
   them at 1.045 ns (slow); the plan's 0.6 ns binds each functional domain,
-  and shift hold is met at both corners.
+  and shift hold is met at both corners on revision 0.1.3.
 
 ## Repository
 
@@ -184,8 +186,8 @@ The project needs:
 was built at 8 threads, and results repeat exactly only at a fixed thread
 count. `make signoff` runs the partition's sign-off (6 threads,
 `SIGNOFF_FILL_CORES`) beside the chip's flow (8), then the chip's sign-off
-at 12 (`SIGNOFF_CHIP_CORES`); on 15 cores and 47 GB it took about
-3.5 hours.
+at 12 (`SIGNOFF_CHIP_CORES`); on 15 cores and 47 GB it took 188 minutes
+(run make_signoff_3).
 
 ## Make targets
 
@@ -206,6 +208,7 @@ target by name.
 | `make fill-check-floorplan`, `make chip-check-floorplan` | floorplan check against the plan's targets | placed database of the level |
 | `make check-scan-flush`, `make check-insertion`, `make check-hold-share`, `make check-utilization` | the project's own checks on the layout | placed or final databases; `make signoff` points them at the final ones |
 | `make check-flat-timing` | flat timing of both levels' netlists and parasitics at slow and fast | both sign-off runs (netlists and SPEF) |
+| `make signoff-flat-timing-kit` | the same flat timing on `make signoff`'s sign-off files, with the kit's standard cell Liberty (revision 0.1.4); not a step of `make signoff` | both sign-off runs of `make signoff` |
 | `make chip-host-out-timing` | flat timing of the host_out window at slow and fast | the chip's final database |
 | `make views` | hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner and the SDC of each mode | final databases and both sign-off runs |
 | `make clock-report`, `make timing-report` | clock insertion, skew as the plan defines it, sinks and tree per domain, and worst setup and hold per level, mode and corner with the port budgets | both sign-off runs |
