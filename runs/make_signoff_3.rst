@@ -135,6 +135,13 @@ flat timing, func fast   hold +0.029                                           p
 flat timing, shift       hold +0.214 slow, +0.028 fast                         pass
 =======================  ====================================================  ======
 
+In the same clone brought to commit 83ef8f5 (records, documents, the
+trial scripts and the flat timing check's Liberty choice after 4fc4efd),
+``make signoff-checks signoff-summary`` (6 threads, 5 minutes) ran the
+seven own checks again on this run's databases and sign-off folders: each
+passes with the figures above, and the summary ends in ``MAKE SIGNOFF
+PASS``.
+
 Liberty revision 0.1.4
 ----------------------
 

@@ -27,6 +27,8 @@ documents, the trial scripts of run chip_unit_regions (not used by the
 flow), and a choice of standard cell Liberty for the flat timing check
 (`FLAT_STDCELL_SOURCE`, default unchanged) with the target
 `make signoff-flat-timing-kit`, which is not a step of `make signoff`.
+The own checks of commit 83ef8f5 ran again on run make_signoff_3's
+databases and passed with the same figures.
 
 ## Targets
 
