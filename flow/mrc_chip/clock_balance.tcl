@@ -199,6 +199,174 @@ proc chip_lift_leaves {root target tolerance prefix {skip {}}} {
   return $added
 }
 
+# SUBTREE LIFTING
+# Lifting leaf by leaf put chains of buf_16 in front of nearly every leaf: run base_layers'
+# chip lifted its core tree from 1.902-2.568 ns to 2.509-2.636 ns with 1,210 stages (55,000 um2),
+# because about thirty registers on five leaves set the target. Here the tree is walked from the
+# root down, and a stage goes in front of the highest tree net whose whole subtree is early by
+# more than the tolerance, so that one buffer lifts every leaf below it. A net with an untouched
+# load is not lifted itself, but the nets below it are. Round by round, as chip_lift_leaves.
+proc chip_subtree_late {net skip} {
+  set late ""
+  foreach iterm [chip_net_loads $net] {
+    set inst [$iterm getInst]
+    set key "[$inst getId]/[[$iterm getMTerm] getName]"
+    set value ""
+    if {[dict exists $::chip_clock_pins $key]} {
+      set pin [dict get $::chip_clock_pins $key]
+      if {$pin ni $skip} {
+        set value [chip_latency $pin]
+      }
+    } elseif {[regexp {^sg13g2_(buf|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set below [chip_subtree_late [$output getNet] $skip]
+          if {$below ne "" && ($value eq "" || $below > $value)} {
+            set value $below
+          }
+        }
+      }
+    }
+    if {$value ne "" && ($late eq "" || $value > $late)} {
+      set late $value
+    }
+  }
+  return $late
+}
+
+proc chip_lift_subtrees {net target tolerance prefix skip top} {
+  set loads [chip_net_loads $net]
+  set kept [expr {[lsearch -exact [lmap iterm $loads {[$iterm getInst] isDoNotTouch}] 1] >= 0}]
+  if {!$top && !$kept} {
+    set late [chip_subtree_late $net $skip]
+    if {$late eq ""} {
+      return 0
+    }
+    if {$late < $target - $tolerance} {
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      if {![string match sg13g2_buf_* $master]} {
+        set master sg13g2_buf_8
+      }
+      # A leaf's stage stands among its registers, a higher net's beside its driver, so that
+      # the new buffer drives the net's own wire.
+      set place driver
+      if {[llength [chip_leaf_sinks $net]]} {
+        set place loads
+      }
+      chip_delay_stage $net $loads "${prefix}_$::chip_lift_serial" $master $place
+      incr ::chip_lift_serial
+      return 1
+    }
+  }
+  set added 0
+  set sinks {}
+  set sinks_late ""
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set key "[$inst getId]/[[$iterm getMTerm] getName]"
+    if {[dict exists $::chip_clock_pins $key]} {
+      set pin [dict get $::chip_clock_pins $key]
+      if {$pin ni $skip} {
+        lappend sinks $iterm
+        set latency [chip_latency $pin]
+        if {$latency ne "" && ($sinks_late eq "" || $latency > $sinks_late)} {
+          set sinks_late $latency
+        }
+      }
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr added [chip_lift_subtrees [$output getNet] $target $tolerance $prefix $skip 0]
+      }
+    }
+  }
+  # A tree net that drives registers beside its branches lifts those registers alone, as a
+  # leaf does.
+  if {!$kept && [llength $sinks] && $sinks_late ne "" && $sinks_late < $target - $tolerance} {
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      set master [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+    chip_delay_stage $net $sinks "${prefix}_$::chip_lift_serial" [$master getName] loads
+    incr ::chip_lift_serial
+    incr added
+  }
+  return $added
+}
+
+proc chip_lift_tree {root target tolerance prefix {skip {}}} {
+  set ::chip_lift_serial 0
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    sta::find_timing -full_update
+    set lifted [chip_lift_subtrees $root $target $tolerance $prefix $skip 1]
+    if {!$lifted} {
+      break
+    }
+    incr added $lifted
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+# SCAN LEGS
+# In the shift mode the scan clock reaches the I/O and SPI trees through the clock
+# multiplexers' scan inputs. Each leg gets buf_2 stages beside its multiplexer while the middle
+# of its tree's spread is early of the middle of the shift window (core tree and partition) by
+# more than the tolerance, and loses its last stage when its latest register is later than the
+# window's latest by more than that. The caller's refresh script annotates parasitics again
+# after each change (the placement estimate at the tree stage, nothing more at the ECO, where
+# the extracted routes stay and only the new short nets go without). Returns a list of
+# name, stages added, stages taken out, low, high, low before, high before for each leg.
+# The shift window: the earliest and latest of the core tree's own sinks and the partition's
+# sinks behind its pin (its pin latency plus its own tree from its Liberty view).
+proc chip_shift_window {top_pins fill_pin fill_inside} {
+  lassign [chip_spread $top_pins] top_low top_high
+  set fill_latency [chip_latency $fill_pin]
+  return [list [expr {min($top_low, $fill_latency + [lindex $fill_inside 0])}] \
+    [expr {max($top_high, $fill_latency + [lindex $fill_inside 1])}]]
+}
+
+proc chip_balance_scan_legs {shift_low shift_high tolerance prefix refresh} {
+  set block [ord::get_db_block]
+  set shift_middle [expr {($shift_low + $shift_high) / 2.0}]
+  set results {}
+  foreach {name mux} {io u_core.u_io_clock_mux.u_cell spi u_core.u_spi_clock_mux.u_cell} {
+    set scan_pin [[$block findInst $mux] findITerm A1]
+    set pins [chip_sinks_below [[[$block findInst $mux] findITerm X] getNet]]
+    lassign [chip_spread $pins] low high
+    set first [list $low $high]
+    set added 0
+    set removed 0
+    for {set round 0} {$round < 30} {incr round} {
+      set leg_net [$scan_pin getNet]
+      set leg_driver [[$leg_net getFirstOutput] getInst]
+      if {$high > $shift_high + $tolerance && [string match clkbuf_scan_${name}_* [$leg_driver getName]]} {
+        chip_remove_stage $leg_driver
+        incr removed
+        eval $refresh
+        lassign [chip_spread $pins] low high
+        break
+      } elseif {$shift_middle - ($low + $high) / 2.0 > $tolerance} {
+        set stage [chip_delay_stage $leg_net [list $scan_pin] "clkbuf_scan_${name}_${prefix}_$round" sg13g2_buf_2 loads]
+        lappend ::chip_touched_nets $leg_net [[$stage findITerm X] getNet]
+        incr added
+        eval $refresh
+        lassign [chip_spread $pins] low high
+      } else {
+        break
+      }
+    }
+    lappend results [list $name $added $removed $low $high {*}$first]
+  }
+  return $results
+}
+
 # Takes one delay stage out again: its loads go back to its input net, which
 # is listed in ::chip_touched_nets to be routed again.
 proc chip_remove_stage {inst} {

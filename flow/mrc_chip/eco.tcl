@@ -99,8 +99,7 @@ foreach mode {chip_shift_mode chip_func_mode} {
 }
 chip_shift_mode
 eval $::chip_eco_parasitics
-# The cells are swapped after the resizer's last repair below: swapped before it, the resizer
-# crashed on the changed cells (ORD-2018 after a database swap, signal 11 after replace_cell).
+# The cells are swapped after the last repair, under UPSIZED DRIVERS below.
 set upsize [dict create]
 set ::chip_upsized {}
 set ::chip_buffered {}
@@ -217,67 +216,62 @@ foreach inst $::chip_buffered {
 }
 eval $::chip_eco_parasitics
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach entry $::chip_upsized {
-  lassign $entry inst master
-  $inst swapMaster [[ord::get_db] findMaster $master]
-}
-utl::info FLW 988 "[llength $::chip_upsized] drivers upsized"
 
 # HOST_OUT WINDOW
-# The window is timed one corner a session on the extracted routes, as sign-off does, and
-# the forwarded clock line gets buf_1 stages in front of its pad while that moves the worse of
-# the slow setup and fast hold margins up. A buf_1 there, driving the pad's input, delays the
-# clock and so brings every data change nearer its edge, by 0.127 ns at slow and 0.070 ns at
-# fast (two stages tried on the global route of run chip_outline).
+# The window is timed one corner a session on the extracted routes, as sign-off does, once for
+# each choice of clock line stages in front of the pad driver (host_out_stages.tcl), and the
+# choice with the best of the worse of the slow setup and fast hold margins is made. A stage
+# delays the forwarded clock and so brings every data change nearer its edge. In run
+# base_layers the stage was chosen on release 1.2's constants for a buf_1 that drove the pad,
+# which behind the new buf_16 pad driver moved the window 0.1 ns more than counted.
 set window_late 4.9
 set window_early 1.05
-set stage_slow 0.127
-set stage_fast 0.070
-foreach corner {slow fast} {
-  catch {exec env CORNER=$corner ODB=$routed SPEF=$::env(RESULTS_DIR)/6_eco_$corner.spef \
-    SDC=$::env(CHIP_FUNC_SDC) $::env(OPENROAD_EXE) -exit -no_init -no_splash \
-    -threads $::env(NUM_CORES) [file join $chip_flow host_out_timing.tcl]} report
-  if {![regexp {change after the forwarded edge: ([-0-9.]+) to ([-0-9.]+) ns} $report -> early late]} {
-    utl::error FLW 989 "no host_out window at the $corner corner:\n$report"
+set choices {{} sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 {sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_1 sg13g2_buf_1}}
+set jobs {}
+set index 0
+foreach choice $choices {
+  foreach corner {slow fast} {
+    set log $::env(RESULTS_DIR)/6_eco_host_out_${index}_$corner.log
+    lappend jobs "HOST_OUT_STAGES='$choice' CORNER=$corner ODB=$routed SPEF=$::env(RESULTS_DIR)/6_eco_$corner.spef SDC=$::env(CHIP_FUNC_SDC) $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 [file join $chip_flow host_out_timing.tcl] > $log 2>&1 &"
   }
-  set change($corner) [list $early $late]
+  incr index
 }
-set setup_margin [expr {$window_late - [lindex $change(slow) 1]}]
-set hold_margin [expr {[lindex $change(fast) 0] - $window_early}]
-set stages 0
-set best [expr {min($setup_margin, $hold_margin)}]
-for {set count 1} {$count <= 4} {incr count} {
-  set worst [expr {min($setup_margin + $count * $stage_slow, $hold_margin - $count * $stage_fast)}]
-  if {$worst > $best + 0.005} {
-    set best $worst
-    set stages $count
+# The runs go side by side, two threads each; a run that misses the window still reports it.
+catch {exec bash -c "[join $jobs "\n"]\nwait"}
+set best {}
+set best_worst ""
+set index 0
+foreach choice $choices {
+  foreach corner {slow fast} {
+    set log $::env(RESULTS_DIR)/6_eco_host_out_${index}_$corner.log
+    set report [read [set channel [open $log]]]
+    close $channel
+    if {![regexp {change after the forwarded edge: ([-0-9.]+) to ([-0-9.]+) ns} $report -> early late]} {
+      utl::error FLW 989 "no host_out window at the $corner corner with stages {$choice}:\n$report"
+    }
+    set change($corner) [list $early $late]
   }
+  set setup_margin [expr {$window_late - [lindex $change(slow) 1]}]
+  set hold_margin [expr {[lindex $change(fast) 0] - $window_early}]
+  set worst [expr {min($setup_margin, $hold_margin)}]
+  utl::info FLW 990 [format "host_out window with stages {%s}: slow setup %.3f ns, fast hold %.3f ns" \
+    $choice $setup_margin $hold_margin]
+  # A stage is taken only where it gains more than 5 ps.
+  if {$best_worst eq "" || $worst > $best_worst + 0.005} {
+    set best $choice
+    set best_worst $worst
+  }
+  incr index
 }
-utl::info FLW 990 [format "host_out window: slow setup %.3f ns, fast hold %.3f ns, %d clock line stages" \
-  $setup_margin $hold_margin $stages]
-if {$stages} {
-  set clock_stage [$block findInst u_core.u_host_out.u_clock_line.u_fall_or]
-  set pad_pin [[$block findInst u_pad_host_out_clk] findITerm c2p]
-  set net [$pad_pin getNet]
-  set launch_net $net
-  lassign [$clock_stage getLocation] x y
-  # The launch nets are kept from repair in the database as well, so the
-  # line's last net is freed for the edit alone.
-  $launch_net setDoNotTouch 0
-  $pad_pin disconnect
-  for {set index 0} {$index < $stages} {incr index} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] host_out_clk_stage_$index]
-    set output [odb::dbNet_create $block host_out_clk_stage_${index}_net]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    lappend ::chip_touched_nets $net
-    set net $output
+utl::info FLW 991 [format "host_out clock line stages {%s}, worse margin %.3f ns" $best $best_worst]
+if {[llength $best]} {
+  source [file join $chip_flow host_out_stages.tcl]
+  set line_net [[[$block findInst host_out_clk_driver] findITerm A] getNet]
+  set stages [chip_host_out_clock_stages $block $best]
+  lappend ::chip_touched_nets $line_net
+  foreach stage $stages {
+    lappend ::chip_touched_nets [[$stage findITerm X] getNet]
   }
-  $pad_pin connect $net
-  $launch_net setDoNotTouch 1
-  lappend ::chip_touched_nets $net
   global_connect
 }
 
@@ -363,6 +357,45 @@ foreach leaf [chip_leaf_nets $core_net] {
 global_connect
 utl::info FLW 994 [format "core tree, late latencies: partition latest %.3f ns, pad %.3f ns, bound %.3f ns; %d leaves lifted by %d stages, earliest before %s ns" \
   $fill_late $pad_latency $bound $lifted $added [expr {$lowest eq "" ? "-" : [format %.3f $lowest]}]]
+
+# SCAN LEGS ON EXTRACTED PARASITICS
+# The tree stage sets the multiplexers' scan legs on its placement estimate, which put the I/O
+# tree late in the shift mode; routed, it came early (run base_layers: 0.829 ns of shift skew
+# at slow, from an io_clk register at 1.934 ns to the partition's latest at 2.828 ns). With the
+# core leaves lifted, each leg gets buf_2 stages next to its multiplexer while the middle of its
+# tree's spread is early of the middle of the core tree and partition by more than 0.05 ns, and
+# loses its last stage while its latest register is later than theirs by more than that.
+chip_shift_mode
+eval $::chip_eco_parasitics
+chip_map_clock_pins
+set tolerance 0.05
+set top_pins [lsearch -all -inline -not -exact [chip_sinks_below $core_net] $fill_sta_pin]
+lassign [chip_shift_window $top_pins $fill_sta_pin $fill_inside] shift_low shift_high
+utl::info FLW 997 [format "shift mode: core tree and partition %.3f to %.3f ns" $shift_low $shift_high]
+set leg_changes 0
+foreach leg [chip_balance_scan_legs $shift_low $shift_high $tolerance eco {}] {
+  lassign $leg name added removed low high first_low first_high
+  utl::info FLW 998 [format "shift mode: %s tree %.3f to %.3f ns, before %.3f to %.3f ns, %d stages added, %d taken out" \
+    $name $low $high $first_low $first_high $added $removed]
+  incr leg_changes [expr {$added + $removed}]
+}
+utl::info FLW 999 "$leg_changes stages added to or taken from the scan legs"
+
+# SHIFT HOLD AFTER THE LIFTS
+# The route stage repaired shift hold before the stages above delayed some capture clocks; in
+# run base_layers u_spi.write_toggle to u_regfile.u_write_sync.stage1 then missed hold by
+# 0.039 ns at fast in sign-off. Shift hold is repaired again with the route stage's margin, and
+# the functional constraints are read back.
+chip_shift_hold $::chip_eco_parasitics $::env(CHIP_HOLD_MARGIN)
+
+# UPSIZED DRIVERS
+# The cells are swapped after the resizer's last repair: swapped before it, the resizer crashed
+# on the changed cells (ORD-2018 after a database swap, signal 11 after replace_cell).
+foreach entry $::chip_upsized {
+  lassign $entry inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 988 "[llength $::chip_upsized] drivers upsized"
 
 # PLACEMENT
 # Every other cell is locked, so that only new and resized cells move, and keeps its own status

@@ -18,6 +18,13 @@ read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 read_liberty $kit/sg13g2_sram/lib/$sram.lib
 read_db $odb
+# Optional clock line stages, as the ECO would put them, timed on the routed parasitics: the
+# line's last net keeps its extracted wire and the new nets, beside the pad driver, have none.
+if {[info exists ::env(HOST_OUT_STAGES)] && [llength $::env(HOST_OUT_STAGES)]} {
+  source [file join [file dirname [info script]] host_out_stages.tcl]
+  chip_host_out_clock_stages [ord::get_db_block] $::env(HOST_OUT_STAGES)
+  puts "host_out clock line with stages $::env(HOST_OUT_STAGES) in front of its pad driver"
+}
 read_sdc $::env(SDC)
 
 # PARASITICS

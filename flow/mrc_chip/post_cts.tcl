@@ -223,14 +223,15 @@ for {set round 0} {$round < 20} {incr round} {
 # LEAF LIFTING
 # The tree builder leaves about 0.4 ns between the earliest and latest
 # registers of the core tree, and the 5% derates add about 0.25 ns on top at
-# this latency, which together pass the 0.6 ns skew limit. Every leaf that is
-# early gets buffers in front of its registers until it meets the latest one.
+# this latency, which together pass the 0.6 ns skew limit. Every early part of
+# the tree gets buffers until it meets the latest register, each stage in
+# front of the highest tree net whose whole subtree is early (chip_lift_tree).
 foreach {name root} [list core $core_net io $io_root spi $spi_root] {
   set pins [lsearch -all -inline -not -exact [chip_sinks_below $root] $fill_sta_pin]
   lassign [chip_spread $pins] low high
-  set added [chip_lift_leaves $root $high $tolerance "clkbuf_${name}_lift" [list $fill_sta_pin]]
+  set added [chip_lift_tree $root $high $tolerance "clkbuf_${name}_lift" [list $fill_sta_pin]]
   lassign [chip_spread $pins] new_low new_high
-  utl::info FLW 129 [format "%s tree: %d leaves lifted, registers %.3f to %.3f ns, before %.3f to %.3f ns" \
+  utl::info FLW 129 [format "%s tree: %d lift stages, registers %.3f to %.3f ns, before %.3f to %.3f ns" \
     $name $added $new_low $new_high $low $high]
   incr stages $added
 }
@@ -275,9 +276,9 @@ for {set round 0} {$round < 20} {incr round} {
 # register as seen from the pad, which the skew over every pair of sinks
 # counts. Those leaves are lifted into the partition's window.
 set fill_low [expr {[chip_latency $fill_sta_pin] + [lindex $fill_inside 0]}]
-set added [chip_lift_leaves $core_net $fill_low $tolerance "clkbuf_core_window" [list $fill_sta_pin]]
+set added [chip_lift_tree $core_net $fill_low $tolerance "clkbuf_core_window" [list $fill_sta_pin]]
 lassign [chip_spread $top_pins] top_low top_high
-utl::info FLW 144 [format "core tree: %d leaves lifted into the partition's window from %.3f ns, top %.3f to %.3f ns" \
+utl::info FLW 144 [format "core tree: %d lift stages into the partition's window from %.3f ns, top %.3f to %.3f ns" \
   $added $fill_low $top_low $top_high]
 incr stages $added
 
@@ -288,43 +289,20 @@ incr stages $added
 # Each scan input gets a leg of its own off the scan clock branch, with
 # buffers beside the multiplexer until the middle of its tree's spread meets
 # the middle of the core tree's, partition included. A stage that would push
-# the tree's latest register past the core tree's latest is taken out again.
+# the tree's latest register past the core tree's latest is taken out again
+# (chip_balance_scan_legs, which the final ECO runs again on the routes).
 # The functional inputs keep their paths, so functional insertion is as before.
 chip_shift_mode
 estimate_parasitics -placement
 chip_map_clock_pins
-lassign [chip_spread $top_pins] top_low top_high
-set fill_latency [chip_latency $fill_sta_pin]
-set shift_low [expr {min($top_low, $fill_latency + [lindex $fill_inside 0])}]
-set shift_high [expr {max($top_high, $fill_latency + [lindex $fill_inside 1])}]
-set shift_middle [expr {($shift_low + $shift_high) / 2.0}]
+lassign [chip_shift_window $top_pins $fill_sta_pin $fill_inside] shift_low shift_high
 utl::info FLW 145 [format "shift mode: core tree and partition %.3f to %.3f ns" $shift_low $shift_high]
 set leg_stages 0
-foreach {name mux} {io u_core.u_io_clock_mux.u_cell spi u_core.u_spi_clock_mux.u_cell} {
-  set scan_pin [[$block findInst $mux] findITerm A1]
-  set pins [chip_sinks_below [[[$block findInst $mux] findITerm X] getNet]]
-  lassign [chip_spread $pins] low high
-  set before [list $low $high]
-  set leg_net [$scan_pin getNet]
-  for {set round 0} {$round < 30} {incr round} {
-    if {$shift_middle - ($low + $high) / 2.0 <= $tolerance} {
-      break
-    }
-    set stage [chip_delay_stage $leg_net [list $scan_pin] "clkbuf_scan_${name}_leg_$round" sg13g2_buf_2 loads]
-    set leg_net [[$stage findITerm X] getNet]
-    estimate_parasitics -placement
-    lassign [chip_spread $pins] low high
-    if {$high > $shift_high + $tolerance} {
-      chip_remove_stage $stage
-      set leg_net [$scan_pin getNet]
-      estimate_parasitics -placement
-      lassign [chip_spread $pins] low high
-      break
-    }
-    incr leg_stages
-  }
+foreach leg [chip_balance_scan_legs $shift_low $shift_high $tolerance leg {estimate_parasitics -placement}] {
+  lassign $leg name added removed low high first_low first_high
   utl::info FLW 146 [format "shift mode: %s tree %.3f to %.3f ns, before %.3f to %.3f ns" \
-    $name $low $high {*}$before]
+    $name $low $high $first_low $first_high]
+  incr leg_stages [expr {$added - $removed}]
 }
 utl::info FLW 147 "$leg_stages buffers on the scan legs"
 incr stages $leg_stages

@@ -52,10 +52,46 @@ foreach line [split $cap_report "\n"] {
     [expr {$limit * 1000}] $master [$stronger getName]]
 }
 
+# ROOM BESIDE THE RESIZED CELLS
+# Decap takes the left half of each row gap before detailed routing. In run base_layers the
+# legalizer found no room for a wider capture flop beside its SRAM and moved it 230 um, and the
+# SRAM output then drove the new route (118 fF against its 64 fF). Decap cells in a resized
+# cell's row within 10 um of it are removed, so that the wider cell stays in place. Decap has
+# no signal pin, so no route changes; the removed capacitance is counted in the log.
+remove_fillers
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set removed 0
+set removed_farads 0.0
+set decap_farads [dict create sg13g2_decap_8 33.8e-15 sg13g2_decap_4 17.1e-15]
+foreach inst $resized {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {![string match decap_* [$other getName]]} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$near yMin] != [$box yMin] || [$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
+      continue
+    }
+    set master [[$other getMaster] getName]
+    if {[dict exists $decap_farads $master]} {
+      set removed_farads [expr {$removed_farads + [dict get $decap_farads $master]}]
+    }
+    odb::dbInst_destroy $other
+    incr removed
+  }
+}
+utl::info FLW 975 [format "%d decap cells (%.2f pF) removed beside the resized cells" $removed \
+  [expr {$removed_farads * 1e12}]]
+
 # PLACEMENT
 # Every other cell is locked, so that only the resized cells move, and keeps its own status
-# afterwards (the pin registers stay firm).
-remove_fillers
+# afterwards (the pin registers stay firm). A resized cell that still moves more than 50 um
+# away stops the stage, since its new route would load whatever drives it: 50 um of Metal2 is
+# about 8 fF, against the SRAM output limit of 64 fF (a buffer moved 27 um in a trial).
+foreach inst $resized {
+  dict set origin $inst [$inst getLocation]
+}
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status $inst [$inst getPlacementStatus]
@@ -70,6 +106,14 @@ dict for {inst placement} $status {
   $inst setPlacementStatus $placement
 }
 check_placement -verbose
+foreach inst $resized {
+  lassign [dict get $origin $inst] x0 y0
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 50} {
+    utl::error FLW 976 [format "%s moved %.1f um when resized" [$inst getName] $moved]
+  }
+}
 
 # ROUTES OF THE RESIZED CELLS
 set touched {}
