@@ -442,7 +442,7 @@ main (run base_layers, pending list of the sign-off configuration):
    :widths: 22 48 30
 
    * - item
-     - current figure (run base_layers)
+     - current figure (runs base_layers and clock_lift)
      - effect at the board
    * - output pad load
      - Every output carries the specification's 10 pF, above the 2.6 pF
@@ -452,20 +452,25 @@ main (run base_layers, pending list of the sign-off configuration):
      - The pads' drive at 10 pF is the kit's table data, not a
        characterized limit.
    * - host_out window
-     - Hold at fast -0.060 ns on 11 of 13 lines, from one clock line stage
-       chosen on release 1.2's constants.
-     - Not met on main; release 1.2 meets it (+0.029 ns).
+     - Sign-off of run base_layers: hold at fast -0.060 ns on 11 of 13
+       lines, from one clock line stage chosen on release 1.2's constants.
+       The ECO now times its choices; own timing of run clock_lift reads
+       1.115 to 4.851 ns against 1.05 to 4.9 ns, not yet read in sign-off.
+     - Not shown in sign-off on main; release 1.2 meets it (+0.029 ns).
    * - shift hold
-     - -0.039 ns at fast on one capture path from the SPI tree to the core
-       tree.
+     - Sign-off of run base_layers: -0.039 ns at fast on one capture path
+       from the SPI tree to the core tree. The ECO now repairs shift hold
+       after its leaf lifts; not yet read in sign-off.
      - Scan capture at the fast corner is not yet shown on main.
    * - clock skew
-     - core_clk 0.617 ns, shift mode 0.829 ns against 0.6 ns.
+     - core_clk 0.677 ns and shift mode 0.677 ns against 0.6 ns (run
+       clock_lift, flow parasitics; 0.617 and 0.829 ns in run base_layers).
      - None in operation while hold is met; counted against the plan's
        budget.
    * - SRAM output load
-     - One SRAM output of the partition drives 118 fF against 64 fF.
-     - Not met on main.
+     - Met in the partition's sign-off of run clock_lift (fill v4): the ECO
+       keeps the sized-up capture flops beside their SRAM pins.
+     - None.
    * - IR drop with the revised pad ring
      - 0.74% and 0.62% at the chip's own cells, without the partition's
        current.

@@ -320,7 +320,15 @@ pin. The top's earliest core sinks therefore get delay in their branches,
 within the 3.5 ns insertion. The tree stage lifts them on the placement
 estimate, and the final ECO checks them again on the extracted routes: every
 top leaf whose earliest register would leave a pair with the partition's
-latest register over 0.56 ns gets buffers of its driver's type. With 5% derate on the part of the tree past the
+latest register over 0.56 ns gets buffers of its driver's type. At the tree
+stage each lift buffer goes in front of the highest tree net whose whole
+subtree is early, so that one buffer lifts every leaf below it; buffering
+leaf by leaf took 1,210 buf_16 stages for the chip's core tree in run
+base_layers, where the subtree rule takes 94 for the same spread (run
+clock_lift). The partition's tree stage also takes the first of the tree
+builder's root delay buffers off every path that has one, since the
+register and SRAM branches each carried three or more of them and the
+partition's latest register then stood over its 1.8 ns share. With 5% derate on the part of the tree past the
 common trunk (about 2.5 ns), the pairs lose about 0.25 ns more, which is what
 the two 0.3 ns shares leave room for. Pairs are taken among sinks of one
 clock edge. On the I/O tree the falling-edge sinks (the host_in low-half flops

@@ -299,7 +299,9 @@ proc chip_lift_subtrees {net target tolerance prefix skip top} {
   return $added
 }
 
-proc chip_lift_tree {root target tolerance prefix {skip {}}} {
+# The refresh script annotates parasitics after each round: the placement estimate at the tree
+# stage, nothing on extracted routes, where only the new short nets go without.
+proc chip_lift_tree {root target tolerance prefix {skip {}} {refresh {estimate_parasitics -placement}}} {
   set ::chip_lift_serial 0
   set added 0
   for {set round 0} {$round < 12} {incr round} {
@@ -309,7 +311,7 @@ proc chip_lift_tree {root target tolerance prefix {skip {}}} {
       break
     }
     incr added $lifted
-    estimate_parasitics -placement
+    eval $refresh
   }
   return $added
 }

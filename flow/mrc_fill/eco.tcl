@@ -26,6 +26,37 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # DRIVERS NEAR THEIR LIMIT
+# A driver takes the next drive strength of its own cell.
+proc fill_upsize {inst name} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    utl::error FLW 971 "$name: no drive strength in the name of $master"
+  }
+  set stronger [[ord::get_db] findMaster $family[expr {2 * $drive}]]
+  if {$stronger eq "NULL"} {
+    return ""
+  }
+  $inst swapMaster $stronger
+  return "$master becomes [$stronger getName]"
+}
+
+# A driver with no stronger cell in its family gets a buf_4 beside it, which takes every load
+# of its output net; the buffer is returned.
+proc fill_buffer_output {inst net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ stem
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${stem}_eco_buf -net_name ${stem}_eco
+  foreach other [$block getInsts] {
+    if {[string match ${stem}_eco_buf* [$other getName]]} {
+      return $other
+    }
+  }
+  utl::error FLW 972 "[$inst getName]: the buffer inserted beside it was not found"
+}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 with_output_to_variable cap_report {report_check_types -max_capacitance -max_count 2000 -digits 4}
@@ -37,19 +68,48 @@ foreach line [split $cap_report "\n"] {
   if {$cap < $cap_share * $limit} {
     continue
   }
-  set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
-    utl::error FLW 971 "$name: no drive strength in the name of $master"
+  set pin [sta::sta_to_db_pin [get_pins $name]]
+  set inst [$pin getInst]
+  set change [fill_upsize $inst $name]
+  if {$change eq ""} {
+    set inst [fill_buffer_output $inst [$pin getNet]]
+    set change "a buf_4 beside it drives the net"
   }
-  set stronger [[ord::get_db] findMaster $family[expr {2 * $drive}]]
-  if {$stronger eq "NULL"} {
-    utl::error FLW 972 "$name: no cell $family[expr {2 * $drive}] to replace $master"
-  }
-  $inst swapMaster $stronger
   lappend resized $inst
-  utl::info FLW 973 [format "%s at %.0f fF of %.0f: %s becomes %s" $name [expr {$cap * 1000}] \
-    [expr {$limit * 1000}] $master [$stronger getName]]
+  utl::info FLW 973 [format "%s at %.0f fF of %.0f: %s" $name [expr {$cap * 1000}] \
+    [expr {$limit * 1000}] $change]
+}
+
+# DRIVERS OF SLOW PINS
+# The route stage's repair can leave a buffer far from its driver where the rows are full (run
+# clock_lift: slew_buffer11231 placed 531 um from the a22oi_1 that drives it, 2.745 ns of slew
+# against 2.507 at slow). The driver of each pin over its slew limit on the extracted routes
+# takes the next drive strength of its cell too, unless it was resized above.
+with_output_to_variable slew_report {report_check_types -max_slew -violators -max_count 2000 -digits 4}
+set handled $resized
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+} $line -> name limit slew]} {
+    continue
+  }
+  set pin [sta::sta_to_db_pin [get_pins $name]]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    utl::error FLW 977 "$name: no driver found for a pin over its slew limit"
+  }
+  set inst [$driver getInst]
+  if {$inst in $handled || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend handled $inst
+  set driver_name [$inst getName]
+  set change [fill_upsize $inst $name]
+  if {$change eq ""} {
+    set inst [fill_buffer_output $inst $net]
+    set change "a buf_4 beside it drives the net"
+  }
+  lappend resized $inst
+  utl::info FLW 978 [format "%s at %.3f ns of slew (limit %.3f): driver %s, %s" $name $slew \
+    $limit $driver_name $change]
 }
 
 # ROOM BESIDE THE RESIZED CELLS

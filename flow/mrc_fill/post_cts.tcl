@@ -46,7 +46,7 @@ foreach inst $trimmed {
   chip_remove_stage $inst
 }
 estimate_parasitics -placement
-utl::info FLW 962 "[llength $trimmed] root delay buffers taken out, one on each path"
+utl::info FLW 965 "[llength $trimmed] root delay buffers taken out, one on each path"
 lassign [chip_spread [chip_sinks_below $clock_root]] low high
 set lifted [chip_lift_tree $clock_root $high 0.05 clkbuf_fill_lift]
 lassign [chip_spread [chip_sinks_below $clock_root]] new_low new_high

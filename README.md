@@ -146,27 +146,28 @@ Landed:
   reports (`make clock-report`, `make timing-report`), with excerpts in
   `runs/`.
 
-Open (run base_layers, `signoff/pending`, review findings RR-1 to RR-6):
+Open (runs base_layers and clock_lift, `signoff/pending`, review findings
+RR-1 to RR-6). Run clock_lift is a development build, variant by variant,
+not a `make signoff`:
 
-- Sign-off on Liberty 0.1.4: the partition routed with the current decap
-  filler passes slack at every corner and mode (setup +0.054 ns, hold
-  +0.099 ns) but fails one capacitance item, an SRAM output pin at 118 fF
-  against 64 fF, because its final ECO sizes the capture flop up and the
-  wider cell is moved away from the pin. The chip's sign-off fails host_out
-  hold at fast (-0.060 ns, the ECO's clock line stage chosen on release
-  1.2's constants), one shift hold path at fast (-0.039 ns, after the ECO's
-  leaf lifting), and LVS of the partition inside it, whose merged GDS was not
-  signed off. Its crossing entry has been mended since. DRC of both levels
-  with spares and decap in was still running when this was written; see the
-  run record.
-- Clock skew and insertion: the partition's own tree is 0.318 ns of nominal
-  skew and 1.811 ns of insertion against its 0.3 and 1.8 ns shares, the
-  chip's core_clk skew 0.617 ns, and the shift mode 0.829 ns against 0.6 ns
-  (flow parasitics). The scan legs were balanced on the tree stage's
-  placement estimate, which put the I/O tree late, and it came out early
-  once routed.
-- Utilization: 0.546 flat against 53%, from about 25,000 um2 more of clock
-  balance stages and 4,700 um2 more of hold buffers than release 1.2.
+- Partition: with the ECO's slew fix (fill v4) it passes every sign-off
+  check up to LVS on Liberty 0.1.4, with spares and decap in and its SRAM
+  capture flops kept beside their pins. Its DRC had not finished when the
+  runs were stopped.
+- Chip: not signed off since run base_layers. On chip v5, built on fill v4,
+  own timing reads the host_out window at 1.115 to 4.851 ns against 1.05 to
+  4.9 ns. The ECO now picks its clock line stages by timing them, and it
+  repairs shift hold after its leaf lifts. Neither is yet shown in sign-off.
+- Clock skew: core_clk and the shift mode's rising edges read 0.677 ns
+  against 0.6 ns (flow parasitics, chip v5), on one pair: the partition's
+  latest register against a segmenter register that the ECO's leaf lift
+  left early. The partition's own shares pass (0.279 ns and 1.795 ns), and
+  the scan legs now put the I/O and SPI trees inside the core window.
+- Utilization: 0.525 flat, at the bottom of the check's window. Lifting by
+  subtree took the chip's tree stage from 1,314 balance buffers to 155, and
+  the partition's from 347 lift stages to 36.
+- Not run: the clean `make signoff`, the views and reports on the new
+  databases, SSN analysis with a package model, and dynamic drop.
 - The spare share at the chip was 1.00% of the final cell area, and the
   flow now inserts 2% at global placement there.
 - The decap derived from the workload's current (2.7 nF at the chip,
