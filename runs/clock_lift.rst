@@ -127,8 +127,7 @@ The route stage's repair had placed ``slew_buffer11231`` 531 um from the
 ``a22oi_2``, so the ECO now puts a buf_4 beside such a driver (FLW-0978). The
 ECO also removed 12 decap cells (0.34 pF) beside the resized cells, and
 resized 11 cells, among them the capture flops ``u_bank0.read_data[84]`` and
-``u_bank2.read_data[83]``, which no longer move. The sign-off after that ECO
-is given in the section "Sign-off of fill v4" below.
+``u_bank2.read_data[83]``, which no longer move.
 
 Chip
 ----
@@ -196,12 +195,26 @@ run.
 Sign-off of fill v4
 -------------------
 
-FILL_V4_SIGNOFF
+After that ECO, ``signoff run`` of fill v4 (a copy of the configuration
+pointed at variant v4, with ``--record``) ends in:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 3595 s
+   SIGNOFF PASS mrc_fill: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.069 ns and hold slack +0.099 ns. Cell area is 387,400
+um2, against 401,290 um2 in run base_layers, and power 51.7 mW. Its figures
+are in runs/signoff.csv. This is the partition on Liberty 0.1.4 with spares
+and decap in. It is a development run from the working build folder.
 
 Not run
 -------
 
 * Chip sign-off on v5. Its DRC takes over an hour, and the partition's
-  sign-off on the merged GDS had not ended when the session's runs were
-  stopped.
+  sign-off of the GDS that the chip merges ended only at the close of the
+  session.
 * ``make signoff`` from a clean checkout, the views and the reports.

@@ -56,3 +56,7 @@ chip_pad_ring,mrc_chip,placed,,,,,,,chip_pad_ring.rst,"host_out window on placem
 base_layers,mrc_fill,global route,0.14,,0.04,0,,,base_layers.rst,"Liberty 0.1.4 at every stage, spares in; flow's estimate"
 base_layers,mrc_fill,sign-off,0.054,,0.099,,,,base_layers.rst,"second route with the half-gap decap filler (v2): slack met at every corner and mode; electrical fails on u_bank0.u_hi.u_macro/A_DOUT[43] at 118.4 fF of 64"
 base_layers,mrc_chip,sign-off,0.066,,-0.060,,,336559,base_layers.rst,"functional worst setup a register path; host_out hold -0.060 ns and shift hold -0.039 ns at fast; crossing entry mended since; flat utilization 0.546"
+clock_lift,mrc_fill,sign-off,-0.103,,,,,,clock_lift.rst,"fill v3: non-leaf clock nets on Metal4 and Metal5 with subtree lifting; the router kept most long clock nets on Metal2 and Metal3, given up"
+clock_lift,mrc_fill,route,,,,,,,clock_lift.rst,"fill v4: subtree lifting (36 stages for 347); own insertion 1.795 ns and skew 0.279 ns nominal, both within the partition's shares"
+clock_lift,mrc_chip,route,,,,,,,clock_lift.rst,"chip v5 on fill v4, flow parasitics: host_out window 1.115 to 4.851 ns (met), core_clk and shift skew 0.677 ns (open), flat utilization 0.525; not signed off"
+clock_lift,mrc_fill,sign-off,0.069,,0.099,,0,387400,clock_lift.rst,"fill v4 after the ECO's slew fix: SIGNOFF PASS, 29 checks, DRC 3,595 s"

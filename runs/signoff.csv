@@ -15,15 +15,15 @@ mrc_chip,synth_cells,11481
 mrc_chip,timed_endpoints,13112
 mrc_chip,wire_length_um,802051
 mrc_fill,bench_pass_overhead_cycles,8
-mrc_fill,cell_area_um2,392887
+mrc_fill,cell_area_um2,387402
 mrc_fill,core_area_um2,1.16535e+06
 mrc_fill,die_area_um2,1.19246e+06
 mrc_fill,excepted_endpoints,0
 mrc_fill,exceptions,3
-mrc_fill,hold_slack_ns,0.101602
+mrc_fill,hold_slack_ns,0.099012
 mrc_fill,period_ns,8.474
-mrc_fill,power_mw,57.0216
-mrc_fill,setup_slack_ns,0.213658
+mrc_fill,power_mw,51.727
+mrc_fill,setup_slack_ns,0.068617
 mrc_fill,synth_cells,20515
 mrc_fill,timed_endpoints,16355
-mrc_fill,wire_length_um,1.61082e+06
+mrc_fill,wire_length_um,1.61007e+06
