@@ -1,18 +1,23 @@
 # CLOCK MEASUREMENT
 # Latency of the rising clock edge at a clock pin, at the slow corner, from
-# the clock's own start at its source. Falling-edge sinks and the fast corner
-# are skipped, because the tree is balanced on the rising edges at slow.
-proc chip_latency {pin} {
+# the clock's own start at its source: the late one, or with kind min the
+# early one. Falling-edge sinks and the fast corner are skipped, because the
+# tree is balanced on the rising edges at slow.
+# The early latency is read, not scaled from the late one: with the
+# constraints' derates, early slews are smaller too, and a register that the
+# ECO put at 2.53 ns late was 2.166 ns early in the flat check (run
+# clock_lift, chip v7), 0.07 ns under the late figure times 0.95 / 1.05.
+proc chip_latency {pin {kind max}} {
   set latency ""
   set vertex [lindex [$pin vertices] 0]
-  set iterator [$vertex path_iterator rise max]
+  set iterator [$vertex path_iterator rise $kind]
   while {[$iterator has_next]} {
     set path [$iterator next]
-    if {![regexp {^\S+ slow \^max \S+ \^ \(clock prop\)} [$path tag]]} {
+    if {![regexp "^\\S+ slow \\^$kind \\S+ \\^ \\(clock prop\\)" [$path tag]]} {
       continue
     }
     set value [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
-    if {$latency eq "" || $value > $latency} {
+    if {$latency eq "" || ($kind eq "max" && $value > $latency) || ($kind eq "min" && $value < $latency)} {
       set latency $value
     }
   }
@@ -20,8 +25,9 @@ proc chip_latency {pin} {
   return $latency
 }
 
-# Earliest and latest latency over a list of clock pins.
-proc chip_spread {pins} {
+# Earliest and latest latency over a list of clock pins, both late ones, or
+# with kind min the earliest early one and the latest late one.
+proc chip_spread {pins {kind max}} {
   sta::find_timing -full_update
   set low ""
   set high ""
@@ -30,8 +36,13 @@ proc chip_spread {pins} {
     if {$latency eq ""} {
       continue
     }
-    if {$low eq "" || $latency < $low} {
-      set low $latency
+    if {$kind eq "min"} {
+      set early [chip_latency $pin min]
+    } else {
+      set early $latency
+    }
+    if {$early ne "" && ($low eq "" || $early < $low)} {
+      set low $early
     }
     if {$high eq "" || $latency > $high} {
       set high $latency
@@ -318,51 +329,91 @@ proc chip_lift_tree {root target tolerance prefix {skip {}} {refresh {estimate_p
 
 # SCAN LEGS
 # In the shift mode the scan clock reaches the I/O and SPI trees through the clock
-# multiplexers' scan inputs. Each leg gets buf_2 stages beside its multiplexer while the middle
-# of its tree's spread is early of the middle of the shift window (core tree and partition) by
-# more than the tolerance, and loses its last stage when its latest register is later than the
-# window's latest by more than that. The caller's refresh script annotates parasitics again
-# after each change (the placement estimate at the tree stage, nothing more at the ECO, where
-# the extracted routes stay and only the new short nets go without). Returns a list of
-# name, stages added, stages taken out, low, high, low before, high before for each leg.
-# The shift window: the earliest and latest of the core tree's own sinks and the partition's
-# sinks behind its pin (its pin latency plus its own tree from its Liberty view).
+# multiplexers' scan inputs, and each leg's buf_2 stages beside its multiplexer set where its
+# tree sits against the shift window (core tree and partition). The skew over the union of the
+# tree and the window is its latest late latency less its earliest early one, so each leg takes
+# the number of stages that makes
+#   max(late high, window's late high) - min(early low, window's early low)
+# least: stages come out one at a time while that lowers it, else go in one at a time while
+# that lowers it, and the last change that does not is undone. In run clock_lift (chip v6) the
+# former rule, the middles of the two spreads within 0.05 ns, left the I/O tree's earliest
+# register 0.07 ns under the core tree's earliest, and the partition's latest against it read
+# 0.658 ns of shift skew. The caller's refresh script annotates parasitics again after each
+# change (the placement estimate at the tree stage, nothing more at the ECO, where the extracted
+# routes stay and only the new short nets go without). Returns a list of name, stages added,
+# stages taken out, early low, late high, and both before, for each leg.
+# The constraints' derates, by which the partition's own tree from its Liberty view is scaled
+# to compare with the top's latencies.
+set ::chip_late_derate 1.05
+set ::chip_early_derate 0.95
+
+# The shift window: the earliest early and latest late latency of the core tree's own sinks and
+# the partition's sinks behind its pin (its pin latency plus its own tree from its Liberty view,
+# derated). Without the derate the window's latest read 0.08 ns under the functional figure of
+# the same register (run clock_lift, chip v6: 2.754 ns against 2.836 ns).
 proc chip_shift_window {top_pins fill_pin fill_inside} {
-  lassign [chip_spread $top_pins] top_low top_high
-  set fill_latency [chip_latency $fill_pin]
-  return [list [expr {min($top_low, $fill_latency + [lindex $fill_inside 0])}] \
-    [expr {max($top_high, $fill_latency + [lindex $fill_inside 1])}]]
+  lassign [chip_spread $top_pins min] top_low top_high
+  set fill_late [chip_latency $fill_pin]
+  set fill_early [chip_latency $fill_pin min]
+  return [list [expr {min($top_low, $fill_early + $::chip_early_derate * [lindex $fill_inside 0])}] \
+    [expr {max($top_high, $fill_late + $::chip_late_derate * [lindex $fill_inside 1])}]]
+}
+
+proc chip_union_skew {low high shift_low shift_high} {
+  return [expr {max($high, $shift_high) - min($low, $shift_low)}]
 }
 
 proc chip_balance_scan_legs {shift_low shift_high tolerance prefix refresh} {
   set block [ord::get_db_block]
-  set shift_middle [expr {($shift_low + $shift_high) / 2.0}]
   set results {}
   foreach {name mux} {io u_core.u_io_clock_mux.u_cell spi u_core.u_spi_clock_mux.u_cell} {
     set scan_pin [[$block findInst $mux] findITerm A1]
     set pins [chip_sinks_below [[[$block findInst $mux] findITerm X] getNet]]
-    lassign [chip_spread $pins] low high
+    lassign [chip_spread $pins min] low high
     set first [list $low $high]
+    set skew [chip_union_skew $low $high $shift_low $shift_high]
     set added 0
     set removed 0
+    # Stages out while that lowers the union's skew by more than the tolerance.
     for {set round 0} {$round < 30} {incr round} {
-      set leg_net [$scan_pin getNet]
-      set leg_driver [[$leg_net getFirstOutput] getInst]
-      if {$high > $shift_high + $tolerance && [string match clkbuf_scan_${name}_* [$leg_driver getName]]} {
-        chip_remove_stage $leg_driver
-        incr removed
-        eval $refresh
-        lassign [chip_spread $pins] low high
-        break
-      } elseif {$shift_middle - ($low + $high) / 2.0 > $tolerance} {
-        set stage [chip_delay_stage $leg_net [list $scan_pin] "clkbuf_scan_${name}_${prefix}_$round" sg13g2_buf_2 loads]
-        lappend ::chip_touched_nets $leg_net [[$stage findITerm X] getNet]
-        incr added
-        eval $refresh
-        lassign [chip_spread $pins] low high
-      } else {
+      set leg_driver [[[$scan_pin getNet] getFirstOutput] getInst]
+      if {![string match clkbuf_scan_${name}_* [$leg_driver getName]]} {
         break
       }
+      set master [[$leg_driver getMaster] getName]
+      chip_remove_stage $leg_driver
+      eval $refresh
+      lassign [chip_spread $pins min] new_low new_high
+      set new_skew [chip_union_skew $new_low $new_high $shift_low $shift_high]
+      if {$new_skew < $skew - $tolerance} {
+        incr removed
+        lassign [list $new_low $new_high $new_skew] low high skew
+        continue
+      }
+      set leg_net [$scan_pin getNet]
+      set stage [chip_delay_stage $leg_net [list $scan_pin] "clkbuf_scan_${name}_${prefix}_back_$round" $master loads]
+      lappend ::chip_touched_nets $leg_net [[$stage findITerm X] getNet]
+      eval $refresh
+      lassign [chip_spread $pins min] low high
+      break
+    }
+    # Stages in while that lowers it, unless one came out.
+    for {set round 0} {!$removed && $round < 30} {incr round} {
+      set leg_net [$scan_pin getNet]
+      set stage [chip_delay_stage $leg_net [list $scan_pin] "clkbuf_scan_${name}_${prefix}_$round" sg13g2_buf_2 loads]
+      eval $refresh
+      lassign [chip_spread $pins min] new_low new_high
+      set new_skew [chip_union_skew $new_low $new_high $shift_low $shift_high]
+      if {$new_skew < $skew - $tolerance} {
+        lappend ::chip_touched_nets $leg_net [[$stage findITerm X] getNet]
+        incr added
+        lassign [list $new_low $new_high $new_skew] low high skew
+        continue
+      }
+      chip_remove_stage $stage
+      eval $refresh
+      lassign [chip_spread $pins min] low high
+      break
     }
     lappend results [list $name $added $removed $low $high {*}$first]
   }

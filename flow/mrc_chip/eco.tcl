@@ -71,6 +71,147 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 983 "$moved synchronizer first stages moved to their second stage's leaf"
 
+# CORE TREE LEAVES AGAINST THE PARTITION
+# The skew over every pair of core_clk sinks takes 5% derate late at the partition's latest
+# register and early at the top's earliest one, less the derate on the path that the two share,
+# which is the clock pad. After the route stage's balance, the top's earliest leaves stayed out
+# of that window (run chip_outline: the segmenter's _18231_ at 2.067 ns early against the
+# partition's latest 2.778 ns late, 0.653 ns against the 0.6 ns limit). Each top leaf whose
+# earliest register is under the bound, on the extracted routes at the slow corner, gets stages
+# of its own driver's type next to its registers, four at most, until it reaches the bound.
+# The top's registers are measured by their early latencies and the partition's latest by its
+# late one (the constraints set the derates), the pad's share by the difference of the two at
+# its core pin. The partition's latency inside comes from its Liberty view, which read
+# 0.058 ns under its own netlist in that run, so the bound keeps 0.08 ns of the limit.
+source $chip_flow/clock_balance.tcl
+chip_func_mode
+eval $::chip_eco_parasitics
+chip_map_clock_pins
+sta::find_timing -full_update
+set skew_limit 0.6
+set skew_margin 0.08
+set fill_inside [chip_fill_inside]
+set fill_pin ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mrc_fill"} {
+    set fill_pin [$inst findITerm core_clk]
+  }
+}
+set fill_sta_pin [dict get $::chip_clock_pins "[[$fill_pin getInst] getId]/core_clk"]
+set fill_late [expr {[chip_latency $fill_sta_pin] + $::chip_late_derate * [lindex $fill_inside 1]}]
+set pad_latency [chip_latency [get_pins u_pad_core_clk/p2c]]
+set pad_early [chip_latency [get_pins u_pad_core_clk/p2c] min]
+if {$pad_latency eq "" || $pad_early eq ""} {
+  utl::error FLW 992 "no slow clock latency, late and early, at u_pad_core_clk/p2c"
+}
+set credit [expr {$pad_latency - $pad_early}]
+set bound [expr {$fill_late - $credit - ($skew_limit - $skew_margin)}]
+set core_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+
+# The earliest early latency of a leaf's own sinks, or nothing where the leaf drives the
+# partition.
+proc chip_eco_leaf_early {sinks fill_sta_pin} {
+  set early ""
+  foreach iterm $sinks {
+    set pin [dict get $::chip_clock_pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"]
+    if {$pin eq $fill_sta_pin} {
+      return ""
+    }
+    set latency [chip_latency $pin min]
+    if {$latency ne "" && ($early eq "" || $latency < $early)} {
+      set early $latency
+    }
+  }
+  return $early
+}
+
+set candidates {}
+foreach leaf [chip_leaf_nets $core_net] {
+  set sinks [chip_leaf_sinks $leaf]
+  if {![llength $sinks]} {
+    continue
+  }
+  set early [chip_eco_leaf_early $sinks $fill_sta_pin]
+  if {$early ne "" && $early < $bound} {
+    lappend candidates [list $leaf $sinks $early]
+  }
+}
+
+# What a stage adds is measured, not taken from the leaf driver's delay: a stage stands among
+# the registers and drives short wires, while the driver keeps the long wire to them. In run
+# clock_lift (chip v5) the ECO counted one buf_16 stage at its driver's 0.213 ns for
+# clknet_leaf_137_pad_core_clk_regs, whose earliest register was at 2.315 ns against a bound of
+# 2.525 ns; the stage added about 0.1 ns, and that leaf's u_reader.entry_3[34] set the chip's
+# 0.677 ns of core_clk skew in the flat check. The new nets have no extracted parasitics before
+# they are routed, so each round takes the placement estimate of every net, before the first
+# stage and after each round, and adds a leaf's estimated rise to its extracted latency. A leaf
+# whose figure so found is still under the bound gets one more stage, four at most.
+# This section comes before the design rule repairs below: a bare placement estimate leaves the
+# resizer's record of changed nets open, and the resizer's first command after it stopped on
+# EST-0104 (inconsistent parasitics state) when the section stood after them; the repairs below
+# start from a fresh estimate.
+estimate_parasitics -placement
+sta::find_timing -full_update
+set leaves {}
+foreach candidate $candidates {
+  lassign $candidate leaf sinks early
+  set driver [[$leaf getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    set master sg13g2_buf_4
+  }
+  lappend leaves [dict create leaf $leaf sinks $sinks early $early \
+    estimate [chip_eco_leaf_early $sinks $fill_sta_pin] master $master net $leaf stages 0 \
+    figure $early]
+}
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set lifted 0
+  set next {}
+  foreach entry $leaves {
+    if {[dict get $entry figure] < $bound} {
+      set buffer [chip_delay_stage [dict get $entry net] [dict get $entry sinks] \
+        "clkbuf_core_eco_$added" [dict get $entry master] loads]
+      lappend ::chip_touched_nets [dict get $entry net]
+      dict set entry net [[$buffer findITerm X] getNet]
+      lappend ::chip_touched_nets [dict get $entry net]
+      dict incr entry stages
+      incr added
+      incr lifted
+    }
+    lappend next $entry
+  }
+  set leaves $next
+  if {!$lifted} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+  set next {}
+  foreach entry $leaves {
+    set now [chip_eco_leaf_early [dict get $entry sinks] $fill_sta_pin]
+    dict set entry figure [expr {[dict get $entry early] + $now - [dict get $entry estimate]}]
+    lappend next $entry
+  }
+  set leaves $next
+}
+set lowest ""
+set short 0
+foreach entry $leaves {
+  utl::info FLW 993 [format "%s: earliest register %.3f ns, %d stage(s) of %s, %.3f ns after them" \
+    [[dict get $entry leaf] getName] [dict get $entry early] [dict get $entry stages] \
+    [dict get $entry master] [dict get $entry figure]]
+  if {$lowest eq "" || [dict get $entry figure] < $lowest} {
+    set lowest [dict get $entry figure]
+  }
+  if {[dict get $entry figure] < $bound} {
+    incr short
+  }
+}
+global_connect
+utl::info FLW 994 [format "core tree: partition latest %.3f ns late, pad share %.3f ns, bound %.3f ns early; %d leaves lifted by %d stages, earliest after them %s ns, %d still under the bound" \
+  $fill_late $credit $bound [llength $leaves] $added [expr {$lowest eq "" ? "-" : [format %.3f $lowest]}] $short]
+
 # SHIFT MODE DESIGN RULES
 # scan_en is free in the shift constraints, so its tree is seen here. A fifth of the slew and
 # capacitance limits is kept, as in the route stage's repair.
@@ -275,100 +416,17 @@ if {[llength $best]} {
   global_connect
 }
 
-# CORE TREE LEAVES AGAINST THE PARTITION
-# The skew over every pair of core_clk sinks takes 5% derate late at the partition's latest
-# register and early at the top's earliest one, less the derate on the path that the two share,
-# which is the clock pad. After the route stage's balance, the top's earliest leaves stayed out
-# of that window (run chip_outline: the segmenter's _18231_ at 2.067 ns early against the
-# partition's latest 2.778 ns late, 0.653 ns against the 0.6 ns limit). Each top leaf whose
-# earliest register is under the bound, on the extracted routes at the slow corner, gets as many
-# stages of its own driver's type next to its registers as the driver's own delay says it
-# needs, three at most. The latencies here are late ones (the constraints set the derate), and
-# the partition's comes from its Liberty view, which read 0.058 ns under its own netlist in
-# that run, so the bound keeps 0.08 ns of the limit.
-source $chip_flow/clock_balance.tcl
-chip_func_mode
-eval $::chip_eco_parasitics
-chip_map_clock_pins
-sta::find_timing -full_update
-set skew_limit 0.6
-set skew_margin 0.08
-set derate 0.05
-set fill_inside [chip_fill_inside]
-set fill_pin ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mrc_fill"} {
-    set fill_pin [$inst findITerm core_clk]
-  }
-}
-set fill_sta_pin [dict get $::chip_clock_pins "[[$fill_pin getInst] getId]/core_clk"]
-set fill_late [expr {[chip_latency $fill_sta_pin] + (1 + $derate) * [lindex $fill_inside 1]}]
-set pad_latency [chip_latency [get_pins u_pad_core_clk/p2c]]
-if {$pad_latency eq ""} {
-  utl::error FLW 992 "no slow clock latency at u_pad_core_clk/p2c"
-}
-# A register at late latency L is at L (1 - d) / (1 + d) early, and the pad's shared path is
-# worth 2 d / (1 + d) of its late latency.
-set credit [expr {2 * $derate / (1 + $derate) * $pad_latency}]
-set bound [expr {($fill_late - $credit - ($skew_limit - $skew_margin)) * (1 + $derate) / (1 - $derate)}]
-set core_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-set lifted 0
-set added 0
-set lowest ""
-foreach leaf [chip_leaf_nets $core_net] {
-  set sinks [chip_leaf_sinks $leaf]
-  set early ""
-  foreach iterm $sinks {
-    set pin [dict get $::chip_clock_pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"]
-    if {$pin eq $fill_sta_pin} {
-      set sinks {}
-      break
-    }
-    set latency [chip_latency $pin]
-    if {$latency ne "" && ($early eq "" || $latency < $early)} {
-      set early $latency
-    }
-  }
-  if {![llength $sinks] || $early eq "" || $early >= $bound} {
-    continue
-  }
-  set driver [[$leaf getFirstOutput] getInst]
-  set master [$driver getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} {
-    set master [[ord::get_db] findMaster sg13g2_buf_4]
-  }
-  set stage [chip_stage_delay $driver]
-  set count [expr {min(3, max(1, int(ceil(($bound - $early) / $stage))))}]
-  set net $leaf
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [chip_delay_stage $net $sinks "clkbuf_core_eco_$added" [$master getName] loads]
-    lappend ::chip_touched_nets $net
-    set net [[$buffer findITerm X] getNet]
-    lappend ::chip_touched_nets $net
-    incr added
-  }
-  incr lifted
-  utl::info FLW 993 [format "%s: earliest register %.3f ns, %d stage(s) of %s at %.3f ns" \
-    [$leaf getName] $early $count [$master getName] $stage]
-  if {$lowest eq "" || $early < $lowest} {
-    set lowest $early
-  }
-}
-global_connect
-utl::info FLW 994 [format "core tree, late latencies: partition latest %.3f ns, pad %.3f ns, bound %.3f ns; %d leaves lifted by %d stages, earliest before %s ns" \
-  $fill_late $pad_latency $bound $lifted $added [expr {$lowest eq "" ? "-" : [format %.3f $lowest]}]]
-
 # SCAN LEGS ON EXTRACTED PARASITICS
 # The tree stage sets the multiplexers' scan legs on its placement estimate, which put the I/O
 # tree late in the shift mode; routed, it came early (run base_layers: 0.829 ns of shift skew
 # at slow, from an io_clk register at 1.934 ns to the partition's latest at 2.828 ns). With the
-# core leaves lifted, each leg gets buf_2 stages next to its multiplexer while the middle of its
-# tree's spread is early of the middle of the core tree and partition by more than 0.05 ns, and
-# loses its last stage while its latest register is later than theirs by more than that.
+# core leaves lifted, each leg takes the number of buf_2 stages next to its multiplexer that
+# makes the skew over its tree, the core tree and the partition least (chip_balance_scan_legs),
+# a change being kept when it gains more than 5 ps.
 chip_shift_mode
 eval $::chip_eco_parasitics
 chip_map_clock_pins
-set tolerance 0.05
+set tolerance 0.005
 set top_pins [lsearch -all -inline -not -exact [chip_sinks_below $core_net] $fill_sta_pin]
 lassign [chip_shift_window $top_pins $fill_sta_pin $fill_inside] shift_low shift_high
 utl::info FLW 997 [format "shift mode: core tree and partition %.3f to %.3f ns" $shift_low $shift_high]

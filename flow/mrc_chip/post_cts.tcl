@@ -286,11 +286,11 @@ incr stages $added
 # In the shift mode the scan clock reaches the I/O and SPI trees through the
 # multiplexers' scan inputs, which skip the functional pads, and the SPI
 # tree's registers came 1.1 ns ahead of the partition's (run make_signoff_3).
-# Each scan input gets a leg of its own off the scan clock branch, with
-# buffers beside the multiplexer until the middle of its tree's spread meets
-# the middle of the core tree's, partition included. A stage that would push
-# the tree's latest register past the core tree's latest is taken out again
-# (chip_balance_scan_legs, which the final ECO runs again on the routes).
+# Each scan input gets a leg of its own off the scan clock branch, with the
+# number of buffers beside the multiplexer that makes the skew over its tree
+# and the core tree, partition included, least, a change being kept when it
+# gains more than 5 ps (chip_balance_scan_legs, which the final ECO runs again
+# on the routes).
 # The functional inputs keep their paths, so functional insertion is as before.
 chip_shift_mode
 estimate_parasitics -placement
@@ -298,7 +298,7 @@ chip_map_clock_pins
 lassign [chip_shift_window $top_pins $fill_sta_pin $fill_inside] shift_low shift_high
 utl::info FLW 145 [format "shift mode: core tree and partition %.3f to %.3f ns" $shift_low $shift_high]
 set leg_stages 0
-foreach leg [chip_balance_scan_legs $shift_low $shift_high $tolerance leg {estimate_parasitics -placement}] {
+foreach leg [chip_balance_scan_legs $shift_low $shift_high 0.005 leg {estimate_parasitics -placement}] {
   lassign $leg name added removed low high first_low first_high
   utl::info FLW 146 [format "shift mode: %s tree %.3f to %.3f ns, before %.3f to %.3f ns" \
     $name $low $high $first_low $first_high]

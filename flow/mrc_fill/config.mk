@@ -66,6 +66,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FILL_FLOW_DIR)/post_cts.tcl
+# Two trials of run clock_lift stay off: the first root delay buffer taken out on every path
+# (post_cts.tcl, ROOT DELAY) and a second lift on the extracted routes (post_route.tcl, LEAVES
+# ON EXTRACTED ROUTES). Neither was built through sign-off, and the variant without them (v4)
+# passes sign-off and the partition's own clock shares. Set either to 1 to build it.
+export FILL_ROOT_TRIM ?= 0
+export FILL_ROUTE_LIFT ?= 0
 # Repair aims past zero, because extraction after detailed routing read setup about 0.1 ns worse
 # than the estimate at global route.
 export SETUP_SLACK_MARGIN = 0.15

@@ -40,13 +40,16 @@ proc fill_first_delay_buffers {net} {
   }
   return $found
 }
+# A trial, off unless FILL_ROOT_TRIM is 1 (config.mk).
 set ::chip_touched_nets {}
-set trimmed [lsort -unique [fill_first_delay_buffers $clock_root]]
-foreach inst $trimmed {
-  chip_remove_stage $inst
+if {$::env(FILL_ROOT_TRIM)} {
+  set trimmed [lsort -unique [fill_first_delay_buffers $clock_root]]
+  foreach inst $trimmed {
+    chip_remove_stage $inst
+  }
+  estimate_parasitics -placement
+  utl::info FLW 965 "[llength $trimmed] root delay buffers taken out, one on each path"
 }
-estimate_parasitics -placement
-utl::info FLW 965 "[llength $trimmed] root delay buffers taken out, one on each path"
 lassign [chip_spread [chip_sinks_below $clock_root]] low high
 set lifted [chip_lift_tree $clock_root $high 0.05 clkbuf_fill_lift]
 lassign [chip_spread [chip_sinks_below $clock_root]] new_low new_high

@@ -67,14 +67,17 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 # 1.516 ns to bank 2's read registers at 1.795 ns), and the chip's core_clk skew counts the
 # partition's spread in full. Every subtree whose latest register is more than 0.08 ns ahead of
 # the latest one is lifted again here on the extracted routes, before the hold repair below.
-source [file join [file dirname [info script]] .. mrc_chip clock_balance.tcl]
-chip_map_clock_pins
-set clock_root [[$block findBTerm core_clk] getNet]
-lassign [chip_spread [chip_sinks_below $clock_root]] low high
-set lifted [chip_lift_tree $clock_root $high 0.08 clkbuf_fill_route_lift {} {}]
-lassign [chip_spread [chip_sinks_below $clock_root]] new_low new_high
-utl::info FLW 966 [format "%d lift stages on the routes, sinks %.3f to %.3f ns, before %.3f to %.3f ns" \
-  $lifted $new_low $new_high $low $high]
+# A trial, off unless FILL_ROUTE_LIFT is 1 (config.mk).
+if {$::env(FILL_ROUTE_LIFT)} {
+  source [file join [file dirname [info script]] .. mrc_chip clock_balance.tcl]
+  chip_map_clock_pins
+  set clock_root [[$block findBTerm core_clk] getNet]
+  lassign [chip_spread [chip_sinks_below $clock_root]] low high
+  set lifted [chip_lift_tree $clock_root $high 0.08 clkbuf_fill_route_lift {} {}]
+  lassign [chip_spread [chip_sinks_below $clock_root]] new_low new_high
+  utl::info FLW 966 [format "%d lift stages on the routes, sinks %.3f to %.3f ns, before %.3f to %.3f ns" \
+    $lifted $new_low $new_high $low $high]
+}
 
 # SLOW DATA INPUTS
 # Bank 2's inputs come from registers in channel A, across the bank stack, and the last few
