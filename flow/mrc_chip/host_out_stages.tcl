@@ -37,6 +37,17 @@ proc chip_host_out_clock_stages {block masters} {
     incr index
   }
   $pin connect $net
+  # The supply pins are joined before the cells are kept: global_connect leaves a kept cell
+  # out, and sign-off's IR drop found host_out_clk_stage_0 on no supply net (run early_lift,
+  # chip v8).
+  global_connect
+  foreach stage $stages {
+    foreach supply {VDD VSS} {
+      if {[[$stage findITerm $supply] getNet] eq "NULL"} {
+        utl::error FLW 148 "[$stage getName]: $supply pin on no supply net"
+      }
+    }
+  }
   # The new cells and nets are kept from repair once they are joined.
   foreach stage $stages {
     $stage setDoNotTouch 1
