@@ -455,10 +455,69 @@ foreach entry $::chip_upsized {
 }
 utl::info FLW 988 "[llength $::chip_upsized] drivers upsized"
 
+# ROOM BESIDE THE NEW CELLS
+# Decap takes the left half of each row gap before detailed routing, and the legalizer then
+# found no room near the ECO's stages among a leaf's registers: in run early_lift (chip v8) the
+# fourth stage in front of clknet_leaf_161_pad_core_clk_regs went 260 um from its registers,
+# its net came to 144 fF, and one register behind it missed hold at fast by 1 ps in sign-off,
+# where the ECO, which has no parasitics for new nets, had read at least +0.1 ns. Decap cells in
+# the row of each new or resized cell and the rows above and below, within 15 um of it, are
+# removed first. Decap has no signal pin, so no route changes; the removed capacitance is
+# counted in the log.
+remove_fillers
+set changed {}
+foreach inst [$block getInsts] {
+  if {![chip_cell_unchanged $before $inst] && ![$inst isFixed]} {
+    lappend changed $inst
+  }
+}
+set decap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[string match decap_* [$inst getName]]} {
+    dict lappend decap_rows [[$inst getBBox] yMin] $inst
+  }
+}
+set reach [expr {15 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set decap_farads [dict create sg13g2_decap_8 33.8e-15 sg13g2_decap_4 17.1e-15]
+set removed 0
+set removed_farads 0.0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row_y [expr {[$box yMin] - ([$box yMin] - $row_origin) % $row_height}]
+  foreach y [list [expr {$row_y - $row_height}] $row_y [expr {$row_y + $row_height}]] {
+    if {![dict exists $decap_rows $y]} {
+      continue
+    }
+    set kept {}
+    foreach other [dict get $decap_rows $y] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
+        lappend kept $other
+        continue
+      }
+      set master [[$other getMaster] getName]
+      if {[dict exists $decap_farads $master]} {
+        set removed_farads [expr {$removed_farads + [dict get $decap_farads $master]}]
+      }
+      odb::dbInst_destroy $other
+      incr removed
+    }
+    dict set decap_rows $y $kept
+  }
+}
+utl::info FLW 980 [format "%d decap cells (%.2f pF) removed beside %d new or resized cells" $removed \
+  [expr {$removed_farads * 1e12}] [llength $changed]]
+
 # PLACEMENT
 # Every other cell is locked, so that only new and resized cells move, and keeps its own status
-# afterwards.
-remove_fillers
+# afterwards. The largest move of a new or resized cell is logged, and each one over 50 um is
+# named.
+set origin [dict create]
+foreach inst $changed {
+  dict set origin $inst [$inst getLocation]
+}
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status $inst [$inst getPlacementStatus]
@@ -477,6 +536,19 @@ dict for {inst placement} $status {
   }
 }
 check_placement -verbose
+set largest 0.0
+set far 0
+dict for {inst location} $origin {
+  lassign $location x0 y0
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
+  set largest [expr {max($largest, $moved)}]
+  if {$moved > 50} {
+    incr far
+    utl::warn FLW 149 [format "%s moved %.1f um in legalization" [$inst getName] $moved]
+  }
+}
+utl::info FLW 970 [format "largest move of a new or resized cell %.1f um, %d over 50 um" $largest $far]
 
 # ROUTES OF TOUCHED NETS
 set count [chip_reroute_touched $block $before $::chip_touched_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
