@@ -60,3 +60,5 @@ clock_lift,mrc_fill,sign-off,-0.103,,,,,,clock_lift.rst,"fill v3: non-leaf clock
 clock_lift,mrc_fill,route,,,,,,,clock_lift.rst,"fill v4: subtree lifting (36 stages for 347); own insertion 1.795 ns and skew 0.279 ns nominal, both within the partition's shares"
 clock_lift,mrc_chip,route,,,,,,,clock_lift.rst,"chip v5 on fill v4, flow parasitics: host_out window 1.115 to 4.851 ns (met), core_clk and shift skew 0.677 ns (open), flat utilization 0.525; not signed off"
 clock_lift,mrc_fill,sign-off,0.069,,0.099,,0,387400,clock_lift.rst,"fill v4 after the ECO's slew fix: SIGNOFF PASS, 29 checks, DRC 3,595 s"
+early_lift,mrc_chip,route,,,,,,,early_lift.rst,"chip v8 on fill v4, flow parasitics: core_clk skew 0.539 ns and shift skew 0.555 ns; its sign-off subset failed grid and ir (host_out stage supplies) and hold at fast (-0.001 ns)"
+early_lift,mrc_chip,sign-off,0.040,,0.063,,,298763,early_lift.rst,"chip v10 on fill v4: sign-off subset without DRC and the RTL and bench groups passes 19 checks; skew on sign-off parasitics 0.564 ns, shift 0.582 ns"

@@ -146,26 +146,24 @@ Landed:
   reports (`make clock-report`, `make timing-report`), with excerpts in
   `runs/`.
 
-Open (runs base_layers and clock_lift, `signoff/pending`, review findings
-RR-1 to RR-6). Run clock_lift is a development build, variant by variant,
-not a `make signoff`:
+Open (runs base_layers, clock_lift and early_lift, `signoff/pending`,
+review findings RR-1 to RR-6). Runs clock_lift and early_lift are
+development builds, variant by variant, not a `make signoff`:
 
 - Partition: fill v4 reaches SIGNOFF PASS on Liberty 0.1.4, with spares
   and decap in and its SRAM capture flops kept beside their pins: setup
   +0.069 ns, hold +0.099 ns, DRC and LVS clean. It was built in the working
   build folder, not by `make signoff`.
-- Chip: not signed off since run base_layers. On chip v5, built on fill v4,
-  own timing reads the host_out window at 1.115 to 4.851 ns against 1.05 to
-  4.9 ns. The ECO now picks its clock line stages by timing them, and it
-  repairs shift hold after its leaf lifts. Neither is yet shown in sign-off.
-- Clock skew: core_clk and the shift mode's rising edges read 0.677 ns
-  against 0.6 ns (flow parasitics, chip v5), on one pair: the partition's
-  latest register against a segmenter register that the ECO's leaf lift
-  left early. The partition's own shares pass (0.279 ns and 1.795 ns), and
-  the scan legs now put the I/O and SPI trees inside the core window.
-- Utilization: 0.525 flat, at the bottom of the check's window. Lifting by
-  subtree took the chip's tree stage from 1,314 balance buffers to 155, and
-  the partition's from 347 lift stages to 36.
+- Chip: chip v10 on fill v4 (run early_lift) passes every sign-off group
+  that was run, 19 of them, without DRC and the RTL and bench groups:
+  functional setup +0.040 ns at slow, hold +0.063 ns at fast, IR drop
+  1.86%. The chip's full sign-off waits for the clean `make signoff`.
+- Clock skew: the ECO now lifts core leaves by their measured early
+  latency. On sign-off's parasitics chip v10 reads core_clk skew 0.564 ns
+  and the shift mode's rising edges 0.582 ns against 0.6 ns, insertion
+  2.879 ns. The partition's own shares pass (0.279 ns and 1.795 ns).
+- Utilization: 0.527 flat. The ECO removes the decap beside its new cells
+  (48.66 pF on chip v10), which leaves 216 pF at the chip.
 - Not run: the clean `make signoff`, the views and reports on the new
   databases, SSN analysis with a package model, and dynamic drop.
 - The spare share at the chip was 1.00% of the final cell area, and the
