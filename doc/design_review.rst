@@ -310,7 +310,7 @@ Review of release 1.2
      - The flow and sign-off timed the standard cells on the flow platform's Liberty (revision 0.1.3) while the kit ships 0.1.4. On 0.1.4 a shift-mode capture path from the SPI tree to the core tree missed hold at fast by 0.005 ns and the partition its ``scan_out[0]`` budget by 0.158 ns, so a part closed on the old revision could fail capture at test.
      - serious
      - Synthesis, repair, the partition's views, flat timing and both sign-off configurations read the kit's 0.1.4 at slow, typical and fast. The plan lists what differs between the revisions for the cells used: the tables move by at most 4.2 ps, and the capacitance ranges, single values in 0.1.3, now spread about 11%, which lightens hold loads and weighs setup loads.
-     - ``signoff run`` of both levels at every corner and mode; ``scripts/liberty_compare.py``; run base_layers, where the partition meets slack at every corner and mode and the chip misses host_out hold (-0.060 ns) and one shift hold path (-0.039 ns) at fast; run clock_lift, where the partition reaches SIGNOFF PASS (setup +0.069 ns, hold +0.099 ns) and the chip was not signed off, open
+     - ``signoff run`` of both levels at every corner and mode; ``scripts/liberty_compare.py``; run base_layers, where the partition meets slack at every corner and mode and the chip misses host_out hold (-0.060 ns) and one shift hold path (-0.039 ns) at fast; run clock_lift, where the partition reaches SIGNOFF PASS (setup +0.069 ns, hold +0.099 ns); run early_lift, where chip v10 on that partition passes the 19 sign-off groups that were run, DRC and the RTL groups not run (setup +0.040 ns at slow, hold +0.063 ns at fast), open until a clean ``make signoff`` shows both levels
    * - RR-2
      - Neither level had spare cells, so any fix after tape-out needed new base layers.
      - serious
@@ -330,10 +330,10 @@ Review of release 1.2
      - In the shift mode one scan clock drives every tree, and its sinks spread 1.045 ns at slow against 0.6 ns, the SPI tree early at 1.75 ns; the hold miss of RR-1 came from that spread.
      - serious
      - Each clock multiplexer's scan input gets its own leg with buffers until its tree is centred on the core tree and the partition in the shift mode; the functional inputs are untouched. ``make check-insertion`` holds the shift mode to 0.6 ns and 3.5 ns at slow and reports fast.
-     - ``make check-insertion-shift`` and its bad input; run base_layers reads 0.829 ns, because the legs were set on the tree stage's estimate; the final ECO now sets them again on the extracted routes, and run clock_lift reads 0.677 ns, the same pair as core_clk (the I/O and SPI trees are inside the core window), open
+     - ``make check-insertion-shift`` and its bad input; run base_layers reads 0.829 ns, because the legs were set on the tree stage's estimate; the final ECO now sets them again on the extracted routes, and run clock_lift reads 0.677 ns, the same pair as core_clk; in run early_lift the ECO lifts core leaves by their measured early latency and gives each leg the stage count with the least skew over its tree and the core window, and chip v10 reads 0.582 ns on sign-off's parasitics (0.566 ns on the flow's), open until a clean ``make signoff`` shows it
    * - RR-6
      - Twelve 30 mA outputs into 10 pF switched together on the east side with one IOVSS pad at one end of the group and two IOVDD pads at the other.
      - serious
      - An IOVSS and IOVDD pair after every four outputs, the east core supply pair moved west and one core pair and one IOVSS taken from the south, 26 supply pads kept. The top four lines then stand beside the partition, so every line drives its pad through a buf_16, which holds the longest line within 0.06 ns of a short one at placement (run chip_pad_ring).
-     - ``make check-pad-map``; host_out window at both corners and core IR drop in sign-off, run base_layers, where hold at fast misses (-0.060 ns); the ECO now times its clock line stages, and own timing of run clock_lift reads 1.115 to 4.851 ns within 1.05 to 4.9 ns, not yet read in sign-off, open
+     - ``make check-pad-map``; host_out window at both corners and core IR drop in sign-off, run base_layers, where hold at fast misses (-0.060 ns); the ECO now times its clock line stages, and own timing of run clock_lift reads 1.115 to 4.851 ns within 1.05 to 4.9 ns; chip v10 of run early_lift passes sign-off's slack and constrained groups at every corner, open until a clean ``make signoff`` shows it
 

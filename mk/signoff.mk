@@ -40,7 +40,9 @@ SIGNOFF_INSERTION = \
 signoff:
 	@rm -rf $(SIGNOFF_WORK)
 # LEVELS TO GDS
-	@$(call signoff_step,clean,$(MAKE) --no-print-directory fill-clean chip-clean)
+# The sign-off folders go too: the sign-off command refuses a folder that holds files it did
+# not write, and a sign-off run stopped part way leaves such files (run make_signoff_4).
+	@$(call signoff_step,clean,$(MAKE) --no-print-directory fill-clean chip-clean && rm -rf $(SIGNOFF_FILL_OUT) $(SIGNOFF_CHIP_OUT))
 	@$(call signoff_step,fill-final,$(MAKE) --no-print-directory fill-final && test -s $(SIGNOFF_FILL_RESULTS)/6_final.gds)
 	@$(call signoff_step,fill-abstract,$(MAKE) --no-print-directory fill-abstract)
 # The partition's sign-off runs beside the chip's flow, which reads only its views and GDS.

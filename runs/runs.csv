@@ -62,3 +62,5 @@ clock_lift,mrc_chip,route,,,,,,,clock_lift.rst,"chip v5 on fill v4, flow parasit
 clock_lift,mrc_fill,sign-off,0.069,,0.099,,0,387400,clock_lift.rst,"fill v4 after the ECO's slew fix: SIGNOFF PASS, 29 checks, DRC 3,595 s"
 early_lift,mrc_chip,route,,,,,,,early_lift.rst,"chip v8 on fill v4, flow parasitics: core_clk skew 0.539 ns and shift skew 0.555 ns; its sign-off subset failed grid and ir (host_out stage supplies) and hold at fast (-0.001 ns)"
 early_lift,mrc_chip,sign-off,0.040,,0.063,,,298763,early_lift.rst,"chip v10 on fill v4: sign-off subset without DRC and the RTL and bench groups passes 19 checks; skew on sign-off parasitics 0.564 ns, shift 0.582 ns"
+make_signoff_4,mrc_fill,sign-off,0.069,,0.099,,0,387402,make_signoff_4.rst,"clone of 6255e1a, run by hand after the step found stale files in its folder: SIGNOFF PASS, 28 checks, DRC 2,472 s, figures equal to fill v4"
+make_signoff_4,mrc_chip,sign-off,-0.589,,,,,,make_signoff_4.rst,"clone of 6255e1a: setup -0.589 ns at slow from the partition's load_ready into the segmenter, one SRAM output load and one clock slew over the limits; DRC stopped; not signed off"

@@ -164,8 +164,19 @@ development builds, variant by variant, not a `make signoff`:
   2.879 ns. The partition's own shares pass (0.279 ns and 1.795 ns).
 - Utilization: 0.527 flat. The ECO removes the decap beside its new cells
   (48.66 pF on chip v10), which leaves 216 pF at the chip.
-- Not run: the clean `make signoff`, the views and reports on the new
-  databases, SSN analysis with a package model, and dynamic drop.
+- Release run: `make signoff` of a clone of 6255e1a (run make_signoff_4)
+  cannot pass, because files of a stopped earlier run stood in its
+  partition sign-off folder and the sign-off command refused it; the
+  partition's sign-off was run by hand in that clone. The clean step now
+  also removes the sign-off folders. A clean `make signoff` of the release
+  commit is still to be run.
+- The chip built in that clone fails sign-off's setup at slow by 0.589 ns
+  on a path from the partition's `load_ready` into the segmenter, one SRAM
+  output load (73.6 fF of 64 fF) and one clock pin's slew at typ (185 ps of
+  150 ps). Chip v10, the same ECO on older routes, passes them. The cause
+  is not traced (`chip_setup_fill_to_segmenter` in `signoff/pending`).
+- Not run: the views and reports on the new databases, SSN analysis with a
+  package model, and dynamic drop.
 - The spare share at the chip was 1.00% of the final cell area, and the
   flow now inserts 2% at global placement there.
 - The decap derived from the workload's current (2.7 nF at the chip,
