@@ -132,6 +132,36 @@ to meet, and chip v10 passed slack, electrical and clocks with the same
 ECO. Timing repair on the routed chip with its extracted parasitics is
 therefore missing from both the route stage and the final ECO.
 
+Trial: setup repair in the final ECO (chip c1)
+----------------------------------------------
+
+The final ECO now repairs setup in the functional mode on its own slow
+extraction, after a placement estimate so that the resizer has parasitics
+for the nets it changes (``flow/mrc_chip/eco.tcl``, SETUP ON EXTRACTED
+PARASITICS). Chip c1 is this run's routed chip (``6_1_fill.odb``, copied
+into the working build folder) with the ECO run again on this run's
+partition. The repair read -0.568 ns at its start. After the ECO, the
+same extraction (capacitance times 1.12) reads worst setup +0.05 ns
+(``u_core.u_fill/scan_in[2]``) and the failing path +0.239 ns. The own
+checks on the flow's parasitics read core_clk skew 0.530 ns, shift skew
+0.530 ns and flat utilization 0.526 (all pass). ``signoff run --only
+slack,electrical,clocks`` on chip c1 (its flow GDS, without seal ring
+and fill, 8 threads):
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+              u_core.u_input_banks.u_bank0_odd.u_macro/B_DOUT[0] 73.61 fF (at most 64) (and at typ, both modes)
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/typ_1p20V_25C: 184.66 ps (at most 150), u_core.u_host_in.pixel_count[3]$_DFFE_PN0P_/CLK
+
+So slack passes with the repair. The SRAM output load and the clock slew
+read the same figures as before the ECO's repair. The ECO's upsizing skips
+any driver that is not a standard cell, so an SRAM output over its limit
+gets no buffer; the clock pin's cause was not traced.
+
 Not run
 -------
 

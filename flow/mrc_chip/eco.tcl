@@ -439,6 +439,22 @@ foreach leg [chip_balance_scan_legs $shift_low $shift_high $tolerance eco {}] {
 }
 utl::info FLW 999 "$leg_changes stages added to or taken from the scan legs"
 
+# SETUP ON EXTRACTED PARASITICS
+# The route stage's repair_timing reads no estimate of its own after the extraction is read
+# (EST-0027) and works on wire load models, so it leaves setup on the extracted routes as it
+# finds it. In run make_signoff_4 a path from the partition's load_ready into the segmenter read
+# -0.612 ns on this extraction before any edit of this ECO (a buf_1 driving 190 fF and an
+# a21oi_2 driving 270 fF) and failed sign-off by 0.589 ns. Here the placement estimate is taken
+# first, so that the resizer has parasitics for the nets it changes, and the extraction is read
+# over it for all the others; setup is then repaired in the functional mode to the route stage's
+# margin, before shift hold is repaired.
+chip_func_mode
+estimate_parasitics -placement
+eval $::chip_eco_parasitics
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(CHIP_SETUP_MARGIN) -verbose
+report_worst_slack -max
+
 # SHIFT HOLD AFTER THE LIFTS
 # The route stage repaired shift hold before the stages above delayed some capture clocks; in
 # run base_layers u_spi.write_toggle to u_regfile.u_write_sync.stage1 then missed hold by

@@ -173,8 +173,12 @@ development builds, variant by variant, not a `make signoff`:
 - The chip built in that clone fails sign-off's setup at slow by 0.589 ns
   on a path from the partition's `load_ready` into the segmenter, one SRAM
   output load (73.6 fF of 64 fF) and one clock pin's slew at typ (185 ps of
-  150 ps). Chip v10, the same ECO on older routes, passes them. The cause
-  is not traced (`chip_setup_fill_to_segmenter` in `signoff/pending`).
+  150 ps). Chip v10, the same ECO on older routes, passes them. The route
+  stage's setup repair worked on wire load models there (EST-0027), so the
+  final ECO now also repairs setup on its extraction; on that chip (trial
+  chip c1) sign-off's slack group then passes, and the SRAM output load and
+  the clock slew remain (`chip_setup_fill_to_segmenter` in
+  `signoff/pending`).
 - Not run: the views and reports on the new databases, SSN analysis with a
   package model, and dynamic drop.
 - The spare share at the chip was 1.00% of the final cell area, and the
