@@ -71,6 +71,78 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 983 "$moved synchronizer first stages moved to their second stage's leaf"
 
+# FAR CLOCK SINKS
+# A leaf buffer that the tree stage's long-leaf rule put in the middle of spread registers can
+# still leave one register far from it. In run make_signoff_4, clkbuf_near_18 (buf_16) drove
+# u_host_in.pixel_count[3] about 620 um away beside synchronizer stages 500 um away the other
+# way, and sign-off read 184.7 ps of clock slew at the typical corner there, against 150 ps;
+# the next pin read 83.6 ps (233 and 134 ps at slow on the same parasitics). Each register clock
+# pin whose slew at slow on the extracted routes is over the typical corner's limit of 150 ps
+# (the slow figures read 1.26 to 1.6 times the typical ones) moves to the nearest leaf of the
+# same clock tree whose driver stands within 150 um of it and that drives fewer than 8 loads.
+# Synchronizer stages keep their leaf (section above), and a pin with no such leaf is named.
+source $chip_flow/clock_balance.tcl
+chip_func_mode
+eval $::chip_eco_parasitics
+chip_map_clock_pins
+sta::find_timing -full_update
+set far_roots [list \
+  [[[$block findInst u_pad_core_clk] findITerm p2c] getNet] \
+  [[[$block findInst u_core.u_io_clock_mux.u_cell] findITerm X] getNet] \
+  [[[$block findInst u_core.u_spi_clock_mux.u_cell] findITerm X] getNet]]
+set far_leaves [dict create]
+foreach root $far_roots {
+  foreach leaf [chip_leaf_nets $root] {
+    dict set far_leaves $leaf $root
+  }
+}
+set far_reach [expr {150.0 * [$block getDbUnitsPerMicron]}]
+set far_moved 0
+dict for {key pin} $::chip_clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.150} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set old [$iterm getNet]
+  if {[regexp {\.stage[12]\$} $name] || ![dict exists $far_leaves $old] || [$inst isDoNotTouch]} {
+    utl::warn FLW 975 [format "%s: %.1f ps of clock slew at slow, left on %s" [get_full_name $pin] \
+      [expr {$slew * 1e3}] [$old getName]]
+    continue
+  }
+  set root [dict get $far_leaves $old]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  dict for {leaf leaf_root} $far_leaves {
+    if {$leaf eq $old || $leaf_root ne $root || [llength [chip_net_loads $leaf]] >= 8
+        || ![llength [chip_leaf_sinks $leaf]]} {
+      continue
+    }
+    lassign [[$leaf getFirstOutput] getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance <= $far_reach && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $leaf]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 975 [format "%s: %.1f ps of clock slew at slow, no leaf with room within 150 um" \
+      [get_full_name $pin] [expr {$slew * 1e3}]]
+    continue
+  }
+  set new [lindex $best 1]
+  $iterm disconnect
+  $iterm connect $new
+  lappend ::chip_touched_nets $old $new
+  incr far_moved
+  utl::info FLW 974 [format "%s: %.1f ps of clock slew at slow, from %s to %s, whose driver is %.0f um away" \
+    [get_full_name $pin] [expr {$slew * 1e3}] [$old getName] [$new getName] \
+    [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+utl::info FLW 973 "$far_moved register clock pins moved to a nearer leaf"
+sta::find_timing -full_update
+
 # CORE TREE LEAVES AGAINST THE PARTITION
 # The skew over every pair of core_clk sinks takes 5% derate late at the partition's latest
 # register and early at the top's earliest one, less the derate on the path that the two share,
@@ -83,11 +155,6 @@ utl::info FLW 983 "$moved synchronizer first stages moved to their second stage'
 # late one (the constraints set the derates), the pad's share by the difference of the two at
 # its core pin. The partition's latency inside comes from its Liberty view, which read
 # 0.058 ns under its own netlist in that run, so the bound keeps 0.08 ns of the limit.
-source $chip_flow/clock_balance.tcl
-chip_func_mode
-eval $::chip_eco_parasitics
-chip_map_clock_pins
-sta::find_timing -full_update
 set skew_limit 0.6
 set skew_margin 0.08
 set fill_inside [chip_fill_inside]
@@ -244,9 +311,17 @@ eval $::chip_eco_parasitics
 set upsize [dict create]
 set ::chip_upsized {}
 set ::chip_buffered {}
+set ::chip_macro_outputs {}
 foreach line [split $cap_report "\n"] {
   if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit cap] && $cap >= 0.9 * $limit} {
-    dict set upsize [get_cells -of_objects [get_pins $name]] [list $limit $cap]
+    set cell [get_cells -of_objects [get_pins $name]]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      if {$name ni $::chip_macro_outputs} {
+        lappend ::chip_macro_outputs $name
+      }
+      continue
+    }
+    dict set upsize $cell [list $limit $cap]
   }
 }
 foreach line [split $slew_report "\n"] {
@@ -331,6 +406,38 @@ foreach line [split $slews "\n"] {
     [expr {$x / $dbu}] [expr {$y / $dbu}] $net]
 }
 
+# GATES ON LONG WIRES IN SETUP PATHS
+# A logic gate that drives a long wire is slow and leaves a slow edge for the next gate, and the
+# resizer, which sizes it from its own estimate, may keep it. In trial chip c2 (make_signoff_4's
+# routes with this ECO) u_fill/load_ready to u_reader.entry_0[10] missed setup at slow by
+# 0.003 ns in sign-off through _13993_ (sg13g2_a21oi_2, the largest a21oi), 1.31 ns into
+# 270 fF that go to one o21ai_1 pin. Each logic gate other than a buffer or an inverter, on a
+# functional setup path within the route stage's setup margin at slow on the extraction, that
+# drives 150 fF or more gets a buf_4 beside it (below), which takes every load of its net. The
+# report is read in the Liberty's units (pF). The functional mode and the extraction are loaded
+# from the repair above (a mode switch here would clear the parasitics).
+with_output_to_variable paths {report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+  -slack_max $::env(CHIP_SETUP_MARGIN) -fields {fanout cap slew} -digits 4}
+set long_wire_drivers 0
+foreach line [split $paths "\n"] {
+  if {![regexp {^\s*\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)/[^/\s]+\s+\((sg13g2_\S+)\)$} \
+      $line -> cap name master]} {
+    continue
+  }
+  if {$cap < 0.150 || [regexp {^sg13g2_(buf|inv|dly|dlygate|IOPad|antenna|sdf|df|dll|slgcp|lgcp)} $master]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $inst in $::chip_buffered || [$inst isDoNotTouch]} {
+    continue
+  }
+  lappend ::chip_buffered $inst
+  incr long_wire_drivers
+  utl::info FLW 972 [format "%s (%s) drives %.0f fF on a setup path under the margin, so a buffer is to drive its net" \
+    $name $master [expr {$cap * 1e3}]]
+}
+utl::info FLW 971 "$long_wire_drivers gates on long wires in setup paths to be buffered"
+
 # DRIVERS WITHOUT A STRONGER CELL
 # A driver at its limit whose cell family has no stronger drive gets a buf_4 beside it, which
 # takes every load of its net. In run make_signoff_2, _13878_ (sg13g2_a21oi_2, the largest
@@ -354,6 +461,30 @@ foreach inst $::chip_buffered {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name ${stem}_eco_buf -net_name ${stem}_eco
   utl::info FLW 978 "$name: buf_4 beside it drives [$output getName]"
+}
+
+# SRAM OUTPUTS
+# An SRAM output has a capacitance limit of 64 fF in its Liberty, and the resizer neither sizes
+# nor buffers a macro's pin here. In run make_signoff_4, u_input_banks.u_bank0_odd B_DOUT[0]
+# drove 73.6 fF in sign-off. Each macro output at 90% or more of its limit gets a buf_4 8 um
+# off the macro's pin edge in front of the pin, which takes every load of its net.
+foreach name $::chip_macro_outputs {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::warn FLW 977 "$name: no net to buffer"
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set y [expr {$y + ([$inst getOrient] eq "MX" ? 1 : -1) * 8.0 * $dbu}]
+  regsub -all {[^A-Za-z0-9_]+} $name _ stem
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${stem}_eco_buf -net_name ${stem}_eco
+  utl::info FLW 976 [format "%s: buf_4 at (%.1f, %.1f) drives %s" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$net getName]]
 }
 eval $::chip_eco_parasitics
 report_check_types -max_slew -max_capacitance -max_fanout -violators
