@@ -218,7 +218,8 @@ parasitics), and ``make check-hold-share`` on the partition alone gave 791
 hold buffers, 12,917 um2 of 376,911 um2 of cells (3.43% against 8%). The
 views were written with ``make fill-abstract``, one corner a session, and
 the fast view's clock-to-output at ``stat_done`` is 0.84 ns against 1.87 ns
-in the slow one. The pictures come from ``make fill-images``.
+in the slow one. The pictures come from ``make fill-images``; the files now hold the
+partition of run make_signoff_5, drawn by the same target.
 
 .. image:: mrc_fill_layout.png
 

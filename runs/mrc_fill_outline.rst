@@ -46,7 +46,7 @@ Metal2, 0.51 on Metal3). The second global route had no overflow:
    Total           650837        222560           34.20%             0 /  0 /  0
 
 The congestion picture (``runs/mrc_fill_congestion.png``, drawn from the
-database after the tree) shows the corridors near full and channel A at 80%
+database after the tree; the file now holds run make_signoff_5's partition) shows the corridors near full and channel A at 80%
 and more under the middle corridor, where the lanes meet the ports.
 
 Stages

@@ -64,3 +64,6 @@ early_lift,mrc_chip,route,,,,,,,early_lift.rst,"chip v8 on fill v4, flow parasit
 early_lift,mrc_chip,sign-off,0.040,,0.063,,,298763,early_lift.rst,"chip v10 on fill v4: sign-off subset without DRC and the RTL and bench groups passes 19 checks; skew on sign-off parasitics 0.564 ns, shift 0.582 ns"
 make_signoff_4,mrc_fill,sign-off,0.069,,0.099,,0,387402,make_signoff_4.rst,"clone of 6255e1a, run by hand after the step found stale files in its folder: SIGNOFF PASS, 28 checks, DRC 2,472 s, figures equal to fill v4"
 make_signoff_4,mrc_chip,sign-off,-0.589,,,,,,make_signoff_4.rst,"clone of 6255e1a: setup -0.589 ns at slow from the partition's load_ready into the segmenter, one SRAM output load and one clock slew over the limits; DRC stopped; not signed off"
+chip_eco_trials,mrc_chip,sign-off,0.049,,0.065,,,,chip_eco_trials.rst,"chip c4 on make_signoff_4's routes: sign-off groups slack, electrical and clocks pass; own skew checks 0.530 ns core_clk and shift on flow parasitics"
+make_signoff_5,mrc_fill,sign-off,0.069,,0.099,,0,387402,make_signoff_5.rst,"clean make signoff of 1b23ea0: SIGNOFF PASS, 28 checks, DRC 3,466 s; partition alone on sign-off files: nominal insertion 1.850 ns (1.8) and skew 0.302 ns (0.3) over its shares"
+make_signoff_5,mrc_chip,sign-off,0.049,,0.065,,0,296462,make_signoff_5.rst,"clean make signoff of 1b23ea0: SIGNOFF PASS, 29 checks, DRC 3,019 s, IR drop 1.85%; flat timing func slow -0.156 ns across the partition boundary; MAKE SIGNOFF FAIL"

@@ -1,19 +1,19 @@
 name,figure,value
 mrc_chip,bench_fill_cycles,2160
 mrc_chip,bench_stall_cycles,0
-mrc_chip,cell_area_um2,307274
+mrc_chip,cell_area_um2,296462
 mrc_chip,core_area_um2,3.00155e+06
 mrc_chip,die_area_um2,6.02702e+06
-mrc_chip,excepted_endpoints,472
-mrc_chip,exceptions,28
-mrc_chip,hold_slack_ns,0.027817
+mrc_chip,excepted_endpoints,474
+mrc_chip,exceptions,32
+mrc_chip,hold_slack_ns,0.065258
 mrc_chip,max_delays_ns,28.474
 mrc_chip,period_ns,8.474
-mrc_chip,power_mw,114.975
+mrc_chip,power_mw,105.844
 mrc_chip,setup_slack_ns,0
 mrc_chip,synth_cells,11481
-mrc_chip,timed_endpoints,13112
-mrc_chip,wire_length_um,802051
+mrc_chip,timed_endpoints,13111
+mrc_chip,wire_length_um,797294
 mrc_fill,bench_pass_overhead_cycles,8
 mrc_fill,cell_area_um2,387402
 mrc_fill,core_area_um2,1.16535e+06

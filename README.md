@@ -42,8 +42,23 @@ layers and is not signed off yet. Release 1.2 stays buildable from commit
 - `make signoff-flat-timing-kit` is gone, since flat timing now reads 0.1.4.
 
 Run base_layers is the first build with all of this (`runs/base_layers.rst`).
-It was built step by step, not by `make signoff`, and misses several
-targets, listed under Status. The Targets table below is still release 1.2's.
+Since then the chip's final ECO lifts the top's early core_clk leaves by
+their measured early latency, repairs setup on its own extraction, buffers
+SRAM outputs near their load limit and logic gates on long wires in setup
+paths, and moves a register clock pin far from its leaf to a nearer one
+(runs early_lift and chip_eco_trials).
+
+Run make_signoff_5, one `make signoff` on a fresh clone of commit 1b23ea0,
+rebuilt both levels and ended in **SIGNOFF PASS** at both levels on
+Liberty 0.1.4 (mrc_fill 28 checks, mrc_chip 29, DRC and LVS clean at each),
+with spares and decap in, the east supply pads interleaved and the shift
+mode's skew at 0.554 ns. Two of the project's own checks failed, so the
+target ended in `MAKE SIGNOFF FAIL` after 230 minutes and 1b23ea0 is not
+release 1.3: flat timing misses functional setup at slow by 0.156 ns
+across the partition's boundary, and the partition's own clock shares on
+sign-off's files read 1.850 ns and 0.302 ns against 1.8 ns and 0.3 ns
+(`runs/make_signoff_5.rst`, Status below). The Targets table below is
+still release 1.2's.
 
 ## Targets
 
@@ -146,43 +161,33 @@ Landed:
   reports (`make clock-report`, `make timing-report`), with excerpts in
   `runs/`.
 
-Open (runs base_layers, clock_lift and early_lift, `signoff/pending`,
-review findings RR-1 to RR-6). Runs clock_lift and early_lift are
-development builds, variant by variant, not a `make signoff`:
+Open (run make_signoff_5, `signoff/pending`, review findings RR-1 to
+RR-6):
 
-- Partition: fill v4 reaches SIGNOFF PASS on Liberty 0.1.4, with spares
-  and decap in and its SRAM capture flops kept beside their pins: setup
-  +0.069 ns, hold +0.099 ns, DRC and LVS clean. It was built in the working
-  build folder, not by `make signoff`.
-- Chip: chip v10 on fill v4 (run early_lift) passes every sign-off group
-  that was run, 19 of them, without DRC and the RTL and bench groups:
-  functional setup +0.040 ns at slow, hold +0.063 ns at fast, IR drop
-  1.86%. The chip's full sign-off waits for the clean `make signoff`.
-- Clock skew: the ECO now lifts core leaves by their measured early
-  latency. On sign-off's parasitics chip v10 reads core_clk skew 0.564 ns
-  and the shift mode's rising edges 0.582 ns against 0.6 ns, insertion
-  2.879 ns. The partition's own shares pass (0.279 ns and 1.795 ns).
-- Utilization: 0.527 flat. The ECO removes the decap beside its new cells
-  (48.66 pF on chip v10), which leaves 216 pF at the chip.
-- Release run: `make signoff` of a clone of 6255e1a (run make_signoff_4)
-  cannot pass, because files of a stopped earlier run stood in its
-  partition sign-off folder and the sign-off command refused it; the
-  partition's sign-off was run by hand in that clone. The clean step now
-  also removes the sign-off folders. A clean `make signoff` of the release
-  commit is still to be run.
-- The chip built in that clone fails sign-off's setup at slow by 0.589 ns
-  on a path from the partition's `load_ready` into the segmenter, one SRAM
-  output load (73.6 fF of 64 fF) and one clock pin's slew at typ (185 ps of
-  150 ps). Chip v10, the same ECO on older routes, passes them. The route
-  stage's setup repair worked on wire load models there (EST-0027), so the
-  final ECO now also repairs setup on its extraction; on that chip (trial
-  chip c1) sign-off's slack group then passes, and the SRAM output load and
-  the clock slew remain (`chip_setup_fill_to_segmenter` in
-  `signoff/pending`).
-- Not run: the views and reports on the new databases, SSN analysis with a
-  package model, and dynamic drop.
-- The spare share at the chip was 1.00% of the final cell area, and the
-  flow now inserts 2% at global placement there.
+- Release run: run make_signoff_5, the clean `make signoff` of 1b23ea0,
+  signs off both levels (mrc_fill setup +0.069 ns, hold +0.099 ns; mrc_chip
+  functional setup +0.049 ns at slow, hold +0.065 ns at fast, IR drop
+  1.85%), and seven of the nine own-check steps pass, shift skew
+  included (0.554 ns rising, 0.278 ns falling, insertion 3.402 ns).
+- Flat timing at slow, functional mode (`flat_timing_func_slow`): the scan
+  path from the chip's lockup latch `scan_lockup_2_segment` into the
+  partition's `scan_in[2]` misses setup by 0.156 ns with the scan enable
+  held low, and the partition's `load_ready` into the segmenter by
+  0.016 ns. The chip's sign-off times both through the partition's Liberty
+  view and passes them; the gap between the view and the flat netlist was
+  not traced.
+- Partition clock shares (`clock_skew_and_insertion`): on sign-off's
+  netlist and parasitics the partition reads 1.850 ns nominal insertion
+  and 0.302 ns nominal skew against its 1.8 ns and 0.3 ns shares. The
+  chip-level core_clk figures pass (0.554 ns, 2.873 ns).
+- Utilization: 0.526 flat; spares 0.003 and decap 0.055 beside it, 0.584
+  with both. The ECO removes the decap beside its new cells (49.6 pF in
+  run make_signoff_5), which leaves 219.6 pF at the chip.
+- Not run: the views and reports on the new databases (`make views`,
+  `make clock-report`, `make timing-report`), SSN analysis with a package
+  model, and dynamic drop.
+- The spares at the chip are 364 cells in 26 clusters, 1.58% of the
+  standard-cell area (run make_signoff_5).
 - The decap derived from the workload's current (2.7 nF at the chip,
   4.0 nF in the partition) does not fit in the free rows; about 200 pF is
   placed at each level, and no dynamic drop analysis was run.
@@ -225,7 +230,7 @@ was built at 8 threads, and results repeat exactly only at a fixed thread
 count. `make signoff` runs the partition's sign-off (6 threads,
 `SIGNOFF_FILL_CORES`) beside the chip's flow (8), then the chip's sign-off
 at 12 (`SIGNOFF_CHIP_CORES`); on 15 cores and 47 GB it took 188 minutes
-(run make_signoff_3).
+in run make_signoff_3 and 230 minutes in run make_signoff_5.
 
 ## Make targets
 
