@@ -150,10 +150,17 @@ sign-off, which times the partition through its Liberty views, passes them:
   enable held low. The chip's final ECO read this endpoint as its worst,
   at -0.42 ns on its own extraction, and could not repair it (trial chips
   c2 to c4); sign-off reads the partition's input through its Liberty view
-  and passes it. Not traced further in this run: whether the view's setup
-  arc at ``scan_in[2]`` leaves out part of the partition's internal path,
-  and whether the latch's borrowing in the flat session starts the path
-  later than the view's model does.
+  and passes it. The flat path, read after the run with the flat check's
+  own script and sign-off's files (slow, ``report_checks -to`` the SCD
+  pin): the latch ``scan_lockup_2_segment`` (sg13g2_dllrq_1) opens on the
+  falling edge, so the path has half a period; its Q takes 0.680 ns, then
+  ``wire5356`` and ``wire5240`` (buf_16, 0.307 and 0.292 ns), the
+  partition's hold cell ``hold11146`` (dlygate4sd3_1, 0.678 ns) and its
+  input buffer ``input965`` (buf_1 into 121 fF, 0.653 ns and 0.77 ns of
+  slew, which raises the SCD setup time to 0.526 ns). ``wire5356`` is the
+  buffer that the ECO's setup repair added and that legalization moved
+  264 um (FLW-0149). The shift mode, whose scan clock is slower, meets the
+  same path.
 - The second is the partition's ``load_ready`` into the segmenter, the
   path of run make_signoff_4: sign-off's view-based timing reads it met
   (worst functional setup +0.049 ns at slow), the flat session 0.016 ns
