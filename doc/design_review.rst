@@ -281,7 +281,7 @@ checks.
    * - OR-12
      - The tester timing of ``scan_in`` and ``scan_out`` was not in the constraints, and the place of chain 2's lockup latch was open.
      - minor
-     - The shift constraints time both with the tester timing of the plan, and chain 2 enters the partition's segment through a lockup latch beside its ``scan_in[2]`` pin.
+     - The shift constraints time both with the tester timing of the plan, and chain 2 enters the partition's segment through a lockup latch beside the chip's last flop of the chain, whose route reaches the segment's ``scan_in[2]`` pin around the partition.
      - Sign-off timing of the shift mode; ``make check-scan-flush``, runs chip_outline and make_signoff
    * - OR-13
      - The Floorplan section still derived a core of 1,770 to 1,850 um.

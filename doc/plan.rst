@@ -328,7 +328,15 @@ base_layers, where the subtree rule takes 94 for the same spread (run
 clock_lift). The partition's tree stage also takes the first of the tree
 builder's root delay buffers off every path that has one, since the
 register and SRAM branches each carried three or more of them and the
-partition's latest register then stood over its 1.8 ns share. With 5% derate on the part of the tree past the
+partition's latest register then stood over its 1.8 ns share. After detailed
+routing, the partition's route stage times the tree again on the extracted
+routes. While the latest register sits behind one of the tree stage's lift
+stages, the stage nearest to that register is taken out. Every subtree whose
+latest register is more than 0.15 ns ahead of the latest one is then lifted
+again. 0.15 ns is more than one buf_16 stage, so no lift can carry a subtree
+past the latest register. In run clock_lift's variant v5, the routes made 16
+of bank 2's read registers late. They sat behind one lift stage, 0.11 ns after
+every other register. With 5% derate on the part of the tree past the
 common trunk (about 2.5 ns), the pairs lose about 0.25 ns more, which is what
 the two 0.3 ns shares leave room for. Pairs are taken among sinks of one
 clock edge. On the I/O tree the falling-edge sinks (the host_in low-half flops
@@ -519,7 +527,13 @@ stitches the segment into its chain 2, so that chain 2 is about 948 chip
 flops and the segment, chain 3 the other chip flops, and chains 0 and 1 about
 1,137 each. A chain that changes clock tree gets a lockup latch, where the
 chip's part of chain 2 enters the partition's tree too, and no chain ends on
-the first stage of a synchronizer.
+the first stage of a synchronizer. That latch stands beside the chip's last
+flop of chain 2, south of the partition, and its route runs around the
+partition to ``scan_in[2]``. It opens on the falling edge, so in the
+functional mode the latch and its route have less than half a period. The
+partition's constraints give that port 2.5 ns more than half a period
+outside, and its earliest change half a period after the edge. The port's
+path inside the partition therefore stays short and carries no hold delay.
 
 The tester drives ``scan_in`` and samples ``scan_out`` against the scan clock
 at the ``core_clk`` pin: inputs change 5 to 15 ns after the rising scan clock

@@ -50,6 +50,22 @@ set_input_delay {*}$outside -min 0.1 $port_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
+# SCAN SEGMENT
+# The chip enters segment 2 from its lockup latch scan_lockup_2_segment, which is transparent
+# while its clock is low and stands beside the chip's last flop of chain 2, south of the
+# partition; its route reaches this port on the north edge around the partition's end. The bit
+# therefore leaves the latch half a period after the rising edge at the earliest, and in the
+# functional mode the latch, the route and the chip's later tree take more of the period than
+# the other inputs' half. The flat timing of run make_signoff_5 measured that part at slow: the
+# latch's clock 1.03 ns after the capturing register's, the latch 0.68 ns and the route with its
+# two buffers 0.60 ns, 2.31 ns in all on top of the half period. The port keeps 2.5 ns for it, so
+# that the partition's part stays short: that run's path missed flat setup by 0.156 ns through a
+# hold cell of 0.68 ns and a buf_1 behind this port. The earliest change is half a period after
+# the edge, so no hold delay goes onto the path.
+set segment_input [get_ports {scan_in[2]}]
+set_input_delay {*}$outside -max [expr {0.5 * $period + 2.5}] $segment_input
+set_input_delay {*}$outside -min [expr {0.5 * $period}] $segment_input
+
 # The reset and the scan enable reach every register of the partition through a buffer tree
 # that spans the outline, so the partition keeps 70% of the period for them.
 set_input_delay {*}$outside -max [expr {0.3 * $period}] $wide_inputs

@@ -438,6 +438,52 @@ foreach line [split $paths "\n"] {
 }
 utl::info FLW 971 "$long_wire_drivers gates on long wires in setup paths to be buffered"
 
+# PATHS THROUGH THE PARTITION
+# The partition's Liberty view read its ports more kindly than flat timing does: in run
+# make_signoff_5 u_fill/load_ready to u_reader.entry_0[5] kept more than the 0.1 ns margin here,
+# so that the repair below left it alone, and missed by 0.016 ns in the flat timing of both
+# netlists on sign-off's extraction. On that path a fanout buf_1 drove 200 fF with 1.26 ns of
+# slew (0.97 ns). Paths through the partition's pins are therefore read to a wider margin, 0.3 ns
+# more than the route stage's. On them a buf_1 or buf_2 that drives 150 fF or more becomes a
+# buf_4, and a logic gate that does gets a buffer, as above.
+# The margin is a global, since with_output_to_variable runs the report in a scope of its own.
+set ::chip_partition_margin [expr {$::env(CHIP_SETUP_MARGIN) + 0.3}]
+with_output_to_variable paths {report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -through [get_pins u_core.u_fill/*] -slack_max $::chip_partition_margin -fields {fanout cap slew} -digits 4}
+set partition_drivers 0
+foreach line [split $paths "\n"] {
+  if {![regexp {^\s*\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)/[^/\s]+\s+\((sg13g2_\S+)\)$} \
+      $line -> cap name master]} {
+    continue
+  }
+  if {$cap < 0.150} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $inst in $::chip_buffered || [$inst isDoNotTouch] || [string match clk* $name]} {
+    continue
+  }
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+    if {[lsearch -exact -index 0 $::chip_upsized $inst] >= 0} {
+      continue
+    }
+    lappend ::chip_upsized [list $inst sg13g2_buf_4]
+    utl::info FLW 969 [format "%s (%s) drives %.0f fF on a path through the partition, so it becomes a buf_4" \
+      $name $master [expr {$cap * 1e3}]]
+  } elseif {![regexp {^sg13g2_(buf|inv|dly|dlygate|IOPad|antenna|sdf|df|dll|slgcp|lgcp)} $master]} {
+    lappend ::chip_buffered $inst
+    utl::info FLW 972 [format "%s (%s) drives %.0f fF on a path through the partition, so a buffer is to drive its net" \
+      $name $master [expr {$cap * 1e3}]]
+  } else {
+    continue
+  }
+  incr partition_drivers
+}
+if {[string first "Startpoint" $paths] < 0 && [string first "No paths" $paths] < 0} {
+  utl::error FLW 959 "the report of paths through the partition gave neither paths nor none: $paths"
+}
+utl::info FLW 968 "$partition_drivers drivers on paths through the partition within [format %.2f $::chip_partition_margin] ns sized up or buffered"
+
 # DRIVERS WITHOUT A STRONGER CELL
 # A driver at its limit whose cell family has no stronger drive gets a buf_4 beside it, which
 # takes every load of its net. In run make_signoff_2, _13878_ (sg13g2_a21oi_2, the largest

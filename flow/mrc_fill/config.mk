@@ -66,12 +66,14 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FILL_FLOW_DIR)/post_cts.tcl
-# Two trials of run clock_lift stay off: the first root delay buffer taken out on every path
-# (post_cts.tcl, ROOT DELAY) and a second lift on the extracted routes (post_route.tcl, LEAVES
-# ON EXTRACTED ROUTES). Neither was built through sign-off, and the variant without them (v4)
-# passes sign-off and the partition's own clock shares. Set either to 1 to build it.
-export FILL_ROOT_TRIM ?= 0
-export FILL_ROUTE_LIFT ?= 0
+# The first root delay buffer comes off every path at the tree stage (post_cts.tcl, ROOT DELAY),
+# and the route stage takes out tree-stage lifts that the routes made late and lifts early
+# subtrees again on the extracted routes (post_route.tcl, LEAVES ON EXTRACTED ROUTES). Without
+# them (run make_signoff_5) the partition's latest register read 1.850 ns on sign-off's
+# extraction against its 1.8 ns share, and its spread 0.302 ns against 0.3 ns. Set either to 0
+# to build without it.
+export FILL_ROOT_TRIM ?= 1
+export FILL_ROUTE_LIFT ?= 1
 # Repair aims past zero, because extraction after detailed routing read setup about 0.1 ns worse
 # than the estimate at global route.
 export SETUP_SLACK_MARGIN = 0.15
