@@ -328,9 +328,9 @@ base_layers, where the subtree rule takes 94 for the same spread (run
 clock_lift). The partition's tree stage also takes the first of the tree
 builder's root delay buffers off every path that has one, since the
 register and SRAM branches each carried three or more of them and the
-partition's latest register then stood over its 1.8 ns share. After global
-routing, the partition's global-route stage times the tree again on the
-global routes. While the latest register sits behind one of the tree stage's lift
+partition's latest register then stood over its 1.8 ns share. After
+routing, the partition's final ECO times the tree again on its extraction
+of the routed database. While the latest register sits behind one of the tree stage's lift
 stages, the stage nearest to that register is taken out. Every subtree whose
 latest register is more than 0.15 ns ahead of the latest one is then lifted
 again. 0.15 ns is more than one buf_16 stage, so no lift can carry a subtree

@@ -67,8 +67,8 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FILL_FLOW_DIR)/post_cts.tcl
 # The first root delay buffer comes off every path at the tree stage (post_cts.tcl, ROOT DELAY),
-# and the global-route stage takes out tree-stage lifts that the routes made late and lifts early
-# subtrees again on the global routes (clock_routes.tcl, from post_grt.tcl). Without
+# and the final ECO takes out tree-stage lifts that the routes made late and lifts early subtrees
+# again on its extraction of the routed database (clock_eco.tcl, from eco.tcl). Without
 # them (run make_signoff_5) the partition's latest register read 1.850 ns on sign-off's
 # extraction against its 1.8 ns share, and its spread 0.302 ns against 0.3 ns. Set either to 0
 # to build without it.

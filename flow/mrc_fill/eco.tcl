@@ -59,6 +59,33 @@ proc fill_buffer_output {inst net} {
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# CLOCK TREE AND HOLD
+# The clock tree is balanced again on this extraction (clock_eco.tcl), unless FILL_ROUTE_LIFT is
+# 0 (config.mk). Its stages move clock arrivals, so hold is repaired again after it, and setup
+# to the route stage's margin, with the placement estimate under the extraction for the nets that
+# the edits make (on extracted nets alone the resizer works on wire load models, EST-0027). Every
+# cell that these edits add or change is placed and routed again below with the resized ones.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set clock_nets {}
+set hold_margin 0.1        ;# ns, as in the flow's earlier repairs (the final stage has no HOLD_SLACK_MARGIN)
+if {$::env(FILL_ROUTE_LIFT)} {
+  source [file join [file dirname [info script]] clock_eco.tcl]
+  set clock_nets $::chip_touched_nets
+  estimate_parasitics -placement
+  read_spef -corner slow $spef_slow
+  read_spef -corner fast $spef_fast
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin 0.05 -match_cell_footprint -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 with_output_to_variable cap_report {report_check_types -max_capacitance -max_count 2000 -digits 4}
 set resized {}
 foreach line [split $cap_report "\n"] {
@@ -112,6 +139,20 @@ foreach line [split $slew_report "\n"] {
     $limit $driver_name $change]
 }
 
+# Cells that the clock and hold edits above added or changed, beside the resized ones.
+set edited {}
+foreach inst [$block getInsts] {
+  if {$inst in $resized || [$inst isFixed]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend edited $inst
+  }
+}
+utl::info FLW 958 "[llength $edited] cells added or changed by the clock and hold edits"
+
 # ROOM BESIDE THE RESIZED CELLS
 # Decap takes the left half of each row gap before detailed routing. In run base_layers the
 # legalizer found no room for a wider capture flop beside its SRAM and moved it 230 um, and the
@@ -123,7 +164,7 @@ set reach [expr {10 * [$block getDbUnitsPerMicron]}]
 set removed 0
 set removed_farads 0.0
 set decap_farads [dict create sg13g2_decap_8 33.8e-15 sg13g2_decap_4 17.1e-15]
-foreach inst $resized {
+foreach inst [concat $resized $edited] {
   set box [$inst getBBox]
   foreach other [$block getInsts] {
     if {![string match decap_* [$other getName]]} {
@@ -155,7 +196,7 @@ foreach inst $resized {
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status $inst [$inst getPlacementStatus]
-  if {$inst in $resized} {
+  if {$inst in $resized || $inst in $edited} {
     $inst setPlacementStatus PLACED
   } elseif {[$inst isPlaced]} {
     $inst setPlacementStatus LOCKED
@@ -175,9 +216,9 @@ foreach inst $resized {
   }
 }
 
-# ROUTES OF THE RESIZED CELLS
-set touched {}
-foreach inst $resized {
+# ROUTES OF THE RESIZED AND EDITED CELLS
+set touched $clock_nets
+foreach inst [concat $resized $edited] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -191,7 +232,7 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 974 "[llength $resized] cells resized, [llength [lsort -unique $touched]] nets routed again"
+utl::info FLW 974 "[llength $resized] cells resized, [llength $edited] edited, [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0

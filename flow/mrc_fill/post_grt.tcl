@@ -6,11 +6,6 @@
 estimate_parasitics -global_routing
 repair_design -slew_margin 35 -cap_margin 35 -match_cell_footprint -verbose
 global_route -start_incremental
-# The clock tree is balanced again on the global routes (clock_routes.tcl), unless
-# FILL_ROUTE_LIFT is 0 (config.mk).
-if {$::env(FILL_ROUTE_LIFT)} {
-  source [file join [file dirname [info script]] clock_routes.tcl]
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt.rpt
 

@@ -1,10 +1,10 @@
-# CLOCK TREE ON THE GLOBAL ROUTES (sourced by post_grt.tcl)
+# CLOCK TREE ON THE EXTRACTED ROUTES (sourced by eco.tcl)
 # The tree stage lifts early subtrees on the placement estimate, and once routed the spread opens
 # again: in run clock_lift, variant v4 read 0.279 ns at slow without derate on the flow's
 # extraction, from lane registers at 1.516 ns to bank 2's read registers at 1.795 ns, and the
-# chip's core_clk skew counts the partition's spread in full. The tree is therefore balanced once
-# more here, on the global routes, with the caller's global-route parasitics and its incremental
-# global route open, so that detailed routing draws the final tree.
+# chip's core_clk skew counts the partition's spread in full. The final ECO therefore balances
+# the tree once more on its own extraction of the routed database, before its repairs, and
+# routes the changed nets again.
 #
 # First, the tree stage's own lift stages that the routes made late come out again. In variant
 # v5, 16 registers of bank 2's channel B on two leaves (read_data[25] to [40]) stood at 1.73 ns at
@@ -22,9 +22,11 @@
 # the spread without raising the partition's insertion. On v5's extracted routes the two steps
 # moved the sinks from 1.552 to 1.871 ns to 1.604 to 1.755 ns (derated, one stage out, 48 in).
 #
-# The edits are made before detailed routing: made on the detailed routes, in the route stage,
-# the detailed router crashed (signal 11 in its pin access) when it drew the changed nets again
-# in the same session (variant v7).
+# Two other places were tried and given up. In the route stage, after detailed routing, the
+# detailed router crashed (signal 11 in its pin access) when it drew the changed nets again in
+# the same session (variant v7). In the global-route stage, on the global routes' estimate, the
+# same steps took out three other lift stages and put in 85, and the latest register ended at
+# 1.82 ns on the flow's extraction, later than without them (variant v8).
 set route_lift_tolerance 0.15   ;# ns
 
 proc fill_lift_stage_on_path {iterm} {
