@@ -67,3 +67,9 @@ make_signoff_4,mrc_chip,sign-off,-0.589,,,,,,make_signoff_4.rst,"clone of 6255e1
 chip_eco_trials,mrc_chip,sign-off,0.049,,0.065,,,,chip_eco_trials.rst,"chip c4 on make_signoff_4's routes: sign-off groups slack, electrical and clocks pass; own skew checks 0.530 ns core_clk and shift on flow parasitics"
 make_signoff_5,mrc_fill,sign-off,0.069,,0.099,,0,387402,make_signoff_5.rst,"clean make signoff of 1b23ea0: SIGNOFF PASS, 28 checks, DRC 3,466 s; partition alone on sign-off files: nominal insertion 1.850 ns (1.8) and skew 0.302 ns (0.3) over its shares"
 make_signoff_5,mrc_chip,sign-off,0.049,,0.065,,0,296462,make_signoff_5.rst,"clean make signoff of 1b23ea0: SIGNOFF PASS, 29 checks, DRC 3,019 s, IR drop 1.85%; flat timing func slow -0.156 ns across the partition boundary; MAKE SIGNOFF FAIL"
+partition_clock_eco,mrc_fill,route,,,,,,,partition_clock_eco.rst,"fill v7: clock edits in the route stage after detailed routing; the detailed router crashed (signal 11) when it drew the changed nets again"
+partition_clock_eco,mrc_fill,route,,,,,,,partition_clock_eco.rst,"fill v8: clock edits on the global routes' estimate; latest register 1.82 ns on the flow's extraction, later than v5's 1.73 ns; given up"
+partition_clock_eco,mrc_fill,sign-off,-0.380,,0.087,,,,partition_clock_eco.rst,"fill v11, v5's routes with the clock edits in the final ECO: sign-off groups slack (only scan_in[2] over the new budget, built under the old one), electrical and clocks; own shares on sign-off files 1.734 ns and 0.272 ns"
+partition_clock_eco,mrc_fill,sign-off,0.061,,0.068,,,,partition_clock_eco.rst,"fill v9, placed with the new constraints: sign-off groups slack, electrical and clocks pass; own shares on sign-off files 1.746 ns and 0.220 ns nominal, 1.833 ns derated"
+partition_clock_eco,mrc_chip,sign-off,0.000,,0.065,,,,partition_clock_eco.rst,"chip c10 on fill v9: sign-off groups slack, electrical and clocks pass; flat timing passes in every mode and corner (func slow +0.051 ns); shift skew 0.677 ns over 0.6 ns"
+partition_clock_eco,mrc_chip,sign-off,0.000,,0.065,,,,partition_clock_eco.rst,"chip c11, c10's routes with synchronizer pairs on a copy of their leaf buffer: sign-off groups slack, electrical and clocks pass; flat timing passes (func slow +0.051 ns); core_clk skew 0.542 ns, shift mode 0.563 ns"

@@ -98,6 +98,7 @@ foreach root $far_roots {
 }
 set far_reach [expr {150.0 * [$block getDbUnitsPerMicron]}]
 set far_moved 0
+set sync_buffered [dict create]
 dict for {key pin} $::chip_clock_pins {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= 0.150} {
@@ -107,6 +108,38 @@ dict for {key pin} $::chip_clock_pins {
   set inst [$iterm getInst]
   set name [$inst getName]
   set old [$iterm getNet]
+  # A synchronizer stage keeps one leaf with its partner, so the pair gets a copy of its leaf
+  # buffer of its own beside it, driven from the leaf buffer's input, which keeps the number of
+  # stages and leaves the pins a short wire. In trial chip c7 the first stage of
+  # u_reset.u_close_sync, moved onto its second stage's leaf above, read 180 ps at the typical
+  # corner in sign-off, and its second stage 154 ps at slow here. A buf_16 put on the leaf in
+  # front of the pair instead (trial chip c10) made u_host_in.u_core_running_sync.stage1 the
+  # latest sink of the shift mode, 0.677 ns after the earliest.
+  set leaf_driver [[$old getFirstOutput] getInst]
+  set leaf_input [$leaf_driver findITerm A]
+  if {[regexp {^(.*)\.stage[12](\$.*)$} $name -> sync_prefix sync_suffix] && ![$inst isDoNotTouch] &&
+      [string match sg13g2_buf_* [[$leaf_driver getMaster] getName]] && $leaf_input ne "NULL"} {
+    set sync_key "$sync_prefix$sync_suffix"
+    if {[dict exists $sync_buffered $sync_key]} {
+      continue
+    }
+    set sync_pins {}
+    foreach stage {stage1 stage2} {
+      set member [$block findInst "$sync_prefix.$stage$sync_suffix"]
+      if {$member ne "NULL" && [[$member findITerm CLK] getNet] eq $old} {
+        lappend sync_pins [$member findITerm CLK]
+      }
+    }
+    set parent [$leaf_input getNet]
+    set sync_buffer [chip_delay_stage $parent $sync_pins "clkbuf_sync_[dict size $sync_buffered]" \
+      [[$leaf_driver getMaster] getName] loads]
+    lappend ::chip_touched_nets $old $parent [[$sync_buffer findITerm X] getNet]
+    dict set sync_buffered $sync_key [$sync_buffer getName]
+    utl::info FLW 957 [format "%s: %.1f ps of clock slew at slow, its synchronizer's %d stages get %s, a copy of %s on %s" \
+      [get_full_name $pin] [expr {$slew * 1e3}] [llength $sync_pins] [$sync_buffer getName] \
+      [$leaf_driver getName] [$parent getName]]
+    continue
+  }
   if {[regexp {\.stage[12]\$} $name] || ![dict exists $far_leaves $old] || [$inst isDoNotTouch]} {
     utl::warn FLW 975 [format "%s: %.1f ps of clock slew at slow, left on %s" [get_full_name $pin] \
       [expr {$slew * 1e3}] [$old getName]]
@@ -376,9 +409,22 @@ eval $::chip_eco_parasitics
 # repair by buffering. Each input pad whose core pin is over it gets a buf_8 on the core's
 # edge in front of the pad, which takes all of the net's loads. The pins are read on the
 # extracted parasitics, since the placement estimate put the test_mode pad's at 1.18 ns.
+# Both modes are read, and the pins at 65% or more of their capacitance limit too, from the
+# reports of the shift mode section above. In trial chip c7 sign-off read the scan_en pad's core
+# pin at 1.431 ns and 526.8 fF against 1.2 ns and 511.9 fF, where this extraction read 1.016 ns
+# and 371.7 fF (73% of the limit) before the upsized loads: its route runs about 900 um across
+# the partition, and sign-off's extraction of such routes reads heavier than this one. The
+# functional mode, which holds scan_en by case analysis, shows nothing there.
 set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 with_output_to_variable slews {report_check_types -max_slew -violators -max_count 1000}
+append slews "\n" $slew_report
+foreach line [split $cap_report "\n"] {
+  if {[regexp {^(u_pad_\S+/p2c)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pad_pin limit cap] &&
+      $cap >= 0.65 * $limit} {
+    append slews "\n$pad_pin $limit $cap"
+  }
+}
 set buffered {}
 foreach line [split $slews "\n"] {
   if {![regexp {^(u_pad_\S+)/p2c\s} $line -> pad] || $pad in $buffered} {

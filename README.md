@@ -60,6 +60,16 @@ sign-off's files read 1.850 ns and 0.302 ns against 1.8 ns and 0.3 ns
 (`runs/make_signoff_5.rst`, Status below). The Targets table below is
 still release 1.2's.
 
+Since then (run partition_clock_eco, `runs/partition_clock_eco.rst`), the
+partition's final ECO balances its clock tree again on its own extraction.
+It takes out tree-stage lift stages that the routes made late and lifts
+early subtrees, and the tree stage's root trim is on. The partition's
+constraints give `scan_in[2]`, which the chip's lockup latch drives, a
+budget of its own with no hold delay. The chip's final ECO sizes up weak
+buffers on paths through the partition, gives slow synchronizer pairs a
+clock buffer of their own, and buffers the scan_en pad's long net. These
+changes were built only as trial variants, not by a clean `make signoff`.
+
 ## Targets
 
 Figures come from run make_signoff_3, the clean `make signoff` of commit
@@ -169,17 +179,25 @@ RR-6):
   functional setup +0.049 ns at slow, hold +0.065 ns at fast, IR drop
   1.85%), and seven of the nine own-check steps pass, shift skew
   included (0.554 ns rising, 0.278 ns falling, insertion 3.402 ns).
-- Flat timing at slow, functional mode (`flat_timing_func_slow`): the scan
-  path from the chip's lockup latch `scan_lockup_2_segment` into the
-  partition's `scan_in[2]` misses setup by 0.156 ns with the scan enable
-  held low, and the partition's `load_ready` into the segmenter by
-  0.016 ns. The chip's sign-off times both through the partition's Liberty
-  view and passes them; the gap between the view and the flat netlist was
-  not traced.
-- Partition clock shares (`clock_skew_and_insertion`): on sign-off's
-  netlist and parasitics the partition reads 1.850 ns nominal insertion
-  and 0.302 ns nominal skew against its 1.8 ns and 0.3 ns shares. The
-  chip-level core_clk figures pass (0.554 ns, 2.873 ns).
+- Flat timing at slow, functional mode (`flat_timing_func_slow`): in run
+  make_signoff_5 the scan path from the chip's lockup latch
+  `scan_lockup_2_segment` into the partition's `scan_in[2]` missed setup by
+  0.156 ns with the scan enable held low, through a partition hold cell and
+  a buf_1. The partition's `load_ready` into the segmenter missed by
+  0.016 ns, through a chip buf_1 into 200 fF that the chip ECO read with
+  more slack than the flat netlist gives. With the segment entry's own
+  budget and the chip ECO's pass over paths through the partition, trial
+  chip c10 on fill v9 passes flat timing in both modes at both corners
+  (func slow +0.051 ns; run partition_clock_eco).
+- Partition clock shares (`clock_skew_and_insertion`): in run
+  make_signoff_5 the partition read 1.850 ns nominal insertion and 0.302 ns
+  nominal skew on sign-off's netlist and parasitics, against its 1.8 ns and
+  0.3 ns shares. Fill v9, with the root trim and the final ECO's clock
+  balance, reads 1.746 ns and 0.220 ns there. Trial chip c11 on it reads
+  core_clk skew 0.542 ns and shift-mode skew 0.563 ns (run
+  partition_clock_eco).
+- Both rows stay open until a clean `make signoff` builds these changes;
+  none has yet.
 - Utilization: 0.526 flat; spares 0.003 and decap 0.055 beside it, 0.584
   with both. The ECO removes the decap beside its new cells (49.6 pF in
   run make_signoff_5), which leaves 219.6 pF at the chip.
