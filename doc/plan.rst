@@ -532,8 +532,9 @@ flop of chain 2, south of the partition, and its route runs around the
 partition to ``scan_in[2]``. It opens on the falling edge, so in the
 functional mode the latch and its route have less than half a period. The
 partition's constraints give that port 2.5 ns more than half a period
-outside, and its earliest change half a period after the edge. The port's
-path inside the partition therefore stays short and carries no hold delay.
+outside, so that its path inside the partition stays short. Its earliest
+change stays at 0.1 ns after the edge, as on the other inputs, since
+sign-off's constraint check requires that of every input.
 
 The tester drives ``scan_in`` and samples ``scan_out`` against the scan clock
 at the ``core_clk`` pin: inputs change 5 to 15 ns after the rising scan clock

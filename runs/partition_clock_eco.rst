@@ -69,9 +69,20 @@ Changes
 
 - ``scan_in[2]`` gets a budget of its own in the partition's constraints.
   Outside the partition it has 2.5 ns more than half a period, from the
-  measured 2.31 ns of latch, route and clock offset. Its earliest change is
-  half a period after the edge in both modes. No hold cell now goes on the
-  path.
+  measured 2.31 ns of latch, route and clock offset. Fill v9 was built with
+  the port's earliest change at half a period after the edge too, so no
+  hold cell went on the path. Sign-off's constraint check rejects that: it
+  requires every input's earliest change at 0.1 ns or less. A check of
+  the constraints (``make fill-early``) after the trials failed on it:
+
+  .. code-block:: text
+
+     fail input_delay/func: scan_in[2]: [4.237, 6.737] ns as written at slow_1p08V_125C (min at most 0.1, max at least 4.237)
+
+  The earliest change is therefore 0.1 ns again in both modes, and the
+  hold repair may put delay on the path again. That delay now has to fit
+  inside the setup that the late budget leaves. No variant was built with
+  the constraints as they now stand.
 - The chip's final ECO reads paths through the partition's pins to 0.4 ns
   of slack (the margin plus 0.3 ns). On those paths, a buf_1 or buf_2 that
   drives 150 fF or more becomes a buf_4, and a logic gate that does gets a
@@ -136,10 +147,11 @@ derated skew           0.472 ns (0.6)      0.432 ns            0.384 ns
 =====================  ==================  ==================  ==================
 
 Fill v11 keeps v5's netlist up to routing, which the old constraints built,
-with the hold cell on ``scan_in[2]``. Sign-off reads the new constraints, so
-it finds that one endpoint over the new budget. Fill v9 was placed with the
-new constraints. Its ``scan_in[2]`` drives ``input965`` (buf_1) and then a
-buf_4 (``place8459``), with no hold cell.
+with the hold cell on ``scan_in[2]``. Sign-off reads the trial's
+constraints, so it finds that one endpoint over the new late budget. Fill
+v9 was placed with the trial's constraints (earliest change at half a
+period). Its ``scan_in[2]`` drives ``input965`` (buf_1) and then a buf_4
+(``place8459``), with no hold cell.
 
 The final ECO's own figures, derated, on its extraction (FLW-0960 and
 FLW-0966):
@@ -253,7 +265,11 @@ parasitics (``make check-flat-timing``):
 Chip c11 and fill v9 therefore pass every figure that run make_signoff_5
 failed, in the sign-off groups slack, electrical and clocks, and in the
 project's own flat timing and skew checks. Their DRC, LVS, IR drop and the
-other checks of a full sign-off were not run.
+other checks of a full sign-off were not run. Fill v9's constraints differ
+from the committed ones in the earliest change of ``scan_in[2]`` (see
+Changes), so the flat margin of +1.224 ns on that path may shrink by the
+hold delay that a new build puts on it; a hold cell like run
+make_signoff_5's (0.68 ns at slow) would leave about +0.5 ns.
 
 Not run
 -------

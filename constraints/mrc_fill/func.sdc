@@ -60,11 +60,13 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # latch's clock 1.03 ns after the capturing register's, the latch 0.68 ns and the route with its
 # two buffers 0.60 ns, 2.31 ns in all on top of the half period. The port keeps 2.5 ns for it, so
 # that the partition's part stays short: that run's path missed flat setup by 0.156 ns through a
-# hold cell of 0.68 ns and a buf_1 behind this port. The earliest change is half a period after
-# the edge, so no hold delay goes onto the path.
+# hold cell of 0.68 ns and a buf_1 behind this port. The earliest change stays at 0.1 ns, as on
+# the other inputs, because sign-off's constraint check holds every input's earliest change to
+# 0.1 ns or less; the latch's half period is therefore not counted for hold, and the hold repair
+# has to fit whatever delay it adds inside the setup that the late budget leaves.
 set segment_input [get_ports {scan_in[2]}]
 set_input_delay {*}$outside -max [expr {0.5 * $period + 2.5}] $segment_input
-set_input_delay {*}$outside -min [expr {0.5 * $period}] $segment_input
+set_input_delay {*}$outside -min 0.1 $segment_input
 
 # The reset and the scan enable reach every register of the partition through a buffer tree
 # that spans the outline, so the partition keeps 70% of the period for them.

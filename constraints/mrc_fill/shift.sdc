@@ -65,10 +65,9 @@ set_input_delay {*}$outside -min 0.1 $scan_enable
 # falling edge of its own scan clock and stands beside the chip's last flop of chain 2, south of
 # the partition. The bit therefore arrives half a period after the rising edge, plus the latch's
 # delay, the route around the partition to this port on the north edge and the skew between the
-# chip's tree and ours, for which 5 ns are kept. The earliest change is half a period after the
-# edge, as in the functional constraints, so no hold delay goes onto the path (a hold cell of
-# 0.68 ns there cost the functional flat setup of run make_signoff_5). scan_out[2] drives the
-# chip's scan_out[2] pad to the north and keeps the budget of the other outputs.
+# chip's tree and ours, for which 5 ns are kept. Hold is still checked from 0.1 ns, as on the
+# other inputs, which sign-off's constraint check requires. scan_out[2] drives the chip's
+# scan_out[2] pad to the north and keeps the budget of the other outputs.
 set segment_input [get_ports {scan_in[2]}]
 set_input_delay {*}$outside -max [expr {0.5 * $period + 5.0}] $segment_input
-set_input_delay {*}$outside -min [expr {0.5 * $period}] $segment_input
+set_input_delay {*}$outside -min 0.1 $segment_input

@@ -187,8 +187,11 @@ RR-6):
   0.016 ns, through a chip buf_1 into 200 fF that the chip ECO read with
   more slack than the flat netlist gives. With the segment entry's own
   budget and the chip ECO's pass over paths through the partition, trial
-  chip c10 on fill v9 passes flat timing in both modes at both corners
-  (func slow +0.051 ns; run partition_clock_eco).
+  chips c10 and c11 on fill v9 pass flat timing in both modes at both
+  corners (func slow +0.051 ns; run partition_clock_eco). Fill v9 took the
+  segment entry's earliest change at half a period, which sign-off's
+  constraint check rejects; the constraints keep 0.1 ns again, so a new
+  build may put a hold cell back on that path.
 - Partition clock shares (`clock_skew_and_insertion`): in run
   make_signoff_5 the partition read 1.850 ns nominal insertion and 0.302 ns
   nominal skew on sign-off's netlist and parasitics, against its 1.8 ns and
