@@ -54,7 +54,7 @@ Review of the plan
      - Side corridors inside an 840 um wide partition leave 55 um for at least 268 wires of an outer bank, about 231 tracks at full use.
      - serious
      - Partition redrawn with the low and high SRAMs side by side, banks 0 and 1 facing channel A, bank 2 facing channel B, and three corridors of 60 um.
-     - Global route of ``mrc_fill`` with no overflow; congestion picture in runs
+     - Global route of ``mrc_fill`` with no overflow; the congestion and layout pictures in ``runs/`` are drawn from run make_signoff_6 (release 1.3)
    * - DR-7
      - An 840 by 1,150 um partition holds 0.47 mm2 of cells in 0.66 mm2 of free area, 71% before tree and repair cells and over 90% in the lane channel.
      - serious
@@ -147,11 +147,11 @@ Findings of the specification and sign-off work
      - Flat timing of the placed chip: the output pad rises slower than it falls at 10 pF (1.92 against 1.38 ns at fast), so a falling data edge against a rising forwarded edge changes 0.29 ns after it, against 1.05 ns; no delay-chain length meets both corners, because the delay cells are 2.65 times slower at slow than at fast.
      - serious
      - A falling-edge stretch stage (OR with a delayed copy) on every host_out line, the clock included. It narrowed the miss from 0.76 ns at fast to 0.16 ns at fast and 0.19 ns at slow on the placed chip. The launch from the flops' outputs, the duty stage behind the ``host_in_clk`` pad and the final ECO's clock line stage then closed the window on the routed chip (DR-8), and it is no longer in the pending list.
-     - ``make chip-host-out-timing`` at slow and fast on the placed chip; runs chip_place_outline and chip_place_fall_stretch; the window passes the chip's sign-off and flat timing at both corners in run make_signoff_5
+     - ``make chip-host-out-timing`` at slow and fast on the placed chip; runs chip_place_outline and chip_place_fall_stretch; the window passes the chip's sign-off and flat timing at both corners in runs make_signoff_5 and make_signoff_6 (release 1.3)
    * - SP-6
      - The flow and sign-off time the standard cells with the flow platform's Liberty (revision 0.1.3), while the kit's ``libs.ref`` holds revision 0.1.4. The project's flat timing read the kit's copy and reported a 0.143 ns setup miss inside the partition that sign-off does not see; on revision 0.1.4 the partition's worst path reads -0.170 ns at slow against +0.064 ns on 0.1.3.
      - serious
-     - Flat timing reads the views that sign-off reads. The partition's repairs see revision 0.1.4 as a third corner, after routing too, so every partition register path meets on both revisions (worst +0.004 ns on 0.1.4 in run make_signoff_2, against -0.170 ns in the first pass). Flat timing of both levels on revision 0.1.4 (``make signoff-flat-timing-kit``, run make_signoff_3) meets setup everywhere (core_clk +0.030 ns at slow) and hold in the functional mode (+0.016 ns at fast), but misses hold by 0.005 ns at fast in the shift mode on one capture path from the SPI tree to the core tree (``u_spi.write_addr[2]`` to ``u_regfile.write_addr_held[2]``). The partition's port path to ``scan_out[0]`` misses its own functional output budget on 0.1.4 by 0.158 ns; at the chip that port drives only the ``scan_out[0]`` pad, which meets by 35 ns in the shift mode. Both stay in the pending list (``liberty_revision``).
+     - Flat timing reads the views that sign-off reads. The partition's repairs see revision 0.1.4 as a third corner, after routing too, so every partition register path meets on both revisions (worst +0.004 ns on 0.1.4 in run make_signoff_2, against -0.170 ns in the first pass). Flat timing of both levels on revision 0.1.4 (``make signoff-flat-timing-kit``, run make_signoff_3) meets setup everywhere (core_clk +0.030 ns at slow) and hold in the functional mode (+0.016 ns at fast), but misses hold by 0.005 ns at fast in the shift mode on one capture path from the SPI tree to the core tree (``u_spi.write_addr[2]`` to ``u_regfile.write_addr_held[2]``). The partition's port path to ``scan_out[0]`` misses its own functional output budget on 0.1.4 by 0.158 ns; at the chip that port drives only the ``scan_out[0]`` pad, which meets by 35 ns in the shift mode. Both stood in the pending list (``liberty_revision``) until release 1.3 moved every stage and both sign-off configurations to 0.1.4 (RR-1); in run make_signoff_6 both levels meet every corner and mode on 0.1.4 and the row is gone.
      - ``make check-flat-timing`` on run chip_eco; the partition's paths timed in ``sta`` on revision 0.1.4 on sign-off's netlist and parasitics, runs fill_setup4 and make_signoff_2; ``make signoff-flat-timing-kit`` on run make_signoff_3
 
 Second review of the plan
@@ -310,30 +310,30 @@ Review of release 1.2
      - The flow and sign-off timed the standard cells on the flow platform's Liberty (revision 0.1.3) while the kit ships 0.1.4. On 0.1.4 a shift-mode capture path from the SPI tree to the core tree missed hold at fast by 0.005 ns and the partition its ``scan_out[0]`` budget by 0.158 ns, so a part closed on the old revision could fail capture at test.
      - serious
      - Synthesis, repair, the partition's views, flat timing and both sign-off configurations read the kit's 0.1.4 at slow, typical and fast. The plan lists what differs between the revisions for the cells used: the tables move by at most 4.2 ps, and the capacitance ranges, single values in 0.1.3, now spread about 11%, which lightens hold loads and weighs setup loads.
-     - ``signoff run`` of both levels at every corner and mode; ``scripts/liberty_compare.py``; run base_layers, where the partition meets slack at every corner and mode and the chip misses host_out hold (-0.060 ns) and one shift hold path (-0.039 ns) at fast; run clock_lift, where the partition reaches SIGNOFF PASS (setup +0.069 ns, hold +0.099 ns); run make_signoff_5, the clean ``make signoff`` of 1b23ea0: both levels reach SIGNOFF PASS on 0.1.4 at every corner and mode (mrc_fill setup +0.069 ns, hold +0.099 ns; mrc_chip functional setup +0.049 ns at slow, hold +0.065 ns at fast, shift hold +0.096 ns at fast); flat timing of both levels misses functional setup at slow by 0.156 ns across the partition's boundary (pending list), so the target did not pass
+     - ``signoff run`` of both levels at every corner and mode; ``scripts/liberty_compare.py``; run base_layers, where the partition meets slack at every corner and mode and the chip misses host_out hold (-0.060 ns) and one shift hold path (-0.039 ns) at fast; run clock_lift, where the partition reaches SIGNOFF PASS (setup +0.069 ns, hold +0.099 ns); run make_signoff_5, the clean ``make signoff`` of 1b23ea0: both levels reach SIGNOFF PASS on 0.1.4 at every corner and mode (mrc_fill setup +0.069 ns, hold +0.099 ns; mrc_chip functional setup +0.049 ns at slow, hold +0.065 ns at fast, shift hold +0.096 ns at fast); flat timing of both levels misses functional setup at slow by 0.156 ns across the partition's boundary (pending list), so the target did not pass; in run make_signoff_6, the clean ``make signoff`` of a7822da (release 1.3), both levels reach SIGNOFF PASS on 0.1.4 at every corner and mode (mrc_fill setup +0.156 ns, hold +0.065 ns; mrc_chip functional setup +0.042 ns at slow, hold +0.067 ns at fast, shift hold +0.090 ns at fast) and flat timing of both levels passes in both modes at both corners (functional setup +0.042 ns at slow)
    * - RR-2
      - Neither level had spare cells, so any fix after tape-out needed new base layers.
      - serious
      - Clusters of NAND2, NOR2, inverters, buffers, a mux, an a21oi and a flop, inputs tied and outputs open, inserted after global placement on a grid over the partition's lanes and bank registers and the chip's segmenter, packer, FIFO, register file, host_in and host_out groups, 1.5% of the standard-cell area at that point.
-     - ``make check-spares`` on the final databases (passes, 1.30% and 1.00% of the final cell area); LVS of the partition with the spares in passes, run base_layers; in run make_signoff_5 the check passes (chip: 364 cells in 26 clusters, 1.58% of the standard-cell area) and LVS of both levels passes
+     - ``make check-spares`` on the final databases (passes, 1.30% and 1.00% of the final cell area); LVS of the partition with the spares in passes, run base_layers; in run make_signoff_5 the check passes (chip: 364 cells in 26 clusters, 1.58% of the standard-cell area) and LVS of both levels passes; in run make_signoff_6 the check passes at both levels (partition 406 cells in 29 clusters, 1.34%; chip 364 cells in 26 clusters, 1.59% of the standard-cell area) and LVS of both levels passes
    * - RR-3
      - Neither level had decap, because decap placed as fill after routing broke the Metal1 spacing rule, so the SRAMs, the clock buffers and the host_out launch groups drew their switching current from the grid alone.
      - serious
      - Decap placed on free row sites at the start of detailed routing, near the SRAM supply edges, the clock drivers and the launch flops, in the amount derived from the workload's power (plan, Decoupling capacitance) and capped by the room within reach. The derived amount does not fit at either level.
-     - ``make check-decap`` (passes); DRC of both levels and static IR drop, run base_layers; in run make_signoff_5 the check passes (chip: 219.6 pF, 2.79% of the core), DRC is clean at both levels and the chip's static IR drop reads 1.85%
+     - ``make check-decap`` (passes); DRC of both levels and static IR drop, run base_layers; in run make_signoff_5 the check passes (chip: 219.6 pF, 2.79% of the core), DRC is clean at both levels and the chip's static IR drop reads 1.85%; in run make_signoff_6 the check passes (partition 205.2 pF, chip 207.3 pF), DRC is clean at both levels and static IR drop reads 1.91% at the chip and 0.20% in the partition
    * - RR-4
      - The functional constraints did not bound io_clk against spi_sck, so the scan path from a host_out flop into lockup latch ``scan_lockup_2_0`` was timed as a related path, and the latch's borrowing made the chip's functional worst setup read 0.000 ns.
      - minor
      - The pair is bounded to one core period with no hold relation, like the other asynchronous pairs, once the chains are stitched. The timing report gives the worst setup into edge-triggered registers beside the shift mode's latch figure.
-     - Functional worst setup of the chip's sign-off, +0.066 ns on a core_clk register path in run base_layers and +0.049 ns in run make_signoff_5; ``make timing-report`` (not run on run make_signoff_5)
+     - Functional worst setup of the chip's sign-off, +0.066 ns on a core_clk register path in run base_layers and +0.049 ns in run make_signoff_5; ``make timing-report`` (not run on run make_signoff_5); in run make_signoff_6 the chip's functional worst setup is the host_out window at +0.042 ns and its worst core_clk register path +0.487 ns at slow; ``make timing-report`` on that run gives the shift mode's worst setup into edge-triggered registers beside the latch, +7.401 ns at slow
    * - RR-5
      - In the shift mode one scan clock drives every tree, and its sinks spread 1.045 ns at slow against 0.6 ns, the SPI tree early at 1.75 ns; the hold miss of RR-1 came from that spread.
      - serious
      - Each clock multiplexer's scan input gets its own leg with buffers until its tree is centred on the core tree and the partition in the shift mode; the functional inputs are untouched. ``make check-insertion`` holds the shift mode to 0.6 ns and 3.5 ns at slow and reports fast.
-     - ``make check-insertion-shift`` and its bad input; run base_layers reads 0.829 ns, because the legs were set on the tree stage's estimate; the final ECO now sets them again on the extracted routes, and run clock_lift reads 0.677 ns, the same pair as core_clk; in run early_lift the ECO lifts core leaves by their measured early latency and gives each leg the stage count with the least skew over its tree and the core window, and chip v10 reads 0.582 ns on sign-off's parasitics (0.566 ns on the flow's); in run make_signoff_5, the clean ``make signoff`` of 1b23ea0, the shift check passes at 0.554 ns rising and 0.278 ns falling at slow, insertion 3.402 ns
+     - ``make check-insertion-shift`` and its bad input; run base_layers reads 0.829 ns, because the legs were set on the tree stage's estimate; the final ECO now sets them again on the extracted routes, and run clock_lift reads 0.677 ns, the same pair as core_clk; in run early_lift the ECO lifts core leaves by their measured early latency and gives each leg the stage count with the least skew over its tree and the core window, and chip v10 reads 0.582 ns on sign-off's parasitics (0.566 ns on the flow's); in run make_signoff_5, the clean ``make signoff`` of 1b23ea0, the shift check passes at 0.554 ns rising and 0.278 ns falling at slow, insertion 3.402 ns; in run make_signoff_6, release 1.3, the shift check passes at 0.549 ns rising and 0.376 ns falling at slow, insertion 3.404 ns (0.352 ns and 0.159 ns at fast, reported)
    * - RR-6
      - Twelve 30 mA outputs into 10 pF switched together on the east side with one IOVSS pad at one end of the group and two IOVDD pads at the other.
      - serious
      - An IOVSS and IOVDD pair after every four outputs, the east core supply pair moved west and one core pair and one IOVSS taken from the south, 26 supply pads kept. The top four lines then stand beside the partition, so every line drives its pad through a buf_16, which holds the longest line within 0.06 ns of a short one at placement (run chip_pad_ring).
-     - ``make check-pad-map``; host_out window at both corners and core IR drop in sign-off, run base_layers, where hold at fast misses (-0.060 ns); the ECO now times its clock line stages, and own timing of run clock_lift reads 1.115 to 4.851 ns within 1.05 to 4.9 ns; chip v10 of run early_lift passes sign-off's slack and constrained groups at every corner; in run make_signoff_5 the chip's sign-off passes the window at every corner, flat timing meets it (io_clk_out setup +0.049 ns at slow, hold +0.065 ns at fast) and static IR drop reads 1.85%
+     - ``make check-pad-map``; host_out window at both corners and core IR drop in sign-off, run base_layers, where hold at fast misses (-0.060 ns); the ECO now times its clock line stages, and own timing of run clock_lift reads 1.115 to 4.851 ns within 1.05 to 4.9 ns; chip v10 of run early_lift passes sign-off's slack and constrained groups at every corner; in run make_signoff_5 the chip's sign-off passes the window at every corner, flat timing meets it (io_clk_out setup +0.049 ns at slow, hold +0.065 ns at fast) and static IR drop reads 1.85%; in run make_signoff_6, release 1.3, the chip's sign-off passes the window at every corner, flat timing meets it (io_clk_out setup +0.042 ns at slow, hold +0.067 ns at fast) and static IR drop reads 1.91% on VDD
 

@@ -80,21 +80,23 @@ the board joins them at its ground.
 Static IR drop is analysed by sign-off against 3% per rail, shared as 2.0%
 for the chip and 1.0% for the fill partition. The drops of the two levels add
 on each rail, so the bound that the board sees is the chip's figure plus the
-partition's: in release 1.2 (run make_signoff_3) 1.59% plus 0.11% on VDD,
-1.70% in all, and 1.09% plus 0.11% on VSS, 1.20% in all. The chip's figure is
-read at the one node where the solver draws the partition's whole current
-at a point of its supply pins, and the chip's own cells read at most 0.67%
-and 0.59%. The pads' own current is left out. Run base_layers, with the
-interleaved east supplies, read 0.74% and 0.62% at the chip without the
-partition's current, since that partition's sign-off did not finish, so the
-figure of the revised pad ring with the partition is still open. Dynamic
-drop, simultaneous switching of the host_out drivers, the package and the
-board's supply network were not analysed.
+partition's: in release 1.3 (run make_signoff_6), with the interleaved east
+supplies, 1.91% plus 0.20% on VDD, 2.11% in all, and 1.00% plus 0.12% on
+VSS, 1.13% in all. The chip's figure is read at the one node where the
+solver draws the partition's whole current at a point of its supply pins;
+the drop at the chip's own cells alone was not read in that run. The pads'
+own current is left out. Release 1.2 (run make_signoff_3) read 1.59% plus
+0.11% on VDD and 1.09% plus 0.11% on VSS. Dynamic drop, simultaneous
+switching of the host_out drivers, the package and the board's supply
+network were not analysed.
 
-Sign-off estimates 115.0 mW for ``mrc_chip`` on the simulated workload at
-the typical corner (typ_1p20V_25C, run make_signoff_3), with the partition
-counted at the 57.0 mW of its own run: 58.9 mW in the ten SRAMs, 29.1 mW in
-the pads, 19.5 mW in the clock trees. The activity comes from a simulation
+Sign-off estimates 107.7 mW for ``mrc_chip`` on the simulated workload at
+the typical corner (typ_1p20V_25C, run make_signoff_6), with the partition
+counted at the 53.5 mW of its own run: 29.1 mW in the pads, 15.7 mW in the
+chip's clock trees and 1.9 mW in the chip's four SRAMs; the partition's own
+run puts 13.5 mW in its six SRAMs and 15.2 mW in its clock tree. (The
+integration note of release 1.2 gave the report's macro group, which holds
+the partition's whole figure, as the SRAMs' power.) The activity comes from a simulation
 of the netlist without cell delays, so glitch power is left out, and no
 figure was taken at the slow or fast corner. Its split between VDD and IOVDD, and what it counts of the pads, were not read,
 so it does not size either regulator.
@@ -234,7 +236,7 @@ signal                                       edge            budget at the chip'
 The SoC samples ``host_in_ready`` at the next rising edge, so its trace and
 the SoC's input setup share the remaining 8 ns. The flow control and tile
 framing are given in the Interface note, Host input. The host_in window is
-met at both corners on the routed chip (run make_signoff_3).
+met at every corner on the routed chip (run make_signoff_6).
 
 Host output
 -----------
@@ -272,23 +274,24 @@ Host output).
    chip's sign-off (output_setup at slow and output_hold at fast, mode
    func). Refresh them, with the run name, after each chip sign-off run.
 
-Current figures (run make_signoff_3)
+Current figures (run make_signoff_6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window is met at both corners on the routed chip. Sign-off's slack check
-reads these margins on the final database of run make_signoff_3, and the
+reads these margins on the final database of run make_signoff_6, and the
 changes after the forwarded edge follow from them:
 
 =============================  =========  ===========  ========================
 figure                         specified  routed chip  worst line
 =============================  =========  ===========  ========================
-earliest change, fast corner   1.05 ns    1.079 ns     ``host_out_data[4]``,
-                                                       hold slack +0.029 ns
-latest change, slow corner     4.9 ns     4.809 ns     ``host_out_tag[0]``,
-                                                       setup slack +0.091 ns
+earliest change, fast corner   1.05 ns    1.117 ns     ``host_out_data[5]``,
+                                                       hold slack +0.067 ns
+latest change, slow corner     4.9 ns     4.858 ns     ``host_out_tag[0]``,
+                                                       setup slack +0.042 ns
 =============================  =========  ===========  ========================
 
-Flat timing across both levels reads the same +0.091 ns of setup at slow.
+Flat timing across both levels reads the same +0.042 ns of setup at slow
+and +0.067 ns of hold at fast.
 Three changes close the window, against 0.795 ns of setup and 0.137 ns of
 hold missed in the first pass (run chip_eco):
 
@@ -298,8 +301,9 @@ hold missed in the first pass (run chip_eco):
 * A duty stage behind the ``host_in_clk`` pad delays the rising io_clk
   edges by about 0.74 ns at slow and 0.32 ns at fast, which restores the low
   phase that the input pad shortens.
-* The chip's final-stage ECO placed one ``buf_1`` stage on the forwarded
-  clock line, timed on the extracted routes.
+* The chip's final-stage ECO places stages on the forwarded clock line,
+  timed on the extracted routes: one ``buf_4`` in run make_signoff_6, the
+  choice with the larger of the two worse margins on its own extraction.
 
 The margins are small. A board built to the budget above meets the
 receiver's setup and hold, but has no more than these margins to spare at
@@ -394,14 +398,14 @@ for setup and for hold, so hold at the first flop of each chain and at the
 tester's strobe is checked at both corners. The functional pins are bounded
 to 20 ns from or to their flops, with no hold check, because the tester
 holds them steady. The shift mode meets setup and hold at both corners on
-the routed chip (run make_signoff_3). Only a flush through all four chains has
+the routed chip (run make_signoff_6). Only a flush through all four chains has
 been simulated on the routed databases (``make check-scan-flush``, which
 passes), and no test pattern set has been generated.
 
-.. Chain lengths are those of run make_signoff_3. Refresh them from the scan
+.. Chain lengths are those of run make_signoff_6. Refresh them from the scan
    flush check after each chip run.
 
-The chains of run make_signoff_3 hold 1,137, 1,137, 1,143 and 1,144 flops, so
+The chains of run make_signoff_6 hold 1,137, 1,137, 1,143 and 1,144 flops, so
 a load takes 1,144 shift cycles. Chains 0 and 1 lie inside the fill
 partition, and chain 3 in the chip. Chain 2 runs through the chip's flops
 and then through the partition's 190-flop segment, which has its own scan
@@ -433,16 +437,16 @@ this design yet.
 Open items
 ----------
 
-Release 1.2 (run make_signoff_3) is signed off at both levels. The
-base-layer revision that follows it is not yet, and these items are open on
-main (run base_layers, pending list of the sign-off configuration):
+Release 1.3 (run make_signoff_6) is signed off at both levels, and every
+one of the project's own checks passes. These items stay open for the
+board:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
    * - item
-     - current figure (runs base_layers and clock_lift)
+     - current figure (run make_signoff_6)
      - effect at the board
    * - output pad load
      - Every output carries the specification's 10 pF, above the 2.6 pF
@@ -452,26 +456,18 @@ main (run base_layers, pending list of the sign-off configuration):
      - The pads' drive at 10 pF is the kit's table data, not a
        characterized limit.
    * - host_out window
-     - Sign-off of run base_layers: hold at fast -0.060 ns on 11 of 13
-       lines, from one clock line stage chosen on release 1.2's constants.
-       The ECO now times its choices; own timing of run clock_lift reads
-       1.115 to 4.851 ns against 1.05 to 4.9 ns, not yet read in sign-off.
-     - Not shown in sign-off on main; release 1.2 meets it (+0.029 ns).
-   * - shift hold
-     - Sign-off of run base_layers: -0.039 ns at fast on one capture path
-       from the SPI tree to the core tree. The ECO now repairs shift hold
-       after its leaf lifts; not yet read in sign-off.
-     - Scan capture at the fast corner is not yet shown on main.
-   * - clock skew
-     - core_clk 0.677 ns and shift mode 0.677 ns against 0.6 ns (run
-       clock_lift, flow parasitics; 0.617 and 0.829 ns in run base_layers).
-     - None in operation while hold is met; counted against the plan's
-       budget.
-   * - SRAM output load
-     - Met in the partition's sign-off of run clock_lift (fill v4): the ECO
-       keeps the sized-up capture flops beside their SRAM pins.
-     - None.
-   * - IR drop with the revised pad ring
-     - 0.74% and 0.62% at the chip's own cells, without the partition's
-       current.
-     - The bound with the partition is not yet read.
+     - Met in sign-off and flat timing with +0.042 ns of setup at slow and
+       +0.067 ns of hold at fast.
+     - The board's skew between ``host_out_clk`` and a line must stay
+       within the budget; the chip leaves no more than these margins.
+   * - switching noise on the east side
+     - One IOVDD and IOVSS pair for every four 30 mA host_out outputs. No
+       simultaneous switching analysis with a package model was run.
+     - Ground bounce of the host_out group is not estimated.
+   * - IR drop
+     - 2.11% on VDD and 1.13% on VSS, the chip's figure plus the
+       partition's, static, against 3%. Dynamic drop was not analysed, and
+       the decap placed (about 205 pF at each level) is short of the
+       amount derived from the workload (2.7 nF at the chip, 4.0 nF in the
+       partition).
+     - The board's supply network and the package are not in the figure.

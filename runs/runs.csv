@@ -73,3 +73,5 @@ partition_clock_eco,mrc_fill,sign-off,-0.380,,0.087,,,,partition_clock_eco.rst,"
 partition_clock_eco,mrc_fill,sign-off,0.061,,0.068,,,,partition_clock_eco.rst,"fill v9, placed with the new constraints: sign-off groups slack, electrical and clocks pass; own shares on sign-off files 1.746 ns and 0.220 ns nominal, 1.833 ns derated"
 partition_clock_eco,mrc_chip,sign-off,0.000,,0.065,,,,partition_clock_eco.rst,"chip c10 on fill v9: sign-off groups slack, electrical and clocks pass; flat timing passes in every mode and corner (func slow +0.051 ns); shift skew 0.677 ns over 0.6 ns"
 partition_clock_eco,mrc_chip,sign-off,0.000,,0.065,,,,partition_clock_eco.rst,"chip c11, c10's routes with synchronizer pairs on a copy of their leaf buffer: sign-off groups slack, electrical and clocks pass; flat timing passes (func slow +0.051 ns); core_clk skew 0.542 ns, shift mode 0.563 ns"
+make_signoff_6,mrc_fill,sign-off,0.156,,0.065,,0,391254,make_signoff_6.rst,"clean make signoff of a7822da, release 1.3: SIGNOFF PASS, 28 checks, DRC 2,125 s; partition alone on sign-off files: nominal insertion 1.745 ns (1.8), nominal skew 0.221 ns (0.3)"
+make_signoff_6,mrc_chip,sign-off,0.042,,0.067,,0,296221,make_signoff_6.rst,"clean make signoff of a7822da, release 1.3: SIGNOFF PASS, 29 checks, DRC 1,862 s, IR drop 1.91%; flat timing passes (func slow +0.042 ns); shift skew 0.549 ns; MAKE SIGNOFF PASS in 170 minutes"

@@ -1,29 +1,29 @@
 name,figure,value
 mrc_chip,bench_fill_cycles,2160
 mrc_chip,bench_stall_cycles,0
-mrc_chip,cell_area_um2,296462
+mrc_chip,cell_area_um2,296221
 mrc_chip,core_area_um2,3.00155e+06
 mrc_chip,die_area_um2,6.02702e+06
-mrc_chip,excepted_endpoints,474
+mrc_chip,excepted_endpoints,476
 mrc_chip,exceptions,32
-mrc_chip,hold_slack_ns,0.065258
+mrc_chip,hold_slack_ns,0.066982
 mrc_chip,max_delays_ns,28.474
 mrc_chip,period_ns,8.474
-mrc_chip,power_mw,105.844
+mrc_chip,power_mw,107.723
 mrc_chip,setup_slack_ns,0
 mrc_chip,synth_cells,11481
-mrc_chip,timed_endpoints,13111
-mrc_chip,wire_length_um,797294
+mrc_chip,timed_endpoints,13112
+mrc_chip,wire_length_um,787888
 mrc_fill,bench_pass_overhead_cycles,8
-mrc_fill,cell_area_um2,387402
+mrc_fill,cell_area_um2,391254
 mrc_fill,core_area_um2,1.16535e+06
 mrc_fill,die_area_um2,1.19246e+06
 mrc_fill,excepted_endpoints,0
 mrc_fill,exceptions,3
-mrc_fill,hold_slack_ns,0.099012
+mrc_fill,hold_slack_ns,0.06504
 mrc_fill,period_ns,8.474
-mrc_fill,power_mw,51.727
-mrc_fill,setup_slack_ns,0.068617
+mrc_fill,power_mw,53.4814
+mrc_fill,setup_slack_ns,0.156479
 mrc_fill,synth_cells,20515
 mrc_fill,timed_endpoints,16355
-mrc_fill,wire_length_um,1.61007e+06
+mrc_fill,wire_length_um,1.6199e+06

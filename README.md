@@ -10,71 +10,56 @@ hardened fill partition `mrc_fill` with four fill lanes.
 
 ![mrc_chip routed, with the partition in the north band](runs/mrc_chip_layout.png)
 
-Version 1.2 is the design and flow of commit 4fc4efd. Run make_signoff_3,
+Version 1.3 is the design and flow of commit a7822da. Run make_signoff_6,
 one `make signoff` on a fresh clone of that commit with an empty `build/`,
 rebuilt both levels from the RTL and ended in **SIGNOFF PASS** at both
 levels (mrc_fill 28 checks, mrc_chip 29, DRC and LVS clean at each), with
-every one of the project's own checks passing: flat timing, insertion and
-skew, the partition's insertion share, scan flush, utilization, hold
-buffers, the four-state reset and the fill loop. The target ended in
-`MAKE SIGNOFF PASS` after 188 minutes. The record is
-`runs/make_signoff_3.rst`; `runs/make_signoff_2.rst`, `runs/views_slew.rst`,
-`runs/eco_modes.rst` and `runs/fill_setup4.rst` hold the runs before it.
+the standard cells timed on the kit's Liberty, revision 0.1.4, at slow,
+typical and fast, and with every one of the project's own checks passing:
+flat timing, insertion and skew in both modes, the partition's insertion
+share, scan flush, utilization, hold buffers, spares, decap, the four-state
+reset and the fill loop. The target ended in `MAKE SIGNOFF PASS` after 170
+minutes. The record is `runs/make_signoff_6.rst`.
 
-Main has moved on from 1.2 toward release 1.3, which revises the base
-layers and is not signed off yet. Release 1.2 stays buildable from commit
-4fc4efd. Since then:
+Release 1.2 (commit 4fc4efd, run make_signoff_3) stays buildable from its
+commit. Release 1.3 revises the base layers:
 
 - every stage and both sign-off configurations time the standard cells on
-  the kit's Liberty, revision 0.1.4, at slow, typical and fast (plan,
-  Standard cell Liberty, from `scripts/liberty_compare.py`);
+  the kit's Liberty, revision 0.1.4 (plan, Standard cell Liberty, from
+  `scripts/liberty_compare.py`); `make signoff-flat-timing-kit` is gone,
+  since flat timing reads 0.1.4;
 - spare cells are inserted after global placement at both levels
   (`make check-spares`), and decap before detailed routing
   (`make check-decap`; plan, Decoupling capacitance);
 - the functional constraints bound io_clk against spi_sck once the scan
-  chains exist, so the chip's functional worst setup is a register path;
+  chains exist, so the chip's functional worst setup is a real path, not a
+  borrowing latch;
 - each clock multiplexer's scan input has its own leg with delay stages for
   the shift mode, and `make check-insertion` holds the shift mode to 0.6 ns
   as one domain;
 - the east side has an I/O supply pair after every four 30 mA host_out
   outputs, and every host_out line drives its pad through a buf_16 (run
   chip_pad_ring);
-- `make signoff-flat-timing-kit` is gone, since flat timing now reads 0.1.4.
+- the partition's final ECO balances its clock tree again on its own
+  extraction, and the segment entry `scan_in[2]` has a budget of its own
+  (run partition_clock_eco);
+- the chip's final ECO lifts early core_clk leaves by their measured early
+  latency, repairs setup on its own extraction, sizes up weak drivers on
+  paths through the partition and gives slow synchronizer pairs a clock
+  buffer of their own (runs early_lift, chip_eco_trials and
+  partition_clock_eco).
 
-Run base_layers is the first build with all of this (`runs/base_layers.rst`).
-Since then the chip's final ECO lifts the top's early core_clk leaves by
-their measured early latency, repairs setup on its own extraction, buffers
-SRAM outputs near their load limit and logic gates on long wires in setup
-paths, and moves a register clock pin far from its leaf to a nearer one
-(runs early_lift and chip_eco_trials).
-
-Run make_signoff_5, one `make signoff` on a fresh clone of commit 1b23ea0,
-rebuilt both levels and ended in **SIGNOFF PASS** at both levels on
-Liberty 0.1.4 (mrc_fill 28 checks, mrc_chip 29, DRC and LVS clean at each),
-with spares and decap in, the east supply pads interleaved and the shift
-mode's skew at 0.554 ns. Two of the project's own checks failed, so the
-target ended in `MAKE SIGNOFF FAIL` after 230 minutes and 1b23ea0 is not
-release 1.3: flat timing misses functional setup at slow by 0.156 ns
-across the partition's boundary, and the partition's own clock shares on
-sign-off's files read 1.850 ns and 0.302 ns against 1.8 ns and 0.3 ns
-(`runs/make_signoff_5.rst`, Status below). The Targets table below is
-still release 1.2's.
-
-Since then (run partition_clock_eco, `runs/partition_clock_eco.rst`), the
-partition's final ECO balances its clock tree again on its own extraction.
-It takes out tree-stage lift stages that the routes made late and lifts
-early subtrees, and the tree stage's root trim is on. The partition's
-constraints give `scan_in[2]`, which the chip's lockup latch drives, a
-budget of its own with no hold delay. The chip's final ECO sizes up weak
-buffers on paths through the partition, gives slow synchronizer pairs a
-clock buffer of their own, and buffers the scan_en pad's long net. These
-changes were built only as trial variants, not by a clean `make signoff`.
+Runs base_layers, make_signoff_4 and make_signoff_5 (`runs/`) hold the
+builds between the two releases; make_signoff_5 signed off both levels but
+failed flat timing and the partition's clock shares, which run
+partition_clock_eco traced and make_signoff_6 closed.
 
 ## Targets
 
-Figures come from run make_signoff_3, the clean `make signoff` of commit
-4fc4efd, each level with the sign-off command's extracted parasitics at
-the slow and fast corners and 5% derate. The chip is timed with the
+Figures come from run make_signoff_6, the clean `make signoff` of commit
+a7822da (release 1.3), each level with the sign-off command's extracted
+parasitics at the slow, typical and fast corners and 5% derate, the
+standard cells on the kit's Liberty 0.1.4. The chip is timed with the
 partition's Liberty views written from its final database; flat timing and
 the skew check read both levels' netlists and SPEF. "Specification" is the
 plan's target; where the plan splits a target between the levels, the row
@@ -82,61 +67,64 @@ says so.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.214 ns; mrc_chip core_clk +0.696 ns (the chip's worst setup figure, 0.000 ns, is a scan lockup latch that borrows time) | `signoff run`, both levels |
-| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met in sign-off at every corner | `signoff run`, mrc_chip |
-| hold | 50 ps uncertainty, both corners | mrc_fill +0.102 ns; mrc_chip +0.029 ns (fast), +0.332 ns (slow) | `signoff run`, both levels |
-| host_in window | input delay 1.5 to 5.0 ns, each edge | met at both corners in sign-off | `signoff run`, mrc_chip |
-| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | met at both corners in sign-off; flat timing +0.091 ns at slow, +0.029 ns hold at fast (third attempt, review finding DR-8 of the Design review) | `signoff run`, `make check-flat-timing` |
-| flat timing | both levels' netlists and SPEF, slow and fast, both modes | met in every mode and corner: func slow core_clk +0.229 ns setup, hold +0.214 (slow) and +0.029 ns (fast) | `make check-flat-timing` |
-| insertion delay | at most 3.5 ns pad to any sink | core_clk 2.760, io_clk rise 3.355, fall 3.126, spi_sck 1.750 ns | `make check-insertion` |
-| partition insertion | plan's share: 1.8 ns inside mrc_fill before derate (3.2 ns in all, 3.36 ns after derate) | 1.760 ns nominal, 1.848 ns with derate | `make check-insertion-fill` |
-| clock skew | at most 0.6 ns per domain, every pair of sinks, macro pins included | core_clk 0.553 ns, io_clk rise 0.375, fall 0.442, spi_sck 0.217 ns; mrc_fill alone 0.192 ns nominal against the plan's 0.3 ns nominal share (0.356 ns with derate) | `make check-insertion`, `make clock-report` |
-| hold buffers | under 8% of cell area | 2.82% | `make check-hold-share` |
+| core clock, slow corner | 118 MHz (8.474 ns), setup uncertainty 0.25 ns, 5% derate | mrc_fill +0.156 ns; mrc_chip core_clk register paths +0.487 ns (the chip's functional worst setup, +0.042 ns, is the host_out window; its shift-mode figure, 0.000 ns, is a scan lockup latch that borrows time) | `signoff run`, both levels |
+| I/O and SPI clocks | 50 MHz, 20 MHz, asynchronous | met in sign-off at every corner (io_clk setup +2.525 ns, spi_sck +7.519 ns at slow) | `signoff run`, mrc_chip |
+| hold | 50 ps uncertainty, every corner | mrc_fill +0.065 ns (fast), +0.261 ns (slow); mrc_chip +0.067 ns (fast), +0.302 ns (slow) | `signoff run`, both levels |
+| host_in window | input delay 1.5 to 5.0 ns, each edge | met at every corner in sign-off (hold +0.534 ns at slow, setup +3.831 ns at fast) | `signoff run`, mrc_chip |
+| host_out window | data change 1.05 to 4.9 ns after the forwarded edge | setup +0.042 ns at slow, hold +0.067 ns at fast, in sign-off and in flat timing alike | `signoff run`, `make check-flat-timing` |
+| flat timing | both levels' netlists and SPEF, slow and fast, both modes | met in every mode and corner: func slow +0.042 ns setup (core_clk +0.180 ns), hold +0.267 ns (slow) and +0.067 ns (fast); shift hold +0.267 ns and +0.073 ns | `make check-flat-timing` |
+| insertion delay | at most 3.5 ns pad to any sink | core_clk 2.830, io_clk rise 3.291, fall 3.048, spi_sck 1.641 ns; shift mode 2.830 ns rising, 3.404 ns falling | `make check-insertion` |
+| partition insertion | plan's share: 1.8 ns inside mrc_fill before derate (3.2 ns in all, 3.36 ns after derate) | 1.745 ns nominal, 1.832 ns with derate | `make check-insertion-fill` |
+| clock skew | at most 0.6 ns per domain, every pair of sinks, macro pins included; in the shift mode the scan clock is one domain | core_clk 0.549 ns, io_clk rise 0.357, fall 0.376, spi_sck 0.238 ns; shift mode 0.549 ns rising and 0.376 ns falling at slow (0.352 and 0.159 ns at fast, reported); mrc_fill alone 0.221 ns nominal against the plan's 0.3 ns nominal share (0.385 ns with derate) | `make check-insertion`, `make clock-report` |
+| hold buffers | under 8% of cell area | 3.60% | `make check-hold-share` |
 | fill loop | at most 6 cycles | 6 | `make check-fill-loop` |
 | pass overhead | at most 12 cycles a pass | 8 (72 cycles a pass at four lanes) | mrc_fill bench, case passes30 |
 | input stalls | 0 with tiles back to back | 0 | mrc_chip bench, case workload |
 | scan | full scan, four chains balanced within 10% | 1,137, 1,137, 1,143 and 1,144 flops (0.6%); flush through all four on the routed databases passes | `make check-scan-flush` |
-| utilization | square core, 53% flat | 53.5% flat, within the check's 0.5 points (mrc_chip 70.0% with the partition's outline, mrc_fill 59.7%); the plan's 53.1% was the placement estimate | `make check-utilization` |
+| utilization | square core, 53% flat | 52.7% flat, within the check's 0.5 points (mrc_chip 69.5% with the partition's outline, mrc_fill 59.1%); spare cells 0.3 and decap 5.3 points beside it, 58.3% with both | `make check-utilization` |
+| spare cells | about 1 to 2% of the cell area at each level | mrc_fill 406 cells in 29 clusters (1.34%), mrc_chip 364 in 26 (1.59%) | `make check-spares` |
+| decap | the amount derived from the workload (plan, Decoupling capacitance) | mrc_fill 205.2 pF, mrc_chip 207.3 pF, placed before detailed routing; the derived 4.0 nF and 2.7 nF do not fit in the free rows (Status) | `make check-decap` |
 | die area | at most 6,030,000 um2 | 6,027,025 um2 (2,455 um square) | `signoff run`, mrc_chip |
-| IR drop | 3% per rail, the plan's split 2.0% chip and 1.0% partition | mrc_chip 1.59% on VDD and 1.09% on VSS (static, supplies at the pads), at the one node where the solver draws the partition's whole current; 0.67% and 0.59% at the chip's own cells; mrc_fill 0.11% | `signoff run`, both levels |
+| IR drop | 3% per rail, the plan's split 2.0% chip and 1.0% partition | mrc_chip 1.91% on VDD and 1.00% on VSS (static, supplies at the pads), at the node where the solver draws the partition's whole current; mrc_fill 0.20% and 0.12% | `signoff run`, both levels |
 | DRC, LVS | clean, with seal ring and fill | clean at both levels | `signoff run`, both levels |
-| power | none set | 114.98 mW on the workload at typ_1p20V_25C, mrc_fill counted at its own 57.02 mW; activity from a simulation without cell delays, so glitch power is left out | `signoff run`, mrc_chip |
+| power | none set | 107.7 mW on the workload at typ_1p20V_25C, mrc_fill counted at its own 53.5 mW; activity from a simulation without cell delays, so glitch power is left out | `signoff run`, mrc_chip |
 | cells | about 32,000 | 31,996 synthesized (mrc_fill 20,515, mrc_chip 11,481 with 72 pads and 4 SRAMs) | `signoff run`, both levels |
 
 ### Timing by level, mode and corner
 
-Worst slack from each sign-off run's report (run make_signoff_3), in ns;
-TNS is 0.000 and no endpoint fails in any row. The chip's worst setup is
-the lockup latch `scan_lockup_2_0`, met by time borrowing, so the core_clk
-register paths are given beside it (from `make timing-report`). Per-group
-paths and port budgets are in `runs/make_signoff_2.rst`, whose chip and
-partition run make_signoff_3 reproduced file for file.
+Worst slack from each sign-off run's report (run make_signoff_6), in ns,
+register and port checks together; TNS is 0.000 and no endpoint fails in
+any row. The chip's shift-mode setup is the lockup latch `scan_lockup_2_0`,
+met by time borrowing, so the worst setup into edge-triggered registers is
+given beside it, and in the functional mode the worst core_clk register
+path beside the host_out window (from `make timing-report`; typical is not
+in that report).
 
-| level | mode | corner | setup | hold | chip core_clk setup |
+| level | mode | corner | setup | hold | chip register setup |
 |---|---|---|---|---|---|
-| mrc_fill | func | slow | +0.214 | +0.202 | |
-| mrc_fill | func | typ | +2.082 | +0.141 | |
-| mrc_fill | func | fast | +2.811 | +0.102 | |
-| mrc_fill | shift | slow | +18.519 | +0.202 | |
-| mrc_fill | shift | typ | +19.046 | +0.141 | |
-| mrc_fill | shift | fast | +19.346 | +0.102 | |
-| mrc_chip | func | slow | 0.000 (latch) | +0.332 | +0.696 |
-| mrc_chip | func | typ | 0.000 (latch) | +0.176 | not read |
-| mrc_chip | func | fast | 0.000 (latch) | +0.029 | +2.806 |
-| mrc_chip | shift | slow | 0.000 (latch) | +0.332 | |
-| mrc_chip | shift | typ | 0.000 (latch) | +0.176 | |
-| mrc_chip | shift | fast | 0.000 (latch) | +0.028 | |
+| mrc_fill | func | slow | +0.156 | +0.261 | |
+| mrc_fill | func | typ | +0.993 | +0.147 | |
+| mrc_fill | func | fast | +1.167 | +0.065 | |
+| mrc_fill | shift | slow | +18.925 | +0.261 | |
+| mrc_fill | shift | typ | +19.256 | +0.147 | |
+| mrc_fill | shift | fast | +19.430 | +0.065 | |
+| mrc_chip | func | slow | +0.042 (host_out) | +0.316 | +0.487 (core_clk) |
+| mrc_chip | func | typ | +1.929 | +0.174 | not read |
+| mrc_chip | func | fast | +2.703 | +0.067 | +2.982 |
+| mrc_chip | shift | slow | 0.000 (latch) | +0.302 | +7.401 |
+| mrc_chip | shift | typ | 0.000 (latch) | +0.174 | not read |
+| mrc_chip | shift | fast | 0.000 (latch) | +0.090 | +8.973 |
 
-The power figure uses the activity of the chip bench's workload case (tiles
-back to back through both levels) at sign-off's typical corner,
-typ_1p20V_25C; the plan states no power corner. The SRAMs' own power is in
-it (58.9 mW of the 115.0 mW).
+The partition's worst setup at typical and fast is the segment entry
+`scan_in[2]` against its own budget. The power figure uses the activity of
+the chip bench's workload case (tiles back to back through both levels) at
+sign-off's typical corner, typ_1p20V_25C; the plan states no power corner.
 
 Release 1.2 timed the standard cells with the Liberty of the flow's
 ihp-sg13g2 platform, revision 0.1.3. Flat timing on the kit's revision
 0.1.4 of its sign-off files missed one shift-mode hold path by 0.005 ns and
 the partition's `scan_out[0]` budget by 0.158 ns (review finding SP-6).
-Main reads 0.1.4 everywhere (review finding RR-1).
+Release 1.3 reads 0.1.4 everywhere and meets both (review finding RR-1).
 
 ## RTL freeze
 
@@ -168,52 +156,33 @@ Landed:
   window and lifts the chip's earliest core_clk leaves against the
   partition, and its GDS gets the kit's seal ring and fill.
 - Hand-off views of both levels (`make views`) and the clock and timing
-  reports (`make clock-report`, `make timing-report`), with excerpts in
-  `runs/`.
+  reports (`make clock-report`, `make timing-report`), rebuilt from run
+  make_signoff_6, with excerpts in `runs/make_signoff_6.rst`.
 
-Open (run make_signoff_5, `signoff/pending`, review findings RR-1 to
-RR-6):
+Open (release 1.3, run make_signoff_6, `signoff/pending`):
 
-- Release run: run make_signoff_5, the clean `make signoff` of 1b23ea0,
-  signs off both levels (mrc_fill setup +0.069 ns, hold +0.099 ns; mrc_chip
-  functional setup +0.049 ns at slow, hold +0.065 ns at fast, IR drop
-  1.85%), and seven of the nine own-check steps pass, shift skew
-  included (0.554 ns rising, 0.278 ns falling, insertion 3.402 ns).
-- Flat timing at slow, functional mode (`flat_timing_func_slow`): in run
-  make_signoff_5 the scan path from the chip's lockup latch
-  `scan_lockup_2_segment` into the partition's `scan_in[2]` missed setup by
-  0.156 ns with the scan enable held low, through a partition hold cell and
-  a buf_1. The partition's `load_ready` into the segmenter missed by
-  0.016 ns, through a chip buf_1 into 200 fF that the chip ECO read with
-  more slack than the flat netlist gives. With the segment entry's own
-  budget and the chip ECO's pass over paths through the partition, trial
-  chips c10 and c11 on fill v9 pass flat timing in both modes at both
-  corners (func slow +0.051 ns; run partition_clock_eco). Fill v9 took the
-  segment entry's earliest change at half a period, which sign-off's
-  constraint check rejects; the constraints keep 0.1 ns again, so a new
-  build may put a hold cell back on that path.
-- Partition clock shares (`clock_skew_and_insertion`): in run
-  make_signoff_5 the partition read 1.850 ns nominal insertion and 0.302 ns
-  nominal skew on sign-off's netlist and parasitics, against its 1.8 ns and
-  0.3 ns shares. Fill v9, with the root trim and the final ECO's clock
-  balance, reads 1.746 ns and 0.220 ns there. Trial chip c11 on it reads
-  core_clk skew 0.542 ns and shift-mode skew 0.563 ns (run
-  partition_clock_eco).
-- Both rows stay open until a clean `make signoff` builds these changes;
-  none has yet.
-- Utilization: 0.526 flat; spares 0.003 and decap 0.055 beside it, 0.584
-  with both. The ECO removes the decap beside its new cells (49.6 pF in
-  run make_signoff_5), which leaves 219.6 pF at the chip.
-- Not run: the views and reports on the new databases (`make views`,
-  `make clock-report`, `make timing-report`), SSN analysis with a package
-  model, and dynamic drop.
-- The spares at the chip are 364 cells in 26 clusters, 1.58% of the
-  standard-cell area (run make_signoff_5).
+- Margins that are thin in the release run: the host_out window's setup at
+  slow (+0.042 ns) and hold at fast (+0.067 ns), the partition's hold at
+  fast (+0.065 ns), the chip's static IR drop on VDD (1.91% of its 2.0%
+  share), the partition's nominal insertion (1.745 ns of 1.8 ns) and the
+  shift mode's skew (0.549 ns of 0.6 ns).
+- `make check-insertion-fill` fails on a flow netlist whose clock nets carry
+  an antenna diode (`insertion_check_flow_netlist`); `make signoff` reads
+  sign-off's netlist, where it passes.
 - The decap derived from the workload's current (2.7 nF at the chip,
-  4.0 nF in the partition) does not fit in the free rows; about 200 pF is
-  placed at each level, and no dynamic drop analysis was run.
+  4.0 nF in the partition) does not fit in the free rows; about 205 pF is
+  placed at each level (the chip's ECO removes the decap beside its new
+  cells), and no dynamic drop analysis was run.
 - No simultaneous switching analysis with a package model was run for the
-  host_out group.
+  host_out group, and the pads' 10 pF board load lies above their Liberty
+  limit of 2.6 pF (`doc/integration.rst`).
+- A stricter reading of the kit's antenna deck (a diode counts only on the
+  gate's own net) marks two nets inside the partition at cumulative ratios
+  of 200.04 and 200.31 against 200 on this run's chip GDS; sign-off's
+  antenna check passes both levels, and the kit's unchanged deck was not
+  run (`runs/make_signoff_6.rst`).
+- The partition's hold repair at global route took 1,225 s for 71 buffers
+  in run make_signoff_6; why it is this slow was not traced.
 - The segmenter and packer are placed by the placer alone. Placing them by
   query in regions under the partition's ports was tried at global route
   (run chip_unit_regions) and not adopted.
@@ -251,7 +220,8 @@ was built at 8 threads, and results repeat exactly only at a fixed thread
 count. `make signoff` runs the partition's sign-off (6 threads,
 `SIGNOFF_FILL_CORES`) beside the chip's flow (8), then the chip's sign-off
 at 12 (`SIGNOFF_CHIP_CORES`); on 15 cores and 47 GB it took 188 minutes
-in run make_signoff_3 and 230 minutes in run make_signoff_5.
+in run make_signoff_3, 230 minutes in run make_signoff_5 and 170 minutes
+in run make_signoff_6.
 
 ## Make targets
 
