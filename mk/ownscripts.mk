@@ -40,12 +40,15 @@ INSERTION_ESTIMATE = $(OWN_WORK)/insertion_estimate
 
 # Views of a level (arguments: database, sign-off folder, stem for estimated views). Sign-off's
 # netlist and slow parasitics are read when its run is newer than the final database, else the
-# flow's final netlist and parasitics. A database before the final stage has no extracted
-# parasitics, so its views are written from it with wire parasitics estimated from placement.
+# flow's final parasitics with a netlist of every cell written from the final database: the
+# flow's 6_final.v leaves the antenna diodes out, and a clock net that its parasitics give with a
+# diode pin was then read as unannotated, so the check failed (run clock_lift, fill v5). A
+# database before the final stage has no extracted parasitics, so its views are written from it
+# with wire parasitics estimated from placement.
 insertion_final = $(filter %/6_final.odb,$(1))
 insertion_signoff = $(and $(call insertion_final,$(1)),$(shell test -f $(1) && test $(2)/layout/final.v -nt $(1) \
     && test -f $(2)/parasitics/slow_1p08V_125C.spef && echo yes))
-insertion_netlist = $(if $(call insertion_signoff,$(1),$(2)),$(2)/layout/final.v,$(if $(call insertion_final,$(1)),$(1:.odb=.v),$(3).v))
+insertion_netlist = $(if $(call insertion_signoff,$(1),$(2)),$(2)/layout/final.v,$(if $(call insertion_final,$(1)),$(3)_final.v,$(3).v))
 insertion_spef = $(if $(call insertion_signoff,$(1),$(2)),$(2)/parasitics/slow_1p08V_125C.spef,$(if $(call insertion_final,$(1)),$(1:.odb=.spef),$(3).spef))
 
 INSERTION_FILL_NETLIST ?= $(call insertion_netlist,$(INSERTION_FILL_DB),$(INSERTION_FILL_SIGNOFF),$(INSERTION_ESTIMATE)/mrc_fill)
@@ -53,11 +56,12 @@ INSERTION_FILL_SPEF ?= $(call insertion_spef,$(INSERTION_FILL_DB),$(INSERTION_FI
 INSERTION_CHIP_NETLIST ?= $(call insertion_netlist,$(INSERTION_CHIP_DB),$(INSERTION_CHIP_SIGNOFF),$(INSERTION_ESTIMATE)/mrc_chip)
 INSERTION_CHIP_SPEF ?= $(call insertion_spef,$(INSERTION_CHIP_DB),$(INSERTION_CHIP_SIGNOFF),$(INSERTION_ESTIMATE)/mrc_chip)
 
-# Writes estimated views when a level's netlist is to come from them (arguments: netlist,
-# database, libraries).
+# Writes a level's views when its netlist is to come from them (arguments: netlist, database,
+# libraries): the netlist alone beside the flow's extraction of a final database, else the
+# netlist and estimated parasitics.
 insertion_views = $(if $(filter $(INSERTION_ESTIMATE)/%,$(1)),mkdir -p $(INSERTION_ESTIMATE); \
-    VIEWS_DB=$(2) VIEWS_LIBS="$(3)" VIEWS_OUT=$(1:.v=) $(OWN_OPENROAD) scripts/clock_skew_views.tcl \
-    >$(1:.v=.log) 2>&1 || { tail -n 20 $(1:.v=.log); exit 1; };)
+    VIEWS_DB=$(2) VIEWS_LIBS="$(3)" VIEWS_OUT=$(1:.v=) VIEWS_ESTIMATE=$(if $(filter %_final.v,$(1)),0,1) \
+    $(OWN_OPENROAD) scripts/clock_skew_views.tcl >$(1:.v=.log) 2>&1 || { tail -n 20 $(1:.v=.log); exit 1; };)
 
 # Runs the check, shows its own lines and needs both its exit status and its PASS line
 # (arguments: log name, environment).

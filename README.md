@@ -159,16 +159,13 @@ Landed:
   reports (`make clock-report`, `make timing-report`), rebuilt from run
   make_signoff_6, with excerpts in `runs/make_signoff_6.rst`.
 
-Open (release 1.3, run make_signoff_6, `signoff/pending`):
+Open (release 1.3, run make_signoff_6; `signoff/pending` holds no row):
 
 - Margins that are thin in the release run: the host_out window's setup at
   slow (+0.042 ns) and hold at fast (+0.067 ns), the partition's hold at
   fast (+0.065 ns), the chip's static IR drop on VDD (1.91% of its 2.0%
   share), the partition's nominal insertion (1.745 ns of 1.8 ns) and the
   shift mode's skew (0.549 ns of 0.6 ns).
-- `make check-insertion-fill` fails on a flow netlist whose clock nets carry
-  an antenna diode (`insertion_check_flow_netlist`); `make signoff` reads
-  sign-off's netlist, where it passes.
 - The decap derived from the workload's current (2.7 nF at the chip,
   4.0 nF in the partition) does not fit in the free rows; about 205 pF is
   placed at each level (the chip's ECO removes the decap beside its new
