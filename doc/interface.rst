@@ -126,33 +126,33 @@ Ports of mrc_chip
 Every signal passes through a pad of the kit's I/O library. The table gives
 the package pins.
 
-=====================  ===  ==================================================
-port                   dir  function
-=====================  ===  ==================================================
-``host_in_clk``        in   I/O clock, 50 MHz (io_clk)
-``host_in_data[11:0]`` in   pixel, DDR: bits 11:0 after the rising edge, 23:12
-                            after the falling edge
-``host_in_valid``      in   a pixel is offered in this cycle
-``host_in_tile_start`` in   this pixel is pixel 0 of a tile
-``host_in_ready``      out  the chip can take a pixel in the next cycle
-``host_out_clk``       out  forwarded I/O clock (io_clk_out)
-``host_out_data[7:0]`` out  word, DDR: bits 7:0 after the rising edge, 15:8
-                            after the falling edge
-``host_out_valid``     out  a word is sent in this cycle
-``host_out_tag[1:0]``  out  layer of the word
-``host_out_ready``     in   the receiver can take words
-``core_clk``           in   core clock, 118 MHz; scan clock in test mode
-``rst_n``              in   chip reset, active low, asynchronous assertion
-``spi_sck``            in   SPI clock, at most 20 MHz
-``spi_cs_n``           in   SPI select, active low
-``spi_mosi``           in   SPI data in
-``spi_miso``           out  SPI data out
-``irq``                out  interrupt, active high level
-``test_mode``          in   0 in operation; 1 for scan
-``scan_en``            in   scan shift enable
-``scan_in[3:0]``       in   scan chain inputs
-``scan_out[3:0]``      out  scan chain outputs
-=====================  ===  ==================================================
+=======================  ===  ==================================================
+port                     dir  function
+=======================  ===  ==================================================
+``host_in_clk``          in   I/O clock, 50 MHz (io_clk)
+``host_in_data[11:0]``   in   pixel, DDR: bits 11:0 after the rising edge, 23:12
+                              after the falling edge
+``host_in_valid``        in   a pixel is offered in this cycle
+``host_in_tile_start``   in   this pixel is pixel 0 of a tile
+``host_in_ready``        out  the chip can take a pixel in the next cycle
+``host_out_clk``         out  forwarded I/O clock (io_clk_out)
+``host_out_data[7:0]``   out  word, DDR: bits 7:0 after the rising edge, 15:8
+                              after the falling edge
+``host_out_valid``       out  a word is sent in this cycle
+``host_out_tag[1:0]``    out  layer of the word
+``host_out_ready``       in   the receiver can take words
+``core_clk``             in   core clock, 118 MHz; scan clock in test mode
+``rst_n``                in   chip reset, active low, asynchronous assertion
+``spi_sck``              in   SPI clock, at most 20 MHz
+``spi_cs_n``             in   SPI select, active low
+``spi_mosi``             in   SPI data in
+``spi_miso``             out  SPI data out
+``irq``                  out  interrupt, active high level
+``test_mode``            in   0 in operation; 1 for scan
+``scan_en``              in   scan shift enable
+``scan_in[3:0]``         in   scan chain inputs
+``scan_out[3:0]``        out  scan chain outputs
+=======================  ===  ==================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in operation. Unused inputs must be
 driven. The 26 supply pads carry VDD, VSS, IOVDD and IOVSS.
@@ -255,6 +255,8 @@ Registers
 Registers are 16 bits wide. Bits not listed read 0 and ignore writes. A
 write to a read-only register or to an unused address does nothing, and an
 unused address reads 0. ``rst_n`` is the only reset of the register file.
+The table gives revision 1. Revision 0 lacks what the table marks (r1), as
+the section Revisions gives.
 
 ====  ============  ====  ========  ==============================================
 addr  name          type  reset     fields
@@ -267,18 +269,43 @@ addr  name          type  reset     fields
 0x05  EDGE_COUNT    RW    0x0008    [6:0]
 0x06  PASS_COUNT    RW    see note  [5:0]
 0x07  LANES         RO    LANES     [2:0], number of fill lanes
-0x08  IRQ_ENABLE    RW    0x0000    [0] tile_done, [1] frame_error
-0x09  IRQ_STATUS    W1C   0x0000    [0] tile_done, [1] frame_error
+0x08  IRQ_ENABLE    RW    0x0000    [0] tile_done, [1] frame_error,
+                                    [2] fill_late (r1)
+0x09  IRQ_STATUS    W1C   0x0000    [0] tile_done, [1] frame_error,
+                                    [2] fill_late (r1)
 0x0A  TILES_IN      RO    0x0000    tiles taken from the input banks, modulo 2^16
 0x0B  TILES_OUT     RO    0x0000    tiles whose last word entered the output
                                     FIFO, modulo 2^16
 0x0C  FILL_CYCLES   RO    0x0000    fill cycles of the last filled tile
+0x0D  REVISION      RO    0x0001    metal revision (r1)
 ====  ============  ====  ========  ==============================================
 
 PASS_COUNT resets to 30 with four lanes and 16 with two. ``irq`` is high
 while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. IRQ_STATUS bits are set by
 their events and cleared by writing 1. An event in the same cycle as the
 clearing write leaves the bit set.
+
+FILL_CYCLES is loaded from the partition's ``stat_fill_cycles`` in the
+core_clk cycle of its ``stat_done`` pulse, and holds that value until the
+next tile's passes end.
+
+Revisions
+~~~~~~~~~
+
+Revision 1 is a change in metal alone on the base layers of revision 0, so
+both have the same pins, pads and timing. Software tells them apart by
+reading 0x0D:
+
+========  ============  ======================================================
+revision  0x0D reads    register file
+========  ============  ======================================================
+0         0x0000        no REVISION register (an unused address), no fill_late
+                        event: bit 2 of IRQ_ENABLE and IRQ_STATUS reads 0 and
+                        ignores writes
+1         0x0001        as the table above
+========  ============  ======================================================
+
+Everything else in this note holds for both revisions.
 
 RANGE_SMOOTH, RANGE_TEXT, EDGE_DELTA, EDGE_COUNT and PASS_COUNT are copied
 together when the segmenter starts reading a complete tile from its input
@@ -372,9 +399,19 @@ event          set when
 tile_done      the last background word of a tile enters the output FIFO
 frame_error    a tile starts before the previous one is complete, or a pixel
                arrives outside a tile
+fill_late      FILL_CYCLES is loaded with a value above 2,417 (revision 1
+               only)
 =============  ================================================================
 
-A frame error is not reported while CTRL.core_reset or CTRL.io_reset is 1.
+A frame error or a fill_late event is not reported while CTRL.core_reset or
+CTRL.io_reset is 1.
+
+A fill_late event is set in the core_clk cycle in which FILL_CYCLES is loaded
+with more than 2,417, the core cycles in which one tile arrives at one pixel
+per I/O cycle (1,024 pixels at 20 ns against an 8.474 ns core period). A tile
+whose fill takes longer means that the input banks will back up when the host
+sends at its full rate. FILL_CYCLES grows with PASS_COUNT, so the event
+tells software that PASS_COUNT is too high for the host's rate.
 
 Ports of mrc_fill
 -----------------
@@ -383,28 +420,28 @@ All ports are in the core clock domain. Every data and control input and
 output is registered on the partition's side, except ``rst_n``,
 ``test_mode``, ``scan_en`` and the scan ports.
 
-======================  ===  =====================================================
-port                    dir  function
-======================  ===  =====================================================
-``core_clk``            in   core clock
-``rst_n``               in   datapath reset, active low, asynchronous assertion
-``load_valid``          in   a background pixel is offered
-``load_ready``          out  the partition takes it
-``load_pixel[24:0]``    in   bit 24 valid (not a hole), bits 23:0 RGB
-``unload_valid``        out  a filled pixel is offered
-``unload_ready``        in   the packer takes it
-``unload_pixel[23:0]``  out  RGB, holes as ``24'hFFFFFF``
-``cfg_pass_count[5:0]`` in   passes for each tile
-``stat_busy``           out  a tile is in its fill passes
-``stat_done``           out  one-cycle pulse when a tile's passes end
-``stat_fill_cycles``    out  [15:0] cycles from the start of a tile's first pass
-                             to the end of its last, valid with ``stat_done``
-                             and held until the next one
-``test_mode``           in   scan test mode
-``scan_en``             in   scan shift enable
-``scan_in[1:0]``        in   chains 0 and 1
-``scan_out[1:0]``       out  chains 0 and 1
-======================  ===  =====================================================
+==========================  ===  =====================================================
+port                        dir  function
+==========================  ===  =====================================================
+``core_clk``                in   core clock
+``rst_n``                   in   datapath reset, active low, asynchronous assertion
+``load_valid``              in   a background pixel is offered
+``load_ready``              out  the partition takes it
+``load_pixel[24:0]``        in   bit 24 valid (not a hole), bits 23:0 RGB
+``unload_valid``            out  a filled pixel is offered
+``unload_ready``            in   the packer takes it
+``unload_pixel[23:0]``      out  RGB, holes as ``24'hFFFFFF``
+``cfg_pass_count[5:0]``     in   passes for each tile
+``stat_busy``               out  a tile is in its fill passes
+``stat_done``               out  one-cycle pulse when a tile's passes end
+``stat_fill_cycles``        out  [15:0] cycles from the start of a tile's first pass
+                                 to the end of its last, valid with ``stat_done``
+                                 and held until the next one
+``test_mode``               in   scan test mode
+``scan_en``                 in   scan shift enable
+``scan_in[1:0]``            in   chains 0 and 1
+``scan_out[1:0]``           out  chains 0 and 1
+==========================  ===  =====================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in operation. With ``scan_en`` at 1
 after scan insertion, chains 0 and 1 shift on ``core_clk``.
