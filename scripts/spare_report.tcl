@@ -31,6 +31,28 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
 }
 set ties {sg13g2_tielo sg13g2_tiehi}
 
+# USED SPARES
+# After a metal-only change the change's own list names the spares it used.
+# Those may drive and read functional nets, and every other spare is held to
+# tied inputs and open outputs as before.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file exists $::env(SPARE_USED)]} {
+    fail "no list of used spares $::env(SPARE_USED)"
+  }
+  set channel [open $::env(SPARE_USED)]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne "" && [string index $line 0] ne "#"} {
+      dict set used [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $channel
+  if {[dict size $used] == 0} {
+    fail "the list of used spares $::env(SPARE_USED) is empty"
+  }
+}
+set used_found [dict create]
+
 # SPARES
 set cell_area 0.0
 set spare_area 0.0
@@ -59,6 +81,15 @@ foreach inst [$block getInsts] {
 
   if {![$inst isPlaced]} {
     lappend problems "$name is not placed"
+  }
+  if {[dict exists $used $name]} {
+    dict lappend used_found $cluster "$type ([lindex [dict get $used $name] end])"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend problems "$name/[[$iterm getMTerm] getName] is open"
+      }
+    }
+    continue
   }
   foreach iterm [$inst getITerms] {
     set pin "$name/[[$iterm getMTerm] getName]"
@@ -127,6 +158,20 @@ foreach cluster [lsort [dict keys $regions]] {
   }
 }
 
+# USED BY CLUSTER
+if {[dict size $used] > 0} {
+  dict for {name entry} $used {
+    if {[$block findInst $name] eq "NULL" || ![regexp {^spare_} $name]} {
+      lappend problems "$name of the used list is not a spare cell of [$block getName]"
+    }
+  }
+  puts "cluster               used  functions"
+  foreach cluster [lsort [dict keys $used_found]] {
+    set functions [dict get $used_found $cluster]
+    puts [format "%-21s %5d  %s" $cluster [llength $functions] [join $functions ", "]]
+  }
+}
+
 # VERDICT
 if {[llength $problems]} {
   foreach problem [lrange $problems 0 19] {
@@ -134,5 +179,6 @@ if {[llength $problems]} {
   }
   fail "[lindex $problems 0] ([llength $problems] in all, [dict size $regions] clusters)"
 }
-puts [format "SPARES PASS %d spare cells in %d clusters, %.2f%% of the standard-cell area, inputs tied, outputs open" \
-  $spare_count [dict size $regions] [expr {100.0 * $spare_area / $cell_area}]]
+set used_count [tcl::mathop::+ 0 {*}[lmap functions [dict values $used_found] {llength $functions}]]
+puts [format "SPARES PASS %d spare cells in %d clusters, %.2f%% of the standard-cell area, %d used, the rest with inputs tied, outputs open" \
+  $spare_count [dict size $regions] [expr {100.0 * $spare_area / $cell_area}] $used_count]
