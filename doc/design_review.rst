@@ -337,3 +337,49 @@ Review of release 1.2
      - An IOVSS and IOVDD pair after every four outputs, the east core supply pair moved west and one core pair and one IOVSS taken from the south, 26 supply pads kept. The top four lines then stand beside the partition, so every line drives its pad through a buf_16, which holds the longest line within 0.06 ns of a short one at placement (run chip_pad_ring).
      - ``make check-pad-map``; host_out window at both corners and core IR drop in sign-off, run base_layers, where hold at fast misses (-0.060 ns); the ECO now times its clock line stages, and own timing of run clock_lift reads 1.115 to 4.851 ns within 1.05 to 4.9 ns; chip v10 of run early_lift passes sign-off's slack and constrained groups at every corner; in run make_signoff_5 the chip's sign-off passes the window at every corner, flat timing meets it (io_clk_out setup +0.049 ns at slow, hold +0.065 ns at fast) and static IR drop reads 1.85%; in run make_signoff_6, release 1.3, the chip's sign-off passes the window at every corner, flat timing meets it (io_clk_out setup +0.042 ns at slow, hold +0.067 ns at fast) and static IR drop reads 1.91% on VDD
 
+
+Review of the metal-only ECO plan
+---------------------------------
+
+The plan for metal revision 1 (fill_late interrupt and REVISION register from
+the spares, on the base layers of release 1.3) was read in one pass against
+the requirements, the interface, the register file's RTL, the spare recipe
+and the flow's final stage, working cases through it. No flow was run for
+the review. All five findings were accepted and the plan was fixed. Run
+metal_rev1 is the revision built on the base databases of run make_signoff_6,
+stage by stage, not by one ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - The revision's flow variant would end in the chip's final stage, whose hook is release 1.3's ECO. That ECO repairs setup with a 0.1 ns margin against a host_out window with 0.042 ns, lifts clock leaves, swaps masters, clears decap and re-places fillers, so cells would be added, resized and moved, and both the frozen base layers and the mask digest would fail.
+     - serious
+     - The variant's configuration clears the final-stage hook, and its one stage is its own script (``flow/mrc_chip_rev1/eco.py``) on the base's final database. Nothing found later is fixed other than with spares and wires.
+     - Sign-off's frozen check of the revised chip, with goals of 0 on cells added, removed, resized and moved, and ``make check-eco-xor`` of the base and revised GDS (run metal_rev1: both pass, and only Metal1 to Metal5, Via1 to Via4 and their fill differ)
+   * - ER-2
+     - The compare would tap ``stat_fill_cycles`` and ``stat_done`` at the partition's pins. Every gate on those nets has a diode beside it because the partition's abstract carries no antenna areas, so about 16 new gate inputs would have none, out of sight of the antenna check.
+     - serious
+     - The compare reads chip-driven nets only: FILL_CYCLES bits 1 to 7 at their flops' D inputs, and bits 8 to 15 at the NAND of ``stat_done`` and the bit that the base forms for each flop. No chip-side buffer of ``stat_done`` exists, and these NANDs carry its qualifier instead, so no separate buffer is needed.
+     - Sign-off's antenna check of the revised chip (run metal_rev1: passes); equivalence with the patched RTL's synthesis
+   * - ER-3
+     - Copying the whole fan-in cones of ``read_data[0]`` and ``read_data[2]`` with the compare and the status logic takes about 100 gates against 16 logic spares and 2 flops in the register file's clusters, so most gates would come from far clusters on one-cycle paths.
+     - serious
+     - Only the difference is built: new terms ANDed into the read multiplexer's bit 0 and bit 2 terms and the ``irq`` input, 32 gates and two flops. The demand is counted by type against the clusters within 220 um of the register file before anything is routed, and spares go where the new wire is shortest.
+     - The stage's demand report and the spare check's list of used spares by cluster (run metal_rev1: 34 spares of six clusters); setup of the patch's paths at slow (``make eco-patch-timing``: +2.577 ns at placement) and in sign-off
+   * - ER-4
+     - A new flop's clock pin on the nearest leaf would make it a ninth sink against the fanout limit of 8, no clock buffer can be added, a far leaf breaks the clock slew limit, and rerouting neighbours and clock trunks eats the 51 ps of skew margin. The same holds for the reset and the other tapped nets.
+     - serious
+     - Each new clock and reset pin goes to the nearest register file leaf with fewer than 8 loads and a driver within 150 um (no net was full, so no spare buffer was needed). The touched nets are routed on a copy in which every other net is special wiring. A held signal net that ends too close to a touched one is released and routed again, and a clock net is never released.
+     - Sign-off's fanout, slew and capacitance checks, and the own insertion and skew check with the new sinks
+   * - ER-5
+     - The spare check fails any spare whose output drives a net or whose input is not on a tie cell, so it fails on the revised chip by construction.
+     - serious
+     - The stage writes the list of the spares it used, and the check holds every other spare to tied inputs and open outputs and reports the used ones by cluster.
+     - ``make check-spares`` with ``SPARE_USED`` on the revised chip (run metal_rev1: passes, 34 used); it fails when a used spare is left out of the list

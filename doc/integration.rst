@@ -358,10 +358,35 @@ Interrupt
 ``irq`` is an active-high level from a core_clk flop, high while any bit of
 IRQ_STATUS is set whose bit in IRQ_ENABLE is set. The events are tile_done
 and frame_error (Interface note, Interrupt events), and a bit is cleared by
-writing 1 to it. The SoC samples ``irq`` on its own clock and must
-synchronize it. Its delay from the flop to the pin is bounded to one core
-period (8.474 ns). ``irq`` is low after ``rst_n`` and keeps working through
-soft resets, and frame errors are not reported while either CTRL bit is set.
+writing 1 to it. Revision 1 adds fill_late (see Metal revision 1). The SoC
+samples ``irq`` on its own clock and must synchronize it. Its delay from the
+flop to the pin is bounded to one core period (8.474 ns). ``irq`` is low
+after ``rst_n`` and keeps working through soft resets, and frame errors and
+fill_late events are not reported while either CTRL bit is set.
+
+Metal revision 1
+----------------
+
+Revision 1 changes the metal and via layers of release 1.3 alone. Pins,
+pads, package, supplies, clocks, port timing and the test mode are those of
+release 1.3, so the board needs no change and both revisions fit the same
+footprint. For software it adds two things (Interface note, Registers and
+Interrupt events):
+
+* REVISION at 0x0D reads 0x0001. Revision 0 reads 0x0000 there, as any
+  unused address, so a driver reads 0x0D once after ``rst_n`` to tell the
+  two apart.
+* The fill_late event, bit 2 of IRQ_ENABLE and IRQ_STATUS, is set when
+  FILL_CYCLES is loaded with more than 2,417 core cycles, the time in which
+  one tile arrives at the full host rate. It tells the driver that
+  PASS_COUNT is too high for the rate at which the host sends. On revision 0
+  the bit reads 0 and ignores writes, so a driver that enables it there gets
+  no interrupt from it.
+
+A driver written for revision 0 runs unchanged on revision 1: the new bit
+resets to 0 and stays disabled until software writes it. The two new flops
+are not on a scan chain, so the chain lengths and the test program stay as
+they are.
 
 Test mode
 ---------
@@ -424,15 +449,16 @@ lists each cluster's region, centre and cells on the final databases, and
 fails when a cluster lacks a type, an input is not tied or an output has a
 net.
 
-A fix takes the nearest cluster with the cell types it needs. The spares and
-their tie nets are kept from repair, and OpenROAD refuses to reconnect or
-remove such a cell, so the fix first clears the flag on each spare it uses
-and on its tie net, moves the spare's inputs from the tie net to the new
-nets, and renames the cell out of the ``spare_`` prefix. No cell is placed,
-moved or resized. The nets are then routed again by incremental global
-routing and detailed routing, as for any routed ECO. Such a fix changes
-Metal1 to Metal5 and Via1 to Via4 only. No metal-only fix has been made on
-this design yet.
+A fix takes the nearest clusters with the cell types it needs. The spares and
+their tie nets are kept from repair, and OpenROAD refuses to reconnect such a
+cell, so the fix clears the flag on each spare it uses and on the nets it
+touches, moves the spare's inputs from the tie net to the new nets and sets
+the flag again. The cells keep their names, and the fix writes the list of
+the spares it used, which ``make check-spares`` reads (``SPARE_USED``) so that
+those may drive nets while every other spare stays tied. No cell is placed,
+moved or resized. Metal revision 1 is such a fix on the chip (Plan, Metal
+revision 1): it used 34 spares of six clusters around the register file and
+changes Metal1 to Metal5 and Via1 to Via4 only.
 
 Open items
 ----------

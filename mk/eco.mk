@@ -10,7 +10,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 ECO_GDS = $(ECO_RESULTS)/mrc_chip.gds
 ECO_FINAL_WORK = build/flow/mrc_chip/$(ECO_REV)
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-patch-timing
+.PHONY: eco-source eco-synth eco-layout eco-final eco-patch-timing eco-picture
 
 # PATCHED SOURCES
 # The revision's RTL and bench are a copy of the frozen ones with the patches
@@ -86,3 +86,12 @@ eco-patch-timing:
 	    grep -q '^PATCH DONE' $(ECO_WORK)/patch_timing_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# PICTURE
+# The register file's corner of the revised chip, with the used spares and
+# the rerouted nets drawn over the base's wiring.
+eco-picture:
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=runs/mrc_chip_rev1_regfile.png SPARES_USED=$(ECO_RESULTS)/spares_used.txt \
+	    TOUCHED_NETS=$(ECO_RESULTS)/touched_nets.txt MACRO_LEFS="$(CHIP_FILL_LEF)" $(PYTHON_EXE) flow/mrc_chip_$(ECO_REV)/picture.py
+	convert runs/mrc_chip_rev1_regfile.png -colors 32 PNG8:runs/mrc_chip_rev1_regfile.png
+	test $$(stat -c %s runs/mrc_chip_rev1_regfile.png) -lt 300000
