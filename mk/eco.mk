@@ -95,3 +95,19 @@ eco-picture:
 	    TOUCHED_NETS=$(ECO_RESULTS)/touched_nets.txt MACRO_LEFS="$(CHIP_FILL_LEF)" $(PYTHON_EXE) flow/mrc_chip_$(ECO_REV)/picture.py
 	convert runs/mrc_chip_rev1_regfile.png -colors 32 PNG8:runs/mrc_chip_rev1_regfile.png
 	test $$(stat -c %s runs/mrc_chip_rev1_regfile.png) -lt 300000
+
+# VIEWS AND REPORTS OF THE REVISED CHIP
+# The release's view writer and reports, pointed at the revision's final
+# database and sign-off run beside the unchanged partition's.
+ECO_VIEWS = VIEWS_WORK=build/views_$(ECO_REV) VIEWS_CHIP_RESULTS=$(ECO_RESULTS) VIEWS_CHIP_SIGNOFF=build/signoff/mrc_chip_$(ECO_REV)
+
+.PHONY: eco-views eco-clock-report eco-timing-report
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-clock-report:
+	$(MAKE) --no-print-directory clock-report $(ECO_VIEWS)
+
+eco-timing-report:
+	$(MAKE) --no-print-directory timing-report $(ECO_VIEWS)

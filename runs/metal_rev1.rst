@@ -99,7 +99,14 @@ the configuration yet:
             error run: runs/signoff.csv has no row for mrc_chip-rev1: run once with --record, and commit it
 
 The frozen check reads 0 cells added, removed, resized and moved. Static IR
-drop is 1.914% on VDD and power 107.75 mW, both as in release 1.3.
+drop is 1.914% on VDD and power 107.75 mW, both as in release 1.3. The same
+configuration run again with ``--record`` (8 threads) ended in::
+
+    SIGNOFF PASS mrc_chip-rev1: 30 passed; not applicable: lock, rebuilt, faults, record
+
+and its figures are the ``mrc_chip-rev1`` rows of ``runs/signoff.csv``. The
+lock check had nothing to compare in that copy of the checkout, and ``signoff
+run signoff/mrc_chip_rev1.toml --only lock`` in the checkout itself passes.
 
 =================================  ====================  ====================
 figure                             release 1.3 (base)    revision 1
@@ -132,14 +139,23 @@ The spare check fails as it should on a bad input, the list with
 
     SPARES FAIL spare_regfile_00_dfrbp_0/RESET_B is on net3837, not on a tie cell (5 in all, 26 clusters)
 
+Base rebuild
+------------
+
+``make fill-final``, ``make fill-abstract`` and ``make chip-final`` on a fresh
+clone of commit 7b03a19 (the design and flow of release 1.3) rebuilt both
+levels at 8 threads. Its partition's detailed routing was stopped once by a
+stray kill and went on from the saved global-route database. ``make
+check-base-digest`` on the rebuilt chip GDS::
+
+    20 base layers, 11940931 polygons, 2425749 texts, overall 8c06e83cf7a08d6f
+    BASE DIGEST PASS: 20 base layers match eco/rev1/base_layers.digest
+
 Not done in this run
 --------------------
 
 * The clean ``make signoff`` that rebuilds both levels, applies the revision
   and signs off all three configurations has not been run, so revision 1 is
   not released.
-* The base-layer digest was checked on make_signoff_6's own GDS only. A
-  rebuild of the base from this checkout was still running at the end of
-  this record.
 * ``make views``, ``make clock-report`` and ``make timing-report`` were not
   rebuilt for the revised chip.

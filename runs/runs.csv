@@ -76,3 +76,5 @@ partition_clock_eco,mrc_chip,sign-off,0.000,,0.065,,,,partition_clock_eco.rst,"c
 make_signoff_6,mrc_fill,sign-off,0.156,,0.065,,0,391254,make_signoff_6.rst,"clean make signoff of a7822da, release 1.3: SIGNOFF PASS, 28 checks, DRC 2,125 s; partition alone on sign-off files: nominal insertion 1.745 ns (1.8), nominal skew 0.221 ns (0.3)"
 make_signoff_6,mrc_chip,sign-off,0.042,,0.067,,0,296221,make_signoff_6.rst,"clean make signoff of a7822da, release 1.3: SIGNOFF PASS, 29 checks, DRC 1,862 s, IR drop 1.91%; flat timing passes (func slow +0.042 ns); shift skew 0.549 ns; MAKE SIGNOFF PASS in 170 minutes"
 insertion_flow_netlist,mrc_fill,own check,,,,,,,insertion_flow_netlist.rst,"make check-insertion-fill on a final database reads a netlist of every cell written from it with the flow's extraction: fill v5 runs (nominal skew 0.329 ns, fails on its layout), make_signoff_6's partition passes (1.704 ns, 0.208 ns)"
+metal_rev1,mrc_chip,sign-off,0.042,,0.067,,0,296221,metal_rev1.rst,"metal revision 1 on make_signoff_6's base databases: 34 spares, 112 nets routed in 6 rounds with the rest held; revised chip's SIGNOFF PASS, 30 checks (frozen cells 0, nets_rerouted 105, DRC clean, LVS clean), recorded; every own check passes; XOR changes Metal1-5 and vias only"
+base_rebuild,mrc_chip,GDS,,,,,,,metal_rev1.rst,"release 1.3 rebuilt from a fresh clone of 7b03a19: make check-base-digest passes, 20 base layers match run make_signoff_6's digest"
