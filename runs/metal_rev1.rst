@@ -139,6 +139,27 @@ The spare check fails as it should on a bad input, the list with
 
     SPARES FAIL spare_regfile_00_dfrbp_0/RESET_B is on net3837, not on a tie cell (5 in all, 26 clusters)
 
+Reports of the revised chip
+---------------------------
+
+``make eco-timing-report`` and ``make eco-clock-report`` on the recorded
+sign-off run, with the partition's sign-off run of make_signoff_6:
+
+::
+
+    mrc_chip func slow_1p08V_125C (sign-off run PASS)
+    check   worst_ns    tns_ns  failing endpoints
+    setup      0.042     0.000        0      6552
+    hold       0.309     0.000        0      6475
+
+    domain      edge                              sinks srams   fill  early_ns   late_ns spread_ns  buffers  levels
+    core_clk    rise at the pad                    4353    10   2470     2.216     2.830     0.614     1476   15-20
+    spi_sck     rise at the pad                      65     0      0     1.274     1.642     0.369       33     6-8
+
+The core_clk domain has the two new flops as sinks (4,353 against 4,351 in
+release 1.3), with the same earliest and latest arrivals. ``make eco-views``
+wrote the revised chip's hand-off views (``VIEWS PASS 22 views``).
+
 Base rebuild
 ------------
 
@@ -151,11 +172,20 @@ check-base-digest`` on the rebuilt chip GDS::
     20 base layers, 11940931 polygons, 2425749 texts, overall 8c06e83cf7a08d6f
     BASE DIGEST PASS: 20 base layers match eco/rev1/base_layers.digest
 
+On that rebuilt base, ``make eco-synth``, ``make eco-layout`` (6 threads, 22
+minutes) and ``make eco-final`` chose the same 34 spares, went through the
+same six rounds and routed the same 112 nets with the same wire length
+(12,353 um). ``make check-eco-xor`` of the rebuilt base and revised GDS::
+
+    changed layers: 8/0 (Metal1.drawing), 10/0 (Metal2.drawing), 10/22 (Metal2.filler), 19/0 (Via1.drawing), ...
+    ECO XOR PASS: no base or top metal layer differs
+
+``make signoff-checks-rev1``, the revision's own checks as ``make signoff``
+runs them, passed all eight steps in the development build.
+
 Not done in this run
 --------------------
 
 * The clean ``make signoff`` that rebuilds both levels, applies the revision
   and signs off all three configurations has not been run, so revision 1 is
   not released.
-* ``make views``, ``make clock-report`` and ``make timing-report`` were not
-  rebuilt for the revised chip.

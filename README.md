@@ -180,6 +180,9 @@ Landed:
 
 Open (release 1.3, run make_signoff_6; `signoff/pending` holds no row):
 
+- Metal revision 1 is not released: its clean `make signoff` has not run
+  (`runs/metal_rev1.rst`).
+
 - Margins that are thin in the release run: the host_out window's setup at
   slow (+0.042 ns) and hold at fast (+0.067 ns), the partition's hold at
   fast (+0.065 ns), the chip's static IR drop on VDD (1.91% of its 2.0%
