@@ -180,6 +180,10 @@ same six rounds and routed the same 112 nets with the same wire length
     changed layers: 8/0 (Metal1.drawing), 10/0 (Metal2.drawing), 10/22 (Metal2.filler), 19/0 (Via1.drawing), ...
     ECO XOR PASS: no base or top metal layer differs
 
+The XOR of that revised GDS against the revised GDS of the development build
+reads ``changed layers: none`` on all 57 layers, so the revision rebuilds
+exactly from a fresh base.
+
 ``make signoff-checks-rev1``, the revision's own checks as ``make signoff``
 runs them, passed all eight steps in the development build.
 
