@@ -24,7 +24,7 @@ minutes. The record is `runs/make_signoff_6.rst`.
 Metal revision 1 of release 1.3, the planned release 1.4, is built but not
 released. It adds the `fill_late` interrupt (bit 2 of IRQ_ENABLE and
 IRQ_STATUS) and the REVISION register at 0x0D in metal alone, on release
-1.3's base layers (plan, Metal revision 1; `doc/interface.rst`, Revisions).
+1.3's base layers (plan, Metal revision 1; Interface note, Revisions).
 Release 1.3's sources and scripts are unchanged: the RTL and bench changes
 are patches in `eco/rev1`, applied to a copy by `make eco-source`, and the
 layout is one stage on the base chip's final database
