@@ -347,7 +347,9 @@ the requirements, the interface, the register file's RTL, the spare recipe
 and the flow's final stage, working cases through it. No flow was run for
 the review. All five findings were accepted and the plan was fixed. Run
 metal_rev1 is the revision built on the base databases of run make_signoff_6,
-stage by stage, not by one ``make signoff``.
+stage by stage, not by one ``make signoff``. The revision was not released.
+Its patches and scripts stay in ``eco/rev1`` and ``flow/mrc_chip_rev1``
+outside the build, and run at commit 96d740c.
 
 .. list-table::
    :header-rows: 1

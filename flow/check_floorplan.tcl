@@ -240,8 +240,9 @@ if {$padded && [need supply_pads]} {
   set before $failures
   foreach side {west east south north} {
     set found [expr {[dict exists $counts "$side all"] ? [dict get $counts "$side all"] : 0}]
-    if {$found != $target(pads_per_side)} {
-      fail "$found pads on the $side side, expected $target(pads_per_side)"
+    set wanted [dict get $target(pads_per_side) $side]
+    if {$found != $wanted} {
+      fail "$found pads on the $side side, expected $wanted"
     }
     foreach {master wanted} [dict get $target(supply_pads) $side] {
       set found [expr {[dict exists $counts "$side $master"] ? [dict get $counts "$side $master"] : 0}]
@@ -251,7 +252,7 @@ if {$padded && [need supply_pads]} {
     }
   }
   if {$failures == $before} {
-    pass "$target(pads_per_side) pads on each side with their supply pads"
+    pass "pads on each side with their supply pads: $target(pads_per_side)"
   }
 }
 

@@ -6,7 +6,7 @@ CHIP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 CHIP_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 .PHONY: chip-netlist chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-final chip-early chip-early-placed chip-host-out-timing \
-        chip-host-in-timing chip-check-floorplan chip-picture chip-picture-placed chip-clean
+        chip-host-in-timing chip-check-floorplan chip-check-floorplan-bad chip-picture chip-picture-placed chip-clean
 
 # FLOW STAGES
 # The netlist alone needs no view of the partition, so the early checks can
@@ -83,6 +83,21 @@ chip-host-in-timing:
 chip-check-floorplan:
 	CHECK_DB=$(CHIP_PLACED) CHECK_TARGETS=flow/mrc_chip/targets.tcl \
 	    $(CHIP_OPENROAD) flow/check_floorplan.tcl
+
+# BAD INPUT
+# A copy of the chip with one west VDD pad on the east side must fail on both
+# sides' pad counts and supplies.
+chip-check-floorplan-bad:
+	mkdir -p $(CHIP_WORK)/floorplan_bad
+	ODB=$(CHIP_PLACED) OUT=$(CHIP_WORK)/floorplan_bad/moved_pad.odb \
+	    $(CHIP_OPENROAD) tests/floorplan/moved_pad.tcl
+	! CHECK_DB=$(CHIP_WORK)/floorplan_bad/moved_pad.odb CHECK_TARGETS=flow/mrc_chip/targets.tcl \
+	    $(CHIP_OPENROAD) flow/check_floorplan.tcl >$(CHIP_WORK)/floorplan_bad/check.log 2>&1
+	grep '^FAIL' $(CHIP_WORK)/floorplan_bad/check.log
+	grep -q '^FAIL 19 pads on the west side, expected 20' $(CHIP_WORK)/floorplan_bad/check.log
+	grep -q '^FAIL 20 pads on the east side, expected 19' $(CHIP_WORK)/floorplan_bad/check.log
+	grep -q '^FAIL 1 sg13g2_IOPadVdd on the east side, expected 0' $(CHIP_WORK)/floorplan_bad/check.log
+	@echo "FLOORPLAN BAD INPUT PASS: the check fails on a pad moved from the west to the east side"
 
 # PICTURES
 # The routed layout is cut to a small palette, so that it stays under 300 kB.

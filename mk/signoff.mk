@@ -6,15 +6,9 @@ SIGNOFF_CHIP_DB = $(SIGNOFF_CHIP_RESULTS)/6_final.odb
 SIGNOFF_FILL_OUT = build/signoff/mrc_fill
 SIGNOFF_CHIP_OUT = build/signoff/mrc_chip
 SIGNOFF_FILL_CORES ?= 6
-SIGNOFF_CHIP_CORES ?= 8
-SIGNOFF_REV1_OUT = build/signoff/mrc_chip_rev1
-SIGNOFF_REV1_RESULTS = build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/rev1
-SIGNOFF_REV1_DB = $(SIGNOFF_REV1_RESULTS)/6_final.odb
-SIGNOFF_REV1_CORES ?= 7
-SIGNOFF_BASE_CHECKS = scan-flush xprop fill-loop flat-timing utilization insertion hold-share spares decap
-SIGNOFF_REV1_CHECKS = $(addsuffix -rev1,scan-flush xprop flat-timing utilization insertion hold-share spares decap)
-SIGNOFF_STEPS = clean fill-final fill-abstract eco-synth chip-final mrc_fill mrc_chip base-digest \
-    eco-layout eco-final mrc_chip_rev1 eco-xor $(SIGNOFF_BASE_CHECKS) $(SIGNOFF_REV1_CHECKS)
+SIGNOFF_CHIP_CORES ?= 12
+SIGNOFF_STEPS = clean fill-final fill-abstract chip-final mrc_fill mrc_chip \
+    floorplan floorplan-bad scan-flush xprop fill-loop flat-timing utilization insertion hold-share spares decap
 
 # Runs one step into its own log and keeps its exit status, so that every later step still runs.
 signoff_step = echo "make signoff: $(1)"; mkdir -p $(SIGNOFF_WORK); \
@@ -38,7 +32,7 @@ SIGNOFF_INSERTION = \
     INSERTION_CHIP_SPEF=$(SIGNOFF_CHIP_OUT)/parasitics/slow_1p08V_125C.spef \
     INSERTION_FILL_SPEF=$(SIGNOFF_FILL_OUT)/parasitics/slow_1p08V_125C.spef
 
-.PHONY: signoff signoff-checks signoff-checks-rev1 signoff-summary
+.PHONY: signoff signoff-checks signoff-summary
 
 # Every level is rebuilt from this checkout, the partition first because the chip reads its
 # abstract. The design is signed off only when both runs end in SIGNOFF PASS and every own
@@ -53,28 +47,20 @@ signoff:
 	@$(call signoff_step,fill-abstract,$(MAKE) --no-print-directory fill-abstract)
 # The partition's sign-off runs beside the chip's flow, which reads only its views and GDS.
 	@{ $(call signoff_step,mrc_fill,signoff run signoff/mrc_fill.toml --record -j $(SIGNOFF_FILL_CORES) --out $(SIGNOFF_FILL_OUT)); } & \
-	{ $(call signoff_step,eco-synth,$(MAKE) --no-print-directory eco-synth); \
-	  $(call signoff_step,chip-final,$(MAKE) --no-print-directory chip-final && test -s $(SIGNOFF_CHIP_RESULTS)/6_final.gds); }; \
+	{ $(call signoff_step,chip-final,$(MAKE) --no-print-directory chip-final && test -s $(SIGNOFF_CHIP_RESULTS)/6_final.gds); }; \
 	wait
-# SIGN-OFF COMMAND AND METAL REVISION 1
-# Each run writes its figures to runs/signoff.csv (--record). The base chip's sign-off and its
-# base-layer digest run beside the revision, which starts from the base's final database.
-	@{ $(call signoff_step,mrc_chip,signoff run signoff/mrc_chip.toml --record -j $(SIGNOFF_CHIP_CORES) --out $(SIGNOFF_CHIP_OUT)); \
-	   $(call signoff_step,base-digest,$(MAKE) --no-print-directory check-base-digest BASE_DIGEST_GDS=$(SIGNOFF_CHIP_RESULTS)/mrc_chip.gds); } & \
-	{ $(call signoff_step,eco-layout,$(MAKE) --no-print-directory eco-layout); \
-	  $(call signoff_step,eco-final,$(MAKE) --no-print-directory eco-final); \
-	  $(call signoff_step,mrc_chip_rev1,signoff run signoff/mrc_chip_rev1.toml --record -j $(SIGNOFF_REV1_CORES) --out $(SIGNOFF_REV1_OUT)); }; \
-	wait
-	@$(call signoff_step,eco-xor,$(MAKE) --no-print-directory check-eco-xor \
-	    ECO_XOR_BASE=$(SIGNOFF_CHIP_RESULTS)/mrc_chip.gds ECO_XOR_REVISED=$(SIGNOFF_REV1_RESULTS)/mrc_chip.gds)
+# SIGN-OFF COMMAND
+# Each level's run writes its figures to runs/signoff.csv (--record).
+	@$(call signoff_step,mrc_chip,signoff run signoff/mrc_chip.toml --record -j $(SIGNOFF_CHIP_CORES) --out $(SIGNOFF_CHIP_OUT))
 # OWN CHECKS
 	@$(MAKE) --no-print-directory signoff-checks
-	@$(MAKE) --no-print-directory signoff-checks-rev1
 	@$(MAKE) --no-print-directory signoff-summary
 
 # The own checks on the final databases. Run alone, they repeat that part of the last
 # make signoff and replace its results.
 signoff-checks:
+	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory chip-check-floorplan CHIP_PLACED=$(SIGNOFF_CHIP_DB))
+	@$(call signoff_step,floorplan-bad,$(MAKE) --no-print-directory chip-check-floorplan-bad CHIP_PLACED=$(SIGNOFF_CHIP_DB))
 	@$(call signoff_step,scan-flush,$(MAKE) --no-print-directory check-scan-flush SCANFLUSH_WORK=$(SIGNOFF_WORK)/scanflush \
 	    SCANFLUSH_CHIP_ODB=$(SIGNOFF_CHIP_DB) SCANFLUSH_FILL_ODB=$(SIGNOFF_FILL_DB))
 	@$(call signoff_step,xprop,$(MAKE) --no-print-directory check-xprop $(SIGNOFF_OWN))
@@ -90,38 +76,6 @@ signoff-checks:
 	    SPARE_DBS="$(SIGNOFF_FILL_DB) $(SIGNOFF_CHIP_DB)")
 	@$(call signoff_step,decap,$(MAKE) --no-print-directory check-decap $(SIGNOFF_OWN) \
 	    DECAP_DBS="$(SIGNOFF_FILL_DB) $(SIGNOFF_CHIP_DB)")
-
-# The own checks of the revised chip, on its final database and its sign-off run's netlist and
-# parasitics beside the unchanged partition's. The fill loop lies in the partition alone, which
-# the revision leaves as it is, so it is checked once above.
-SIGNOFF_REV1_OWN = OWN_WORK=$(SIGNOFF_WORK)/ownscripts_rev1 CHECKS_WORK=$(SIGNOFF_WORK)/checks_rev1
-SIGNOFF_REV1_FLAT = FLAT_CLOCKS=propagated \
-    FLAT_CHIP_NETLIST=$(SIGNOFF_REV1_OUT)/layout/final.v FLAT_FILL_NETLIST=$(SIGNOFF_FILL_OUT)/layout/final.v \
-    FLAT_CHIP_SPEF_slow=$(SIGNOFF_REV1_OUT)/parasitics/slow_1p08V_125C.spef \
-    FLAT_CHIP_SPEF_fast=$(SIGNOFF_REV1_OUT)/parasitics/fast_1p32V_m40C.spef \
-    FLAT_FILL_SPEF_slow=$(SIGNOFF_FILL_OUT)/parasitics/slow_1p08V_125C.spef \
-    FLAT_FILL_SPEF_fast=$(SIGNOFF_FILL_OUT)/parasitics/fast_1p32V_m40C.spef
-SIGNOFF_REV1_INSERTION = \
-    INSERTION_CHIP_NETLIST=$(SIGNOFF_REV1_OUT)/layout/final.v INSERTION_FILL_NETLIST=$(SIGNOFF_FILL_OUT)/layout/final.v \
-    INSERTION_CHIP_SPEF=$(SIGNOFF_REV1_OUT)/parasitics/slow_1p08V_125C.spef \
-    INSERTION_FILL_SPEF=$(SIGNOFF_FILL_OUT)/parasitics/slow_1p08V_125C.spef
-
-signoff-checks-rev1:
-	@$(call signoff_step,scan-flush-rev1,$(MAKE) --no-print-directory check-scan-flush SCANFLUSH_WORK=$(SIGNOFF_WORK)/scanflush_rev1 \
-	    SCANFLUSH_CHIP_ODB=$(SIGNOFF_REV1_DB) SCANFLUSH_FILL_ODB=$(SIGNOFF_FILL_DB))
-	@$(call signoff_step,xprop-rev1,$(MAKE) --no-print-directory eco-source && \
-	    $(MAKE) --no-print-directory check-xprop $(SIGNOFF_REV1_OWN) RTL_DIR=$(ECO_SRC)/rtl)
-	@$(call signoff_step,flat-timing-rev1,$(MAKE) --no-print-directory check-flat-timing $(SIGNOFF_REV1_OWN) $(SIGNOFF_REV1_FLAT))
-	@$(call signoff_step,utilization-rev1,$(MAKE) --no-print-directory check-utilization $(SIGNOFF_REV1_OWN) \
-	    UTIL_CHIP_DB=$(SIGNOFF_REV1_DB) UTIL_FILL_DB=$(SIGNOFF_FILL_DB))
-	@$(call signoff_step,insertion-rev1,$(MAKE) --no-print-directory check-insertion $(SIGNOFF_REV1_OWN) \
-	    INSERTION_CHIP_DB=$(SIGNOFF_REV1_DB) INSERTION_FILL_DB=$(SIGNOFF_FILL_DB) $(SIGNOFF_REV1_INSERTION))
-	@$(call signoff_step,hold-share-rev1,$(MAKE) --no-print-directory check-hold-share $(SIGNOFF_REV1_OWN) \
-	    HOLD_DBS="$(SIGNOFF_FILL_DB) $(SIGNOFF_REV1_DB)")
-	@$(call signoff_step,spares-rev1,$(MAKE) --no-print-directory check-spares $(SIGNOFF_REV1_OWN) \
-	    SPARE_DBS="$(SIGNOFF_REV1_DB)" SPARE_USED=$(SIGNOFF_REV1_RESULTS)/spares_used.txt)
-	@$(call signoff_step,decap-rev1,$(MAKE) --no-print-directory check-decap $(SIGNOFF_REV1_OWN) \
-	    DECAP_DBS="$(SIGNOFF_REV1_DB)")
 
 # One line a step: its result and the last verdict line of its log, else its last line. A step
 # that has not run fails, and so does a sign-off run that exits 0 with OPEN or PARTIAL.

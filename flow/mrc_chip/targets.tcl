@@ -30,11 +30,12 @@ set target(pin_sides) {
 }
 
 # PAD RING
-set target(pads_per_side) 18            ;# signal and supply pads, corners and fillers aside
+# Signal and supply pads a side, corners and fillers aside
+set target(pads_per_side) {west 20 east 19 south 15 north 18}
 set target(supply_pads) {
-  west  {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
-  east  {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 2 sg13g2_IOPadIOVss 1}
-  south {sg13g2_IOPadVdd 4 sg13g2_IOPadVss 4 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 2}
+  west  {sg13g2_IOPadVdd 2 sg13g2_IOPadVss 2 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
+  east  {sg13g2_IOPadVdd 0 sg13g2_IOPadVss 0 sg13g2_IOPadIOVdd 3 sg13g2_IOPadIOVss 3}
+  south {sg13g2_IOPadVdd 3 sg13g2_IOPadVss 3 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
   north {sg13g2_IOPadVdd 3 sg13g2_IOPadVss 3 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
 }
 

@@ -21,24 +21,20 @@ share, scan flush, utilization, hold buffers, spares, decap, the four-state
 reset and the fill loop. The target ended in `MAKE SIGNOFF PASS` after 170
 minutes. The record is `runs/make_signoff_6.rst`.
 
-Metal revision 1 of release 1.3, the planned release 1.4, is built but not
-released. It adds the `fill_late` interrupt (bit 2 of IRQ_ENABLE and
-IRQ_STATUS) and the REVISION register at 0x0D in metal alone, on release
-1.3's base layers (plan, Metal revision 1; Interface note, Revisions).
-Release 1.3's sources and scripts are unchanged: the RTL and bench changes
-are patches in `eco/rev1`, applied to a copy by `make eco-source`, and the
-layout is one stage on the base chip's final database
-(`flow/mrc_chip_rev1`), which connects 34 spares and routes the touched nets
-with every other net held. Run metal_rev1 built it on make_signoff_6's base
-databases: the revised chip's own sign-off configuration
-(`signoff/mrc_chip_rev1.toml`, with `[frozen]` base layers, pins and outline
-and goals of 0 on cells added, removed, resized and moved) passes every
-check up to DRC, the host_out window keeps +0.042 ns setup and +0.067 ns
-hold, every own check passes on the revised chip, and the XOR of the two
-GDS files changes only Metal1 to Metal5 and their vias
-(`runs/metal_rev1.rst`). A clean `make signoff`, which now builds and signs
-off all three configurations with the base-layer digest and the XOR, has not
-been run yet, so the figures below are still release 1.3's.
+Metal revision 1 of release 1.3, which adds the `fill_late` interrupt and a
+REVISION register in metal alone, was built on release 1.3's base (run
+metal_rev1) but not released. Its patches and make files (`eco/rev1`), its
+layout stage (`flow/mrc_chip_rev1`), its sign-off configuration
+(`signoff/mrc_chip_rev1.toml`) and its digest and XOR scripts
+(`scripts/base_layer_digest.py`, `scripts/gds_xor.py`) stay in the tree,
+outside the build and CI, and run at commit 96d740c.
+
+This checkout mends `host_in_ready` after a tile start that cuts a tile one
+or two pixels short of complete (it fell for one cycle when the other input
+bank was busy), and `make signoff` now runs the chip's floorplan check on
+the final chip, with the pad count and supplies of each side of the ring.
+These changes are not yet laid out and signed off, so the figures below are
+still release 1.3's.
 
 Release 1.2 (commit 4fc4efd, run make_signoff_3) stays buildable from its
 commit. Release 1.3 revises the base layers:
@@ -180,9 +176,6 @@ Landed:
 
 Open (release 1.3, run make_signoff_6; `signoff/pending` holds no row):
 
-- Metal revision 1 is not released: its clean `make signoff` has not run
-  (`runs/metal_rev1.rst`).
-
 - Margins that are thin in the release run: the host_out window's setup at
   slow (+0.042 ns) and hold at fast (+0.067 ns), the partition's hold at
   fast (+0.065 ns), the chip's static IR drop on VDD (1.91% of its 2.0%
@@ -219,7 +212,7 @@ Open (release 1.3, run make_signoff_6; `signoff/pending` holds no row):
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks by level, floorplan check |
 | `scripts/` | the project's own checks, view and report writers, the pad map generator |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | metal revision 1: RTL and bench patches, the revised chip's design description, the digest of release 1.3's base layers |
+| `eco/` | metal revision 1 of release 1.3, outside the build: RTL and bench patches, the revised chip's design description, the digest of release 1.3's base layers and its make files (they run at commit 96d740c) |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), run records, report excerpts and layout pictures |
 
 ## Tools
@@ -238,13 +231,10 @@ The project needs:
 `NUM_CORES` (default 8) sets the flow's threads. Every figure in `runs/`
 was built at 8 threads, and results repeat exactly only at a fixed thread
 count. `make signoff` runs the partition's sign-off (6 threads,
-`SIGNOFF_FILL_CORES`) beside the chip's flow (8), then the base chip's
-sign-off (8, `SIGNOFF_CHIP_CORES`) and its base-layer digest beside the
-metal revision's layout stage, final stage and sign-off (7,
-`SIGNOFF_REV1_CORES`), then the XOR of the two chip GDS files and the own
-checks of both chips. On 15 cores and 47 GB it took 188 minutes in run
-make_signoff_3, 230 minutes in run make_signoff_5 and 170 minutes in run
-make_signoff_6, before the revision was part of it.
+`SIGNOFF_FILL_CORES`) beside the chip's flow (8), then the chip's sign-off
+(12, `SIGNOFF_CHIP_CORES`) and the own checks. On 15 cores and 47 GB it took
+188 minutes in run make_signoff_3, 230 minutes in run make_signoff_5 and
+170 minutes in run make_signoff_6.
 
 ## Make targets
 
@@ -262,17 +252,13 @@ target by name.
 | `make chip-place`, `make chip-final` | chip flow, to the GDS with seal ring and fill | the partition's views (built on the way) |
 | `make signoff` | rebuild both levels from this checkout, run `signoff` on each and the own checks, with a summary line a step | nothing |
 | `make fill-early`, `make chip-early` | early sign-off of the constraints | `fill-early`: `fill-place` |
-| `make fill-check-floorplan`, `make chip-check-floorplan` | floorplan check against the plan's targets | placed database of the level |
+| `make fill-check-floorplan`, `make chip-check-floorplan`, `make chip-check-floorplan-bad` | floorplan check against the plan's targets (macros, halos, pin sides, pads and supplies per side, routing layers, scan chains); the last shows the chip's check failing on a copy with one pad moved to another side | placed or final database of the level; `make signoff` runs both chip targets on the final chip |
 | `make check-scan-flush`, `make check-insertion`, `make check-hold-share`, `make check-utilization`, `make check-spares`, `make check-decap` | the project's own checks on the layout; `check-insertion` covers the partition, the chip's functional domains and the shift mode | placed or final databases; `make signoff` points them at the final ones |
 | `make check-flat-timing` | flat timing of both levels' netlists and parasitics at slow and fast | both sign-off runs (netlists and SPEF) |
 | `make chip-host-out-timing` | flat timing of the host_out window at slow and fast | the chip's final database |
 | `make views` | hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner and the SDC of each mode | final databases and both sign-off runs |
 | `make clock-report`, `make timing-report` | clock insertion, skew as the plan defines it, sinks and tree per domain, and worst setup and hold per level, mode and corner with the port budgets | both sign-off runs |
 | `make chip-picture` | layout picture of the routed chip | the chip's final database |
-| `make eco-source`, `make check-eco-regfile` | apply the revision's patches to a copy of the sources; the register file bench of revision 1 | nothing |
-| `make eco-synth`, `make eco-layout`, `make eco-final` | revision 1: reference netlist of the patched RTL, the layout stage on the base chip's final database, the final stage and GDS | the base chip's final database |
-| `make eco-patch-timing`, `make eco-picture` | setup, hold, fanout and slew of the revision's paths at slow and fast; picture of the register file's corner | the revision's databases |
-| `make check-base-digest`, `make check-eco-xor` | base layers of a chip GDS against the digest of release 1.3; XOR of the base and revised chip GDS, failing on base layers and top metals (`-bad` targets show each failing on a moved cell) | the chip GDS files |
 
 ## Test command
 
@@ -280,8 +266,6 @@ target by name.
 
 It runs the model's unit checks, the case check, the four-state reset check,
 the fill loop check, the function checks of both levels (`signoff run
---only lock,design,bench,coverage,mutants`), the metal revision's lock,
-design, bench and mutants on its patched copy with its register file bench,
-the partition's flow through global
-placement, the early sign-off of both levels and the floorplan check, and
+--only lock,design,bench,coverage,mutants`), the partition's flow through
+global placement, the early sign-off of both levels and the floorplan check, and
 ends with a line `N passed, N failed`.
