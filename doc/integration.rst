@@ -134,10 +134,8 @@ pin                SDC clock    frequency     source
 
 The three input clocks need no phase or frequency relation to each other.
 The frequencies above are the highest that are timed, and the benches ran
-at these rates only. The soft reset sequence below relies on a whole SPI
-frame lasting longer than about ten ``host_in_clk`` cycles, which holds at
-50 MHz with ``spi_sck`` at any rate up to 20 MHz; a slower ``host_in_clk``
-needs a wait between the two writes of that sequence. The
+at these rates only. A slower ``host_in_clk`` can need a wait between the
+two writes of a soft reset (see Soft reset, step 3). The
 constraints assume a 50% duty cycle on each, so a pin's high and low times
 must each be at least half the period given above (4.24 ns on
 ``core_clk``, 10 ns on ``host_in_clk``, 25 ns on ``spi_sck`` at 20 MHz); a
@@ -151,7 +149,9 @@ too, and is held low while ``rst_n`` is low. The release of the datapath
 resets and the entry of a soft reset pass through synchronizers on both
 ``core_clk`` and ``host_in_clk``, so both clocks must run for the datapath
 to leave reset or enter a soft reset. SPI register access needs
-``core_clk``, because the register file is in its domain.
+``core_clk`` at least as fast as ``spi_sck``, because the register file is
+in its domain. ``host_in_clk`` may stop while low, with the host's lines
+held, and both host ports pause with it.
 
 Reset
 -----
@@ -192,17 +192,19 @@ follows:
 
 1. Write CTRL with either bit set. The host ports close at the closing edge,
    the third or fourth rising edge of ``host_in_clk`` after the write takes
-   effect and at most the seventh after edge 23 of the write's frame. A
-   pixel offered in the cycle that starts at the closing edge is still
-   taken and is dropped with its tile, and the word started there is sent
-   whole. ``host_in_ready`` is low from then on and no further word is
-   sent.
+   effect and, with ``core_clk`` at 118 MHz, at most the seventh after edge
+   23 of the write's frame. A pixel offered in the cycle that starts at the
+   closing edge is still taken and is dropped with its tile, and the word
+   started there is sent whole. ``host_in_ready`` is low from then on and
+   no further word is sent.
 2. The datapaths enter reset after the first and before the third rising
    edge of ``host_in_clk`` that follows the closing edge.
-3. Write CTRL with both bits clear. No wait is needed between the two
-   writes, because a second SPI frame takes longer than the steps above.
-   The datapaths leave reset in the order given above, and
-   ``host_in_ready`` rises after both.
+3. Write CTRL with both bits clear. Edge 23 of this write must follow edge
+   23 of the first by at least ten periods of the slower of ``host_in_clk``
+   and ``core_clk``, which a whole SPI frame gives with ``host_in_clk`` at
+   50 MHz. A clearing write that comes sooner can reopen the ports before
+   the datapaths have been reset. The datapaths leave reset in the order
+   given above, and ``host_in_ready`` rises after both.
 4. Read TILES_IN and send again, each from pixel 0 with
    ``host_in_tile_start``, each tile whose last output word had not been
    received.
@@ -338,7 +340,7 @@ after the last rising edge of the frame. ``spi_sck`` high and low times are each
 At 20 MHz the falling edge comes 25 ns after the rising one, so a controller
 that changes MOSI on the falling edge, as many mode 0 controllers do, is
 outside the 22 ns budget at that rate. ``spi_cs_n`` must stay high for at
-least one SCK period between frames. A write takes effect about 10 core
+least one SCK period between frames. A write takes effect four or five core
 cycles after its last data bit, even if ``spi_cs_n`` rises straight after
 it.
 
@@ -358,35 +360,10 @@ Interrupt
 ``irq`` is an active-high level from a core_clk flop, high while any bit of
 IRQ_STATUS is set whose bit in IRQ_ENABLE is set. The events are tile_done
 and frame_error (Interface note, Interrupt events), and a bit is cleared by
-writing 1 to it. Revision 1 adds fill_late (see Metal revision 1). The SoC
-samples ``irq`` on its own clock and must synchronize it. Its delay from the
-flop to the pin is bounded to one core period (8.474 ns). ``irq`` is low
-after ``rst_n`` and keeps working through soft resets, and frame errors and
-fill_late events are not reported while either CTRL bit is set.
-
-Metal revision 1
-----------------
-
-Revision 1 changes the metal and via layers of release 1.3 alone. Pins,
-pads, package, supplies, clocks, port timing and the test mode are those of
-release 1.3, so the board needs no change and both revisions fit the same
-footprint. For software it adds two things (Interface note, Registers and
-Interrupt events):
-
-* REVISION at 0x0D reads 0x0001. Revision 0 reads 0x0000 there, as any
-  unused address, so a driver reads 0x0D once after ``rst_n`` to tell the
-  two apart.
-* The fill_late event, bit 2 of IRQ_ENABLE and IRQ_STATUS, is set when
-  FILL_CYCLES is loaded with more than 2,417 core cycles, the time in which
-  one tile arrives at the full host rate. It tells the driver that
-  PASS_COUNT is too high for the rate at which the host sends. On revision 0
-  the bit reads 0 and ignores writes, so a driver that enables it there gets
-  no interrupt from it.
-
-A driver written for revision 0 runs unchanged on revision 1: the new bit
-resets to 0 and stays disabled until software writes it. The two new flops
-are not on a scan chain, so the chain lengths and the test program stay as
-they are.
+writing 1 to it. The SoC samples ``irq`` on its own clock and must
+synchronize it. Its delay from the flop to the pin is bounded to one core
+period (8.474 ns). ``irq`` is low after ``rst_n`` and keeps working through
+soft resets, and frame errors are not reported while either CTRL bit is set.
 
 Test mode
 ---------
@@ -456,9 +433,8 @@ touches, moves the spare's inputs from the tie net to the new nets and sets
 the flag again. The cells keep their names, and the fix writes the list of
 the spares it used, which ``make check-spares`` reads (``SPARE_USED``) so that
 those may drive nets while every other spare stays tied. No cell is placed,
-moved or resized. Metal revision 1 is such a fix on the chip (Plan, Metal
-revision 1): it used 34 spares of six clusters around the register file and
-changes Metal1 to Metal5 and Via1 to Via4 only.
+moved or resized, so such a fix changes Metal1 to Metal5 and Via1 to Via4
+only. This release holds no metal-only fix.
 
 Open items
 ----------

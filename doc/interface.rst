@@ -115,8 +115,8 @@ Background pixels go in pairs as three words. Pixels ``P0 = {R0, G0, B0}``
 and ``P1`` give ``{R0, G0}``, ``{B0, R1}`` and ``{G1, B1}``.
 
 Within each layer the words follow tile order. The order between layers is
-free, with two rules: the two class-map words of a tile come before any mask
-or foreground word of that tile, and after any reset the first word sent is a
+free, with two rules: the two class-map words of a tile come before every
+other word of that tile, and after any reset the first word sent is a
 class-map word of a new tile. A receiver counts the mask and foreground words
 of a tile from its class map.
 
@@ -196,9 +196,9 @@ of a soft reset (see Resets), and while either clock domain's datapath is in
 reset. Because ready for cycle ``k`` is launched before the chip has seen
 whether a pixel came in cycle ``k - 1``, it can also be low for one cycle when
 the open bank has one free place left and the other bank is not yet free.
-While a tile is open and two or more of its pixels are still to come,
-``host_in_ready`` is high except during a reset and after the closing edge of
-a soft reset.
+While a tile is open and two or more of its pixels are still to come after
+cycle ``k - 2``, ``host_in_ready`` for cycle ``k`` is high except during a
+reset and after the closing edge of a soft reset.
 
 Host output
 -----------
@@ -246,7 +246,7 @@ until ``spi_cs_n`` rises. ``spi_cs_n`` must stay high for at least one SCK
 period between frames.
 
 Writes take effect in frame order, and a second write to a register replaces
-the first. A write needs about 10 core cycles after edge 23 to take effect,
+the first. A write takes effect four or five core cycles after edge 23,
 which is less than the shortest frame.
 
 Registers
@@ -255,8 +255,6 @@ Registers
 Registers are 16 bits wide. Bits not listed read 0 and ignore writes. A
 write to a read-only register or to an unused address does nothing, and an
 unused address reads 0. ``rst_n`` is the only reset of the register file.
-The table gives revision 1. Revision 0 lacks what the table marks (r1), as
-the section Revisions gives.
 
 ====  ============  ====  ========  ==============================================
 addr  name          type  reset     fields
@@ -269,15 +267,12 @@ addr  name          type  reset     fields
 0x05  EDGE_COUNT    RW    0x0008    [6:0]
 0x06  PASS_COUNT    RW    see note  [5:0]
 0x07  LANES         RO    LANES     [2:0], number of fill lanes
-0x08  IRQ_ENABLE    RW    0x0000    [0] tile_done, [1] frame_error,
-                                    [2] fill_late (r1)
-0x09  IRQ_STATUS    W1C   0x0000    [0] tile_done, [1] frame_error,
-                                    [2] fill_late (r1)
+0x08  IRQ_ENABLE    RW    0x0000    [0] tile_done, [1] frame_error
+0x09  IRQ_STATUS    W1C   0x0000    [0] tile_done, [1] frame_error
 0x0A  TILES_IN      RO    0x0000    tiles taken from the input banks, modulo 2^16
-0x0B  TILES_OUT     RO    0x0000    tiles whose last word entered the output
-                                    FIFO, modulo 2^16
+0x0B  TILES_OUT     RO    0x0000    tiles whose last background word entered
+                                    the output FIFO, modulo 2^16
 0x0C  FILL_CYCLES   RO    0x0000    fill cycles of the last filled tile
-0x0D  REVISION      RO    0x0001    metal revision (r1)
 ====  ============  ====  ========  ==============================================
 
 PASS_COUNT resets to 30 with four lanes and 16 with two. ``irq`` is high
@@ -287,25 +282,7 @@ clearing write leaves the bit set.
 
 FILL_CYCLES is loaded from the partition's ``stat_fill_cycles`` in the
 core_clk cycle of its ``stat_done`` pulse, and holds that value until the
-next tile's passes end.
-
-Revisions
-~~~~~~~~~
-
-Revision 1 is a change in metal alone on the base layers of revision 0, so
-both have the same pins, pads and timing. Software tells them apart by
-reading 0x0D:
-
-========  ============  ======================================================
-revision  0x0D reads    register file
-========  ============  ======================================================
-0         0x0000        no REVISION register (an unused address), no fill_late
-                        event: bit 2 of IRQ_ENABLE and IRQ_STATUS reads 0 and
-                        ignores writes
-1         0x0001        as the table above
-========  ============  ======================================================
-
-Everything else in this note holds for both revisions.
+next tile's passes end. After a tile with no passes it reads 0.
 
 RANGE_SMOOTH, RANGE_TEXT, EDGE_DELTA, EDGE_COUNT and PASS_COUNT are copied
 together when the segmenter starts reading a complete tile from its input
@@ -348,10 +325,10 @@ Setting either bit starts a soft reset, which is entered in three steps:
 
 The closing edge is the third or fourth rising edge of ``host_in_clk`` after
 the write to CTRL takes effect, and at most the seventh after edge 23 of the
-write's frame. The datapaths enter reset after the first and before the third
-rising edge that follows the closing edge. By then every flop that drives
-``host_in_ready`` or ``host_out_valid`` holds its idle value, so neither pin
-changes except with the edges that launch it.
+write's frame with ``core_clk`` at 118 MHz. The datapaths enter reset after
+the first and before the third rising edge that follows the closing edge. By
+then every flop that drives ``host_in_ready`` or ``host_out_valid`` holds its
+idle value, so neither pin changes except with the edges that launch it.
 
 At the closing edge, traffic ends as follows:
 
@@ -364,8 +341,10 @@ At the closing edge, traffic ends as follows:
 The request and the acknowledge form a four-phase handshake. While the
 acknowledge of one soft reset is still high, a new request waits, so a soft
 reset that follows closely on another still closes the ports before the
-datapaths are reset. A second write to CTRL takes a whole SPI frame, longer
-than the three steps, so a soft reset always reaches the datapaths.
+datapaths are reset. The three steps take up to ten periods of the slower of
+``host_in_clk`` and ``core_clk``, which a whole SPI frame covers with
+``host_in_clk`` at 50 MHz. A clearing write whose edge 23 comes sooner after
+the setting write's can reopen the ports before the datapaths are reset.
 
 The datapaths stay in reset while either bit is 1. After both bits are 0
 again, the I/O datapath leaves reset first and the core datapath follows,
@@ -399,19 +378,9 @@ event          set when
 tile_done      the last background word of a tile enters the output FIFO
 frame_error    a tile starts before the previous one is complete, or a pixel
                arrives outside a tile
-fill_late      FILL_CYCLES is loaded with a value above 2,417 (revision 1
-               only)
 =============  ================================================================
 
-A frame error or a fill_late event is not reported while CTRL.core_reset or
-CTRL.io_reset is 1.
-
-A fill_late event is set in the core_clk cycle in which FILL_CYCLES is loaded
-with more than 2,417, the core cycles in which one tile arrives at one pixel
-per I/O cycle (1,024 pixels at 20 ns against an 8.474 ns core period). A tile
-whose fill takes longer means that the input banks will back up when the host
-sends at its full rate. FILL_CYCLES grows with PASS_COUNT, so the event
-tells software that PASS_COUNT is too high for the host's rate.
+A frame error is not reported while CTRL.core_reset or CTRL.io_reset is 1.
 
 Ports of mrc_fill
 -----------------
@@ -433,22 +402,25 @@ port                        dir  function
 ``unload_pixel[23:0]``      out  RGB, holes as ``24'hFFFFFF``
 ``cfg_pass_count[5:0]``     in   passes for each tile
 ``stat_busy``               out  a tile is in its fill passes
-``stat_done``               out  one-cycle pulse when a tile's passes end
+``stat_done``               out  each cycle with it high ends the passes of one
+                                 tile. A tile with no passes gives it with
+                                 ``stat_fill_cycles`` 0
 ``stat_fill_cycles``        out  [15:0] cycles from the start of a tile's first pass
                                  to the end of its last, valid with ``stat_done``
                                  and held until the next one
 ``test_mode``               in   scan test mode
 ``scan_en``                 in   scan shift enable
-``scan_in[1:0]``            in   chains 0 and 1
-``scan_out[1:0]``           out  chains 0 and 1
+``scan_in[2:0]``            in   chains 0 and 1, and bit 2 the segment of chain 2
+``scan_out[2:0]``           out  chains 0 and 1, and bit 2 the segment of chain 2
 ==========================  ===  =====================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in operation. With ``scan_en`` at 1
-after scan insertion, chains 0 and 1 shift on ``core_clk``.
+after scan insertion, chains 0 and 1 and the partition's segment of chain 2
+shift on ``core_clk``.
 
 A transfer happens in each cycle in which valid and ready are both high at
-the rising edge. Valid does not wait for ready, and data holds while valid is
-high and ready low.
+the rising edge. On the load and the unload port, valid does not wait for
+ready, and once high it stays high with its data until the transfer.
 
 Load order. A tile is 256 pixels, sent block by block in block order, and
 inside a block in raster order of its 4x4 background pixels. Load pixel

@@ -813,92 +813,6 @@ repairs and antenna repair leave them as placed. Clock tree and repair
 buffers come later, so the spares end at about 1.1 to 1.3% of the final cell
 area.
 
-Metal revision 1
-----------------
-
-Revision 1 adds the ``fill_late`` interrupt event and the REVISION register
-(interface, Registers and Interrupt events) in metal alone, on the base layers
-of release 1.3. Release 1.3's RTL, benches, constraints and flow scripts are
-left as they are, so ``make`` still rebuilds its databases. The RTL and bench
-changes are patches in ``eco/rev1``, which ``make eco-source`` applies to a copy
-under ``build/eco/rev1/src``. The patched RTL is synthesized as the reference
-netlist for equivalence, and the layout gets only the difference.
-
-Logic. The base's gates stay, and new terms are joined to nets that exist:
-
-* The read multiplexer's terms for bits 0 and 2 (the nets into the final
-  a21oi and a22oi of ``read_data[0]`` and ``read_data[2]``) are ANDed with
-  the inverse of the new terms: 0x0D for bit 0, and IRQ_ENABLE[2] at 0x08 or
-  IRQ_STATUS[2] at 0x09 for bit 2. The address decodes come from the base's
-  own decodes of 0x08, 0x09 and 0x0C to 0x0F.
-* The ``irq`` flop's input gains the AND of the two new bits.
-* Two spare flops hold IRQ_ENABLE[2] and IRQ_STATUS[2], with the base's write
-  decodes of 0x08 and 0x09.
-* The compare against 2,417 reads FILL_CYCLES bits 1 to 7 at their flops' D
-  inputs, and bits 8 to 15 at the NAND of ``stat_done`` and the bit, which
-  the base forms in front of each of those flops. A chip-side buffer of
-  ``stat_done`` does not exist in the base: the partition's pin drives all
-  26 gates and 26 diodes of that net directly. Both kinds of net are driven
-  by the chip, so no gate is added to a partition pin, whose net carries a
-  diode beside every gate because the abstract has no antenna areas.
-* The CTRL qualifier is the base's own ``CTRL != 0`` net of the frame error.
-
-That comes to 32 gates and two flops. The script checks each tapped net's
-driver type before it connects anything, so a base that differs stops it.
-
-Spare demand and choice. The demand is counted by type against the spares of
-the clusters within 220 um of the register file's centre (run metal_rev1):
-
-=========  ======  ============  ===================================
-type       demand  within reach  with every pin clear of other wires
-=========  ======  ============  ===================================
-nand2      9       12            9
-nor2       9       12            6
-inv        7       12            7
-mux2       1       6             2
-a21oi      6       6             6
-dfrbp      2       6             4
-=========  ======  ============  ===================================
-
-The six clusters are the register file's own and the nearest segmenter and
-packer clusters. A pin under another net's Metal2 or Via1 cannot be reached
-without moving that net, so such spares cost 200 um more in the choice. Two
-NOR functions use an a21oi with one input tied high, and three
-multiplexers of the first draft became NAND, NOR and inverter pairs, because
-the clear NOR2 and MUX2 spares were fewer than the demand. Gates then go to
-the spares that make the new wiring shortest (about 9,400 um by estimate).
-
-Pins on shared nets. Each new clock pin goes to the nearest register file
-leaf with fewer than 8 loads and a driver within 150 um, and the reset pins
-follow the same rule on the register file's reset tree. No net reached its
-limit, so no spare buffer was needed. A tie net that loses a used spare's
-input is routed again, and a tie input of a new gate takes its own cluster's
-tie.
-
-Routing with the rest held. The flow's router also moves neighbours of the
-nets it routes. The touched nets are therefore routed on a scratch copy in
-which every other net is special wiring, which the router does not move, and
-their routes are copied back into the database. The router applies fewer
-spacing rules against special wiring, so the spliced database is checked
-again with the router's rule checker and the antenna check. A held signal net
-that then sits too close to a touched one is released and routed again in
-the next round, a held clock net never is (a blockage keeps the touched net
-away from it instead), and a net that breaks the antenna rule weighs more in
-the next choice of spares. The only antenna repair is a jump to a higher
-layer, since no diode can be added. In run metal_rev1 the stage took six
-rounds and routed 112 nets, 32 of them released neighbours.
-
-Masks. Metal1 to Metal5, Via1 to Via4 and their fill change. Every layer
-below Metal1, with its fill, and TopVia1 to TopMetal2 stay as they are. The
-final stage of the revision's flow variant writes the database, the netlist,
-the extraction and the GDS, and the seal ring and fills are made by the
-base's scripts. None of release 1.3's repair, lift, decap, legalization or
-filler steps runs again.
-
-The spare flops are plain reset flops, so IRQ_ENABLE[2] and IRQ_STATUS[2]
-are on no scan chain. The chains are those of release 1.3, and the new logic
-is tested at their capture flops only.
-
 Cell counts
 -----------
 
