@@ -132,7 +132,7 @@ Findings of the specification and sign-off work
      - ``host_in_ready`` for cycle k is launched at rising edge k - 1, before the falling-edge capture of cycle k - 1 shows whether a pixel came. Counting only seen pixels overruns a full bank by one pixel.
      - serious
      - Ready counts a pixel for every cycle it allowed until the capture shows otherwise, so it can drop for one cycle when one place is left and the other bank is busy.
-     - ``mrc_chip:workload`` figure stall_cycles; ``mrc_chip:mixed`` with gaps in ``host_in_valid``
+     - ``mrc_chip:workload`` figure stall_cycles; ``mrc_chip:mixed`` with gaps in ``host_in_valid``; ``mrc_chip:framing`` with tile starts after 1,022 and 1,023 pixels while the other bank is busy, where ready counts from position 0 of the new tile
    * - SP-3
      - After a soft reset the two domains leave reset a few cycles apart. If ``host_in_ready`` rose as soon as the io_clk datapath ran, a pixel could be written into a bank whose core side was still in reset.
      - minor

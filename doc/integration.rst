@@ -365,6 +365,18 @@ synchronize it. Its delay from the flop to the pin is bounded to one core
 period (8.474 ns). ``irq`` is low after ``rst_n`` and keeps working through
 soft resets, and frame errors are not reported while either CTRL bit is set.
 
+Metal revision 2
+----------------
+
+Revision 2 changes the metal and via layers of release 1.3 alone. Pins,
+pads, package, supplies, clocks, port timing, registers and the test mode
+are those of release 1.3, so neither the board nor the software needs a
+change. Release 1.3 drops ``host_in_ready`` for one cycle after a tile start
+that cuts a tile one or two pixels short of complete while the other input
+bank still holds a tile that the core has not finished. Revision 2 keeps it
+high there, as the Interface note gives under Host input. Neither loses or
+misplaces a pixel, and software cannot read which revision it runs on.
+
 Test mode
 ---------
 
@@ -434,7 +446,7 @@ the flag again. The cells keep their names, and the fix writes the list of
 the spares it used, which ``make check-spares`` reads (``SPARE_USED``) so that
 those may drive nets while every other spare stays tied. No cell is placed,
 moved or resized, so such a fix changes Metal1 to Metal5 and Via1 to Via4
-only. This release holds no metal-only fix.
+only. Metal revision 2 is such a fix on the chip (Plan, Metal revision 2).
 
 Open items
 ----------

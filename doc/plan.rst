@@ -813,6 +813,51 @@ repairs and antenna repair leave them as placed. Clock tree and repair
 buffers come later, so the spares end at about 1.1 to 1.3% of the final cell
 area.
 
+Metal revision 2
+----------------
+
+Release 1.3 drops ``host_in_ready`` for one cycle after a tile start that
+cuts a tile one or two pixels short of complete while the other input bank
+is busy, because the room term still counts the cut tile's pixels. Revision
+2 mends this in metal alone, on the base layers of release 1.3. Release
+1.3's RTL, benches, constraints and flow scripts are left as they are, so
+``make`` still rebuilds its databases. The RTL and bench changes are patches
+in ``eco/rev2``, which ``make eco-source`` applies to a copy under
+``build/eco/rev2/src``. The patched RTL is synthesized as the reference
+netlist for equivalence, and the layout gets only the difference.
+
+Logic. The mended room term equals the base's ORed with ``tile_open &
+offered & offered_start``, so the ready flop's input gains
+``core_running & ~close & tile_open & offered & offered_start`` beside the
+base's own input net. Every tapped net is a flop's output in the io_clk
+domain or the ready flop's input:
+
+=============  ==============================================  ==============
+gate           function                                        spare type
+=============  ==============================================  ==============
+restart_n      NAND(offered, offered_start)                    nand2
+running_n      NAND(tile_open, core_running)                   nand2
+restart        NOR(restart_n, running_n)                       nor2
+close_n        NOT(io_close)                                   inv
+ready_next_n   AOI(restart and close_n, base input)            a21oi
+ready_next     NOT(ready_next_n), to the ready flop's D        inv
+=============  ==============================================  ==============
+
+The offered flops capture at the falling edge of io_clk, so the new paths
+have half a 20 ns period. The spares come from the clusters within 220 um
+of the host_in registers' centre. The shared layout stage
+(``flow/mrc_chip_eco``) connects the spares, routes the touched nets with
+every other net held as special wiring, and checks the result with the
+router's rule checker and the antenna check, in rounds. The revision's logic
+file (``flow/mrc_chip_rev2/logic.tcl``) names the registers, taps, gates and
+moved pins.
+
+Masks. Metal1 to Metal5, Via1 to Via4 and their fill change. Every layer
+below Metal1, with its fill, and TopVia1 to TopMetal2 stay as they are, and
+none of release 1.3's repair, lift, decap, legalization or filler steps runs
+again. The ready flop keeps its scan connections, so the chains are those
+of release 1.3.
+
 Cell counts
 -----------
 

@@ -28,7 +28,6 @@ module mrc_host_in_driver (
   int stall_cycles = 0;
   bit expect_not_ready = 0;
   int open_left = 0;            // pixels of the open tile still to send
-  int previous_left = 0;        // open_left before the pixel of the last cycle
   bit reset_coming = 0;         // a soft reset is written and may drop ready in mid-tile
   bit armed = 0;                // port timing is judged once the first reset has ended
   int ready_rise_cycle = 0;     // first cycle of the last run of ready high
@@ -87,13 +86,10 @@ module mrc_host_in_driver (
     ready_before = ready_seen;
     ignored = offer_in_reset && !ready_seen;
 
-    // An open tile owns its bank, so ready may fall only for its last pixel or in a reset. Ready for
-    // this cycle was launched before the chip saw the pixel of the last cycle, so it may also fall
-    // after a tile start that cut the tile before one pixel short.
-    if (!ready_seen && open_left >= 2 && previous_left != 1 && !reset_coming)
+    // An open tile owns its bank, so ready may fall only for its last pixel or in a reset.
+    if (!ready_seen && open_left >= 2 && !reset_coming)
       fail($sformatf("host_in_ready low in I/O cycle %0d with %0d pixels of the open tile still to send",
                      cycle, open_left));
-    previous_left = open_left;
 
     if (pending.size() != 0) begin
       if (!ready_seen) begin
@@ -161,7 +157,6 @@ module mrc_host_in_driver (
   function automatic void flush();
     pending.delete();
     open_left = 0;
-    previous_left = 0;
   endfunction
 
   function automatic int queued();

@@ -1,4 +1,4 @@
-"""The register file's corner of the revised chip: the base's wiring dim, the
+"""The patch's corner of the revised chip: the base's wiring dim, the
 revision's rerouted nets bright and the spares it used outlined.
     DEF=... IMAGE=... SPARES_USED=... TOUCHED_NETS=... MACRO_LEFS=... $PYTHON_EXE picture.py
 """

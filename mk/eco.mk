@@ -1,4 +1,4 @@
-ECO_REV = rev1
+ECO_REV ?= rev2
 ECO_DIR = eco/$(ECO_REV)
 ECO_WORK = build/eco/$(ECO_REV)
 ECO_SRC = $(ECO_WORK)/src
@@ -14,7 +14,9 @@ ECO_FINAL_WORK = build/flow/mrc_chip/$(ECO_REV)
 
 # PATCHED SOURCES
 # The revision's RTL and bench are a copy of the frozen ones with the patches
-# applied in name order, so the checkout keeps release 1.3's sources.
+# applied in name order, so the checkout keeps release 1.3's sources. Each
+# revision has its own patches in eco/REV and its logic and configuration in
+# flow/mrc_chip_REV; the layout stage itself is shared.
 eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -38,7 +40,8 @@ eco-layout:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
 	rm -rf $(ECO_WORK)/layout
-	$(PYTHON) flow/mrc_chip_$(ECO_REV)/eco.py $(ECO_BASE_RESULTS)/6_final.odb $(ECO_WORK)/layout \
+	ECO_REV=$(ECO_REV) ECO_LOGIC=$(CURDIR)/flow/mrc_chip_$(ECO_REV)/logic.tcl \
+	    $(PYTHON) flow/mrc_chip_eco/eco.py $(ECO_BASE_RESULTS)/6_final.odb $(ECO_WORK)/layout \
 	    $(ECO_RESULTS)/6_1_fill.odb $(NUM_CORES)
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_WORK)/layout/spares_used.txt $(ECO_WORK)/layout/touched_nets.txt $(ECO_RESULTS)/
@@ -81,20 +84,22 @@ eco-patch-timing:
 	    ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_TIMING_ODB=$(ECO_TIMING_ODB) \
 	    ECO_SDC=constraints/mrc_chip/func.sdc ECO_SPEF="$(ECO_TIMING_SPEF)" \
 	    ECO_SPARES_USED=$(ECO_WORK)/layout/spares_used.txt ECO_TOUCHED_NETS=$(ECO_WORK)/layout/touched_nets.txt \
-	        $(CHIP_OPENROAD) flow/mrc_chip_$(ECO_REV)/patch_timing.tcl >$(ECO_WORK)/patch_timing_$$corner.log 2>&1 || status=1; \
+	        $(CHIP_OPENROAD) flow/mrc_chip_eco/patch_timing.tcl >$(ECO_WORK)/patch_timing_$$corner.log 2>&1 || status=1; \
 	    grep '^PATCH' $(ECO_WORK)/patch_timing_$$corner.log | grep -v '^PATCH NET'; \
 	    grep -q '^PATCH DONE' $(ECO_WORK)/patch_timing_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
 # PICTURE
-# The register file's corner of the revised chip, with the used spares and
-# the rerouted nets drawn over the base's wiring.
+# The patch's corner of the revised chip, with the used spares and the
+# rerouted nets drawn over the base's wiring.
+ECO_PICTURE = runs/mrc_chip_$(ECO_REV)_patch.png
+
 eco-picture:
-	DEF=$(ECO_RESULTS)/6_final.def IMAGE=runs/mrc_chip_rev1_regfile.png SPARES_USED=$(ECO_RESULTS)/spares_used.txt \
-	    TOUCHED_NETS=$(ECO_RESULTS)/touched_nets.txt MACRO_LEFS="$(CHIP_FILL_LEF)" $(PYTHON_EXE) flow/mrc_chip_$(ECO_REV)/picture.py
-	convert runs/mrc_chip_rev1_regfile.png -colors 32 PNG8:runs/mrc_chip_rev1_regfile.png
-	test $$(stat -c %s runs/mrc_chip_rev1_regfile.png) -lt 300000
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(ECO_PICTURE) SPARES_USED=$(ECO_RESULTS)/spares_used.txt \
+	    TOUCHED_NETS=$(ECO_RESULTS)/touched_nets.txt MACRO_LEFS="$(CHIP_FILL_LEF)" $(PYTHON_EXE) flow/mrc_chip_eco/picture.py
+	convert $(ECO_PICTURE) -colors 32 PNG8:$(ECO_PICTURE)
+	test $$(stat -c %s $(ECO_PICTURE)) -lt 300000
 
 # VIEWS AND REPORTS OF THE REVISED CHIP
 # The release's view writer and reports, pointed at the revision's final

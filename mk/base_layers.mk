@@ -2,10 +2,10 @@ BASE_LAYERS_WORK = build/base_layers
 BASE_LAYERS_COPIES ?= $(BASE_LAYERS_WORK)
 BASE_CHIP_GDS = build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/base/mrc_chip.gds
 BASE_DIGEST_GDS ?= $(BASE_CHIP_GDS)
-BASE_DIGEST = eco/rev1/base_layers.digest
+BASE_DIGEST = eco/base_layers.digest
 BASE_DIGEST_RUN ?= make_signoff_6
 ECO_XOR_BASE ?= $(BASE_CHIP_GDS)
-ECO_XOR_REVISED ?= build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/rev1/mrc_chip.gds
+ECO_XOR_REVISED ?= build/flow/mrc_chip/results/ihp-sg13g2/mrc_chip/$(ECO_REV)/mrc_chip.gds
 
 .PHONY: base-digest-release check-base-digest check-base-digest-bad check-base-digest-regrouped \
         check-eco-xor check-eco-xor-metal check-eco-xor-bad
