@@ -46,8 +46,9 @@ eco-layout:
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_WORK)/layout/spares_used.txt $(ECO_WORK)/layout/touched_nets.txt $(ECO_RESULTS)/
 
-# The seal ring, the kit's metal fill, the metal fill of thin windows and the
-# device fill are made as for the base chip, by the same scripts.
+# The seal ring, the kit's metal fill and the metal fill of thin windows are
+# made as for the base chip, by the same scripts. The device fill is the
+# base's own, since the base layers keep their masks.
 eco-final:
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_GDS)
@@ -58,7 +59,7 @@ eco-final:
 	    -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_FINAL_WORK)/sealed.gds
 	$(KIT_KLAYOUT_RUN)/filler.py -rd output_file=$(ECO_FINAL_WORK)/kit_filled.gds -rd no_activ $(ECO_FINAL_WORK)/sealed.gds
 	$(PYTHON_EXE) flow/mrc_chip/metal_fill.py $(ECO_FINAL_WORK)/kit_filled.gds $(ECO_FINAL_WORK)/metal_filled.gds
-	$(PYTHON_EXE) flow/mrc_chip/device_fill.py $(ECO_FINAL_WORK)/metal_filled.gds $(ECO_GDS) $(ECO_FINAL_WORK)/device_fill
+	$(PYTHON_EXE) flow/mrc_chip_eco/base_device_fill.py $(ECO_BASE_RESULTS)/mrc_chip.gds $(ECO_FINAL_WORK)/metal_filled.gds $(ECO_GDS)
 	test -s $(ECO_GDS)
 
 # PATCH TIMING
