@@ -43,8 +43,17 @@ proc fill_first_delay_buffers {net} {
 # On unless FILL_ROOT_TRIM is 0 (config.mk). In run clock_lift it moved the latest register from
 # 1.79 to 1.73 ns at slow on the flow's extraction (variants v4 and v5).
 set ::chip_touched_nets {}
+# The buffers are taken out in the order of the walk. Sorted as object handles, which hold
+# memory addresses, they went in an order that changed with the process's memory layout, and
+# the freed database entries then changed the order of every later object and the detailed
+# route (run make_signoff_8).
 if {$::env(FILL_ROOT_TRIM)} {
-  set trimmed [lsort -unique [fill_first_delay_buffers $clock_root]]
+  set trimmed {}
+  foreach inst [fill_first_delay_buffers $clock_root] {
+    if {$inst ni $trimmed} {
+      lappend trimmed $inst
+    }
+  }
   foreach inst $trimmed {
     chip_remove_stage $inst
   }
