@@ -132,7 +132,7 @@ Findings of the specification and sign-off work
      - ``host_in_ready`` for cycle k is launched at rising edge k - 1, before the falling-edge capture of cycle k - 1 shows whether a pixel came. Counting only seen pixels overruns a full bank by one pixel.
      - serious
      - Ready counts a pixel for every cycle it allowed until the capture shows otherwise, so it can drop for one cycle when one place is left and the other bank is busy.
-     - ``mrc_chip:workload`` figure stall_cycles; ``mrc_chip:mixed`` with gaps in ``host_in_valid``; ``mrc_chip:framing`` with tile starts after 1,022 and 1,023 pixels while the other bank is busy, where ready counts from position 0 of the new tile
+     - ``mrc_chip:workload`` figure stall_cycles; ``mrc_chip:mixed`` with gaps in ``host_in_valid``; ``mrc_chip-rev2:framing`` (metal revision 2's bench) with tile starts after 1,022 and 1,023 pixels while the other bank is busy, where ready counts from position 0 of the new tile; it fails on release 1.3's RTL
    * - SP-3
      - After a soft reset the two domains leave reset a few cycles apart. If ``host_in_ready`` rose as soon as the io_clk datapath ran, a pixel could be written into a bank whose core side was still in reset.
      - minor
@@ -348,8 +348,10 @@ and the flow's final stage, working cases through it. No flow was run for
 the review. All five findings were accepted and the plan was fixed. Run
 metal_rev1 is the revision built on the base databases of run make_signoff_6,
 stage by stage, not by one ``make signoff``. The revision was not released.
-Its patches and scripts stay in ``eco/rev1`` and ``flow/mrc_chip_rev1``
-outside the build, and run at commit 96d740c.
+Its patches, logic file and sign-off configuration stay in the tree outside
+the build, and run at commit 96d740c. Metal revision 2 uses the same layout
+stage and spare check, so findings ER-1, ER-3, ER-4 and ER-5 apply to it as
+well.
 
 .. list-table::
    :header-rows: 1

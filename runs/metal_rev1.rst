@@ -8,8 +8,10 @@ databases of run make_signoff_6 (release 1.3), stage by stage and not by one
 stage ``flow/mrc_chip_rev1/eco.py`` at four threads, ``make eco-final`` and
 ``signoff run signoff/mrc_chip_rev1.toml``, then the project's own checks on
 the revised chip with the rev1 variables of ``make signoff-checks-rev1``.
-These targets run at commit 96d740c. The revision was not released, and
-later commits take its make files (now in ``eco/rev1/mk``) out of the build.
+These targets run at commit 96d740c. The revision was not released. Later
+commits share its layout stage with metal revision 2 (``flow/mrc_chip_eco``)
+and keep its own logic in ``flow/mrc_chip_rev1/logic.tcl``, outside the
+build.
 
 Layout stage
 ------------

@@ -78,3 +78,6 @@ make_signoff_6,mrc_chip,sign-off,0.042,,0.067,,0,296221,make_signoff_6.rst,"clea
 insertion_flow_netlist,mrc_fill,own check,,,,,,,insertion_flow_netlist.rst,"make check-insertion-fill on a final database reads a netlist of every cell written from it with the flow's extraction: fill v5 runs (nominal skew 0.329 ns, fails on its layout), make_signoff_6's partition passes (1.704 ns, 0.208 ns)"
 metal_rev1,mrc_chip,sign-off,0.042,,0.067,,0,296221,metal_rev1.rst,"metal revision 1 on make_signoff_6's base databases: 34 spares, 112 nets routed in 6 rounds with the rest held; revised chip's SIGNOFF PASS, 30 checks (frozen cells 0, nets_rerouted 105, DRC clean, LVS clean), recorded; every own check passes; XOR changes Metal1-5 and vias only"
 base_rebuild,mrc_chip,GDS,,,,,,,metal_rev1.rst,"release 1.3 rebuilt from a fresh clone of 7b03a19: make check-base-digest passes, 20 base layers match run make_signoff_6's digest"
+make_signoff_7,mrc_chip,sign-off,-0.300,,0.068,,0,280840,make_signoff_7.rst,"clean make signoff of e5cff22, the chip laid out again with the host_in ready fix in RTL: MAKE SIGNOFF FAIL, 4 steps (sign-off setup at slow, flat timing, flat utilization 0.522, io_clk and shift skew); floorplan check passes on the final chip and fails on its bad input"
+make_signoff_8,mrc_chip-rev2,sign-off,0.051,,0.065,,0,289610,make_signoff_8.rst,"clean make signoff of 66543db, metal revision 2 on a rebuilt release 1.3: revised chip SIGNOFF PASS (30 checks, frozen cells 0, nets_rerouted 15), XOR and every own check pass; MAKE SIGNOFF FAIL on the base-layer digest, the partition's detailed route differing from release 1.3's"
+make_signoff_9,mrc_chip-rev2,sign-off,0.042,,0.067,,0,296221,make_signoff_9.rst,"clean make signoff of 192d797 (release 1.4, metal revision 2 of release 1.3): MAKE SIGNOFF PASS in 84 min; mrc_fill and base chip figures equal run make_signoff_6's, base digest PASS, revised chip SIGNOFF PASS (30 checks, frozen cells 0, nets_rerouted 20), XOR PASS, every own check of both chips passes"

@@ -29,6 +29,21 @@ mrc_chip-rev1,setup_slack_ns,0
 mrc_chip-rev1,synth_cells,11426
 mrc_chip-rev1,timed_endpoints,13118
 mrc_chip-rev1,wire_length_um,797130
+mrc_chip-rev2,bench_fill_cycles,2160
+mrc_chip-rev2,bench_stall_cycles,0
+mrc_chip-rev2,cell_area_um2,296221
+mrc_chip-rev2,core_area_um2,3.00155e+06
+mrc_chip-rev2,die_area_um2,6.02702e+06
+mrc_chip-rev2,excepted_endpoints,476
+mrc_chip-rev2,exceptions,32
+mrc_chip-rev2,hold_slack_ns,0.066982
+mrc_chip-rev2,max_delays_ns,28.474
+mrc_chip-rev2,period_ns,8.474
+mrc_chip-rev2,power_mw,107.726
+mrc_chip-rev2,setup_slack_ns,0
+mrc_chip-rev2,synth_cells,11409
+mrc_chip-rev2,timed_endpoints,13112
+mrc_chip-rev2,wire_length_um,787760
 mrc_fill,bench_pass_overhead_cycles,8
 mrc_fill,cell_area_um2,391254
 mrc_fill,core_area_um2,1.16535e+06

@@ -10,9 +10,9 @@ hardened fill partition `mrc_fill` with four fill lanes.
 
 ![mrc_chip routed, with the partition in the north band](runs/mrc_chip_layout.png)
 
-Version 1.3 is the design and flow of commit a7822da. Run make_signoff_6,
-one `make signoff` on a fresh clone of that commit with an empty `build/`,
-rebuilt both levels from the RTL and ended in **SIGNOFF PASS** at both
+Version 1.3, the base of 1.4, is the design and flow of commit a7822da.
+Run make_signoff_6, one `make signoff` on a fresh clone of that commit with
+an empty `build/`, rebuilt both levels from the RTL and ended in **SIGNOFF PASS** at both
 levels (mrc_fill 28 checks, mrc_chip 29, DRC and LVS clean at each), with
 the standard cells timed on the kit's Liberty, revision 0.1.4, at slow,
 typical and fast, and with every one of the project's own checks passing:
@@ -21,20 +21,39 @@ share, scan flush, utilization, hold buffers, spares, decap, the four-state
 reset and the fill loop. The target ended in `MAKE SIGNOFF PASS` after 170
 minutes. The record is `runs/make_signoff_6.rst`.
 
+Version 1.4 is metal revision 2 of release 1.3, commit 192d797 on the base
+of commit a7822da. It mends `host_in_ready`, which fell for one cycle after
+a tile start that cuts a tile one or two pixels short of complete while the
+other input bank was busy (Interface note, Host input). The change is in
+metal alone, from six spares of the host_in clusters (plan, Metal revision
+2): Metal1 to Metal5, Via1 to Via4 and their fill are new masks, and every
+layer below Metal1, with its fill, and both top metals are release 1.3's.
+Release 1.3's RTL, benches and constraints are unchanged. The RTL and bench
+changes are patches in `eco/rev2`, applied to a copy by `make eco-source`,
+and the layout is one stage on the base chip's final database
+(`flow/mrc_chip_eco` with `flow/mrc_chip_rev2/logic.tcl`). Run
+make_signoff_9, one `make signoff` on a fresh clone of 192d797 with an empty
+`build/`, rebuilt both levels, whose base layers match release 1.3's digest,
+applied the revision and ended in **SIGNOFF PASS** for `mrc_fill` (28
+checks), the base chip (29) and the revised chip (30, `[frozen]` with no
+cell added, removed, resized or moved), with the XOR clean below Metal1 and
+on the top metals and every own check passing on both chips, the chip's
+floorplan check among them. The target ended in `MAKE SIGNOFF PASS` after
+84 minutes. The record is `runs/make_signoff_9.rst`.
+
+The partition's clock tree hook took its root delay buffers out in an order
+that followed the process's memory layout, so a rebuild of release 1.3 did
+not always give its base layers (run make_signoff_8). It now takes them out
+in the order of the tree walk, which gives release 1.3's database. A layout
+of the whole chip with the fix in its RTL (run make_signoff_7) missed four
+checks and was not pursued.
+
 Metal revision 1 of release 1.3, which adds the `fill_late` interrupt and a
 REVISION register in metal alone, was built on release 1.3's base (run
-metal_rev1) but not released. Its patches and make files (`eco/rev1`), its
-layout stage (`flow/mrc_chip_rev1`), its sign-off configuration
-(`signoff/mrc_chip_rev1.toml`) and its digest and XOR scripts
-(`scripts/base_layer_digest.py`, `scripts/gds_xor.py`) stay in the tree,
+metal_rev1) but not released. Its patches and register file bench
+(`eco/rev1`), its logic file (`flow/mrc_chip_rev1/logic.tcl`) and its
+sign-off configuration (`signoff/mrc_chip_rev1.toml`) stay in the tree,
 outside the build and CI, and run at commit 96d740c.
-
-This checkout mends `host_in_ready` after a tile start that cuts a tile one
-or two pixels short of complete (it fell for one cycle when the other input
-bank was busy), and `make signoff` now runs the chip's floorplan check on
-the final chip, with the pad count and supplies of each side of the ring.
-These changes are not yet laid out and signed off, so the figures below are
-still release 1.3's.
 
 Release 1.2 (commit 4fc4efd, run make_signoff_3) stays buildable from its
 commit. Release 1.3 revises the base layers:
@@ -71,8 +90,15 @@ partition_clock_eco traced and make_signoff_6 closed.
 
 ## Targets
 
-Figures come from run make_signoff_6, the clean `make signoff` of commit
-a7822da (release 1.3), each level with the sign-off command's extracted
+Run make_signoff_9 (release 1.4) read every figure of `mrc_fill` and of the
+base chip exactly as run make_signoff_6 (release 1.3) did. The revised
+chip's sign-off reads the same worst slack in every mode and corner but the
+shift mode's hold at slow (+0.313 ns, the base +0.302 ns), and its own
+checks the same figures but core_clk skew 0.541 ns (insertion 2.832 ns) and
+io_clk rise skew 0.362 ns (insertion 3.296 ns), where the base reads 0.549
+and 0.357 ns (`runs/make_signoff_9.rst`). Figures below come
+from run make_signoff_6, the clean `make signoff` of commit a7822da (release
+1.3), each level with the sign-off command's extracted
 parasitics at the slow, typical and fast corners and 5% derate, the
 standard cells on the kit's Liberty 0.1.4. The chip is timed with the
 partition's Liberty views written from its final database; flat timing and
@@ -170,11 +196,15 @@ Landed:
   final stage is an ECO on the routed database, which trims the host_out
   window and lifts the chip's earliest core_clk leaves against the
   partition, and its GDS gets the kit's seal ring and fill.
+- The chip's floorplan check holds the final chip to its targets, with the
+  pad count and supplies of each side of the ring, inside `make signoff`
+  (`make chip-check-floorplan`), and fails on a copy with one pad moved to
+  another side (`make chip-check-floorplan-bad`).
 - Hand-off views of both levels (`make views`) and the clock and timing
   reports (`make clock-report`, `make timing-report`), rebuilt from run
   make_signoff_6, with excerpts in `runs/make_signoff_6.rst`.
 
-Open (release 1.3, run make_signoff_6; `signoff/pending` holds no row):
+Open (release 1.4 on release 1.3's base, runs make_signoff_9 and make_signoff_6; `signoff/pending` holds no row):
 
 - Margins that are thin in the release run: the host_out window's setup at
   slow (+0.042 ns) and hold at fast (+0.067 ns), the partition's hold at
@@ -209,10 +239,10 @@ Open (release 1.3, run make_signoff_6; `signoff/pending` holds no row):
 | `tb/` | testbenches of both levels |
 | `tests/` | case files generated by the model (`cases/`), the four-state reset check (`xprop/`), the scan flush bench (`scanflush/`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks by level, floorplan check |
+| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks by level, floorplan check; the metal-only layout stage (`mrc_chip_eco`) and each revision's logic and configuration (`mrc_chip_rev1`, `mrc_chip_rev2`) |
 | `scripts/` | the project's own checks, view and report writers, the pad map generator |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | metal revision 1 of release 1.3, outside the build: RTL and bench patches, the revised chip's design description, the digest of release 1.3's base layers and its make files (they run at commit 96d740c) |
+| `eco/` | the digest of release 1.3's base layers; metal revision 2 (`rev2`): RTL and bench patches and the revised chip's design description; metal revision 1 (`rev1`), outside the build (it runs at commit 96d740c) |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), run records, report excerpts and layout pictures |
 
 ## Tools
@@ -231,10 +261,14 @@ The project needs:
 `NUM_CORES` (default 8) sets the flow's threads. Every figure in `runs/`
 was built at 8 threads, and results repeat exactly only at a fixed thread
 count. `make signoff` runs the partition's sign-off (6 threads,
-`SIGNOFF_FILL_CORES`) beside the chip's flow (8), then the chip's sign-off
-(12, `SIGNOFF_CHIP_CORES`) and the own checks. On 15 cores and 47 GB it took
-188 minutes in run make_signoff_3, 230 minutes in run make_signoff_5 and
-170 minutes in run make_signoff_6.
+`SIGNOFF_FILL_CORES`) beside the chip's flow (8), then the base chip's
+sign-off (8, `SIGNOFF_CHIP_CORES`) and its base-layer digest beside metal
+revision 2's layout stage, final stage and sign-off (7,
+`SIGNOFF_REV2_CORES`), then the XOR of the two chip GDS files and the own
+checks of both chips. On 15 cores and 47 GB it took 188 minutes in run
+make_signoff_3, 230 minutes in run make_signoff_5, 170 minutes in run
+make_signoff_6 before the revision was part of it, and 84 minutes in run
+make_signoff_9 with it.
 
 ## Make targets
 
@@ -259,6 +293,11 @@ target by name.
 | `make views` | hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner and the SDC of each mode | final databases and both sign-off runs |
 | `make clock-report`, `make timing-report` | clock insertion, skew as the plan defines it, sinks and tree per domain, and worst setup and hold per level, mode and corner with the port budgets | both sign-off runs |
 | `make chip-picture` | layout picture of the routed chip | the chip's final database |
+| `make eco-source` | apply the revision's patches (`eco/rev2`) to a copy of the sources | nothing |
+| `make eco-synth`, `make eco-layout`, `make eco-final` | revision 2: reference netlist of the patched RTL, the layout stage on the base chip's final database, the final stage and GDS | the base chip's final database |
+| `make eco-patch-timing`, `make eco-picture` | setup, hold, fanout and slew of the revision's paths at slow and fast; picture of the patch's corner | the revision's databases |
+| `make eco-views`, `make eco-clock-report`, `make eco-timing-report` | the views and reports of the revised chip | the revision's final database and sign-off run |
+| `make check-base-digest`, `make check-eco-xor` | base layers of a chip GDS against the digest of release 1.3; XOR of the base and revised chip GDS, failing on base layers and top metals (`-bad` targets show each failing on a moved cell) | the chip GDS files |
 
 ## Test command
 
@@ -266,6 +305,7 @@ target by name.
 
 It runs the model's unit checks, the case check, the four-state reset check,
 the fill loop check, the function checks of both levels (`signoff run
---only lock,design,bench,coverage,mutants`), the partition's flow through
-global placement, the early sign-off of both levels and the floorplan check, and
+--only lock,design,bench,coverage,mutants`), the lock, design, bench and
+mutants of metal revision 2 on its patched copy, the partition's flow
+through global placement, the early sign-off of both levels and the floorplan check, and
 ends with a line `N passed, N failed`.
